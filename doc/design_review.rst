@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported the faults that they could show. The first review gave
+findings 1 to 13. A second review of the plan as written gave cases S1 to S4,
+all four against the blanking of the original plan, which drained closed labels
+in free read slots of later rows. The blanking now completes every drain, fold
+and free of a row before the next row is accepted, and that design is what the
+Fix column describes.
+
+No bench run or flow run exists yet, so every cover below is planned. The bench
+runs are selected by plusarg (``+test=NAME``) and their names may still change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Row r - 1 holds B at columns 10 to 12 and C at 13. In row r column 10
+       merges B into A. Column 12 reads the table before the rewrite lands and
+       takes B, and column 13 then merges B with C, so one object ends with two
+       roots.
+     - High
+     - The rewrite lands at the end of the decide cycle, and decide corrects an
+       upper label looked up before it for the merge decided since.
+     - ``test=labeling`` (merge lookup), planned
+   * - 2
+     - Subjects P and Q touch for one frame and form one region, which both
+       slots take. Both then track the same subject and Q is lost.
+     - Medium
+     - Each slot keeps its two best regions, and the frame-end assignment by
+       score gives no region to two slots.
+     - ``test=tracking`` (touching subjects), planned
+   * - 3
+     - Every unconfident cell took a new label, so a flat low-confidence area
+       used up the free list.
+     - Medium
+     - Only a confident cell takes a new label. An unconfident cell takes none,
+       updates nothing and writes valid 0.
+     - ``test=labeling`` (unconfident runs), planned
+   * - 4
+     - A subject inside stripe 2 at x 1000 to 1100 was reported at x 40 to 140.
+     - Medium
+     - Statistics are kept in global coordinates from the first cell.
+     - ``test=labeling`` (stripe-local regions), planned
+   * - 5
+     - Behind a closed clock gate the labelers and the tracker never saw the
+       synchronous reset and left it with unknown state.
+     - High
+     - Each gate's enable includes the synchronized reset and the soft reset.
+     - Four-state reset simulation and ``test=resets``, planned
+   * - 6
+     - Short dashes in stripe 0, joined across the seam to one tall region in
+       stripe 1, each kept a label until the whole group closed. By row 126
+       stripe 0 had no label left for a new subject.
+     - High
+     - A part that closes while its group stays open is folded into an open
+       part in the same blanking and its label is freed.
+     - ``test=seam`` (seam dashes, groups, a subject starting below row 128),
+       planned
+   * - 7
+     - With ``af_ready_i`` low across a frame end, the next frame's regions were
+       written into the bank that still held the previous list.
+     - High
+     - The first beat of a frame waits until the previous AF result is accepted
+       and the banks have swapped.
+     - ``test=af_stall`` (two frame ends, firmware reading the list), planned
+   * - 8
+     - 32 short dashes per row in every stripe send 128 regions per row through
+       one stream. Blanking grew to about 134 cycles and the frame to about
+       663,000 cycles.
+     - Medium
+     - Partly. To fix S1 and S2 every closing label now drains in its own
+       blanking, so this map still stalls, at about 148 cycles a row. The stall
+       is bounded (32 + 2 L + C cycles a row) and the 590,000-cycle budget is
+       held on the workload map, as the requirements ask.
+     - ``test=closure`` reports its frame cycles beside ``test=workload``,
+       planned
+   * - 9
+     - With no free label a confident cell stayed unlabeled, and its right
+       neighbour joined through a stale left label and merged two unrelated
+       regions.
+     - Medium
+     - The left label carries a valid bit, and an unlabeled cell counts as not
+       confident to its neighbours.
+     - ``test=exhaustion`` (no free label), planned
+   * - 10
+     - The unit estimates add up to about 52,000 cells, not 48,000, and about
+       1,800 macro data inputs need 50 ps of hold at every corner.
+     - High
+     - The size is counted on synthesized logic cells. Hold repair is planned at
+       about 3,000 buffers with the macro clock pins early on the tree. Area and
+       core were recomputed, and ``NUM_SLOTS`` is set from the first count.
+     - First synthesis count in runs/, planned
+   * - 11
+     - ``SDFHx1`` RVT at SS has 103 to 125 ps clock to QN and 33 ps setup, so a
+       stage has about 880 ps of logic, not 960.
+     - Medium
+     - The stage budget is given by flop Vt.
+     - Placed timing at SS, planned
+   * - 12
+     - M5 is vertical, so only M6 can carry the buses east over the register-file
+       columns.
+     - Medium
+     - M6 is the bus layer, with its track budget and sparse straps. Counting the
+       labelers' masks raised the east column to about 1,030 of 1,650 tracks, so
+       the masks of lanes 0 and 1 run through the strip south of the columns.
+     - Global-route congestion map, planned
+   * - 13
+     - With 64 open regions, one merge and a new region in the next row, the
+       quarantined loser left no free label.
+     - Medium
+     - A loser is freed at column M + 2 of the next row, M being the last merge
+       column. The capacity rule is stated exactly in the interface document.
+     - ``test=exhaustion`` (capacity with merges), planned
+   * - S1
+     - In row y each stripe has 64 one-cell regions at columns 0, 2 to 126. Row
+       y + 1 has no confident cell, so 256 labels close. Row y + 2 repeats row
+       y. With drains spread over free read slots, about 16 regions per stripe
+       found no label, and gaps in ``pd_valid_i`` changed which.
+     - High
+     - Held against the old plan. Every closing label is now drained and freed
+       in the blanking in which it closes, before the next row is accepted, so
+       overflow depends only on open regions and unreleased losers. Row y + 2
+       labels all 64 cells of each stripe, whatever the gaps.
+     - ``test=closure``, planned
+   * - S2
+     - A (stripe 0) and B (stripe 1) form one group. Row y closes A, and with
+       over 64 regions closing A drains late. Row y + 1 closes B too, so A's
+       statistics arrive after B has left.
+     - High
+     - Held against the old plan. Folds now complete within the blanking in
+       which their parts close, so A is folded into B in row y's blanking and
+       leaves with B. Parts of a group that close together are added in the
+       seam accumulator.
+     - ``test=closure``, planned
+   * - S3
+     - A loser was freed once the row-buffer read of the next row passed the
+       merge column, while copies of it were still untranslated. With the left
+       label surviving the case reads: U holds columns 3 and 4 of row y, column 5
+       starts L, and column 7 joins L and U, so U loses (M = 7). In row y + 1 the
+       read passes column 7 early, U is freed and given to a new region at
+       column 2, and column 3 then joins that region.
+     - High
+     - Held against the old plan. A loser is now freed for the decision of
+       column M + 2 of the next row, after the classify stage has translated the
+       upper label at column M. With every other label in use the new region at
+       column 2 gets no label and column 3 joins L.
+     - ``test=exhaustion`` (this map), planned
+   * - S4
+     - A soft reset at row 500 of 1080 leaves the correlator going without a
+       frame start, and the plan said nothing of what follows.
+     - Medium
+     - Held against the old plan. After either reset beats are accepted and
+       discarded until ``pd_frame_start_i``, the partial frame makes no result,
+       and an AF result already offered stays valid through the soft reset
+       until it is accepted.
+     - ``test=resets`` (both resets in mid-traffic, first access after each),
+       planned
+
+The budgets review also recomputed the frame cycles (587,456), the field widths,
+the row-buffer use (8,160 of 8,192 bits), the AF latency (about 374 of 400
+cycles), the label loop, the port budgets and the alarm path, and found them
+closing. It could not judge the IR budget from the plan alone, and the plan now
+gives an estimate that the power-grid run will replace.
