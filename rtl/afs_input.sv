@@ -1,0 +1,168 @@
+// West port of the PD map: handshake, beat position and frame gating.
+module afs_input
+  import afs_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // PD MAP PORT
+  input  logic                  pd_valid_i,
+  output logic                  pd_ready_o,
+  input  logic [63:0]           pd_cell_i,
+  input  logic                  pd_row_start_i,
+  input  logic                  pd_row_end_i,
+  input  logic                  pd_frame_start_i,
+  input  logic                  pd_frame_end_i,
+
+  // CONTROL
+  input  config_t               register_config,
+  input  logic                  frame_ready,
+  input  logic                  row_done,
+  input  logic                  af_taken,
+  output logic                  flag_error_pulse,
+
+  // BEATS TO THE LABELERS
+  output logic                  beat_valid,
+  output logic [63:0]           beat_cells,
+  output logic [COLUMN_W-1:0]   beat_column,
+  output logic [ROW_W-1:0]      beat_row,
+  output logic                  beat_row_first,
+  output logic                  beat_row_last,
+  output logic                  beat_frame_first,
+  output logic                  beat_frame_last,
+  output config_t               frame_config
+);
+
+  localparam logic [COLUMN_W-1:0] LAST_COLUMN = COLUMN_W'(COLUMNS - 1);
+  localparam logic [ROW_W-1:0] FULL_HEIGHT = ROW_W'(MAX_ROWS);
+
+  logic                ready;
+  logic                discarding;     // after reset, until a beat with frame start
+  logic [COLUMN_W-1:0] column;         // position of the next beat
+  logic [ROW_W-1:0]    row;
+  logic [ROW_W-1:0]    last_row;
+  logic                row_wait;       // row ended, blanking work not done
+  logic                frame_pending;  // frame ended, AF result not taken
+
+  logic                accept;
+  logic                take;
+  logic                first_column;
+  logic                last_column;
+  logic                frame_first;
+  logic                frame_last;
+  logic                flag_mismatch;
+  logic [ROW_W-1:0]    height;
+  config_t             next_config;
+
+  logic [COLUMN_W-1:0] column_next;
+  logic [ROW_W-1:0]    row_next;
+  logic                row_wait_next;
+  logic                frame_pending_next;
+  logic                expect_frame_first;
+
+  // ACCEPT AND CLASSIFY
+  assign pd_ready_o = ready & ~rst;
+  assign accept = pd_valid_i & pd_ready_o;
+  assign take = accept & (~discarding | pd_frame_start_i);
+
+  assign first_column = column == '0;
+  assign last_column = column == LAST_COLUMN;
+  assign frame_first = first_column & (row == '0);
+  assign frame_last = last_column & (row == last_row);
+
+  assign flag_mismatch = (pd_row_start_i != first_column)
+                       | (pd_row_end_i != last_column)
+                       | (pd_frame_start_i != frame_first)
+                       | (pd_frame_end_i != frame_last);
+
+  // Heights of 0 or above 1080 run as full frames.
+  assign height = (register_config.map_height == '0 || register_config.map_height > FULL_HEIGHT)
+                ? FULL_HEIGHT
+                : register_config.map_height;
+
+  always_comb begin
+    next_config = register_config;
+    next_config.map_height = height;
+  end
+
+  // POSITION COUNTERS
+  always_comb begin
+    column_next = column;
+    row_next = row;
+    if (take) begin
+      if (last_column) begin
+        column_next = '0;
+        row_next = frame_last ? '0 : row + 1'b1;
+      end else begin
+        column_next = column + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column <= '0;
+      row <= '0;
+      discarding <= 1'b1;
+    end else begin
+      column <= column_next;
+      row <= row_next;
+      if (take) begin
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_row <= '0;
+      frame_config <= '0;
+    end else if (take && frame_first) begin
+      last_row <= height - 1'b1;
+      frame_config <= next_config;
+    end
+  end
+
+  // READY
+  // Ready is decided a cycle ahead from the position counters, so a beat that is accepted
+  // is never held and no second buffer entry is needed.
+  assign row_wait_next = row_wait ? ~row_done : take & last_column;
+  assign frame_pending_next = frame_pending ? ~af_taken : take & frame_last;
+  assign expect_frame_first = (column_next == '0) & (row_next == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_wait <= 1'b0;
+      frame_pending <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      row_wait <= row_wait_next;
+      frame_pending <= frame_pending_next;
+      ready <= ~row_wait_next & ~(expect_frame_first & (frame_pending_next | ~frame_ready));
+    end
+  end
+
+  // BEAT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      flag_error_pulse <= 1'b0;
+    end else begin
+      beat_valid <= take;
+      flag_error_pulse <= take & flag_mismatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_cells <= pd_cell_i;
+      beat_column <= column;
+      beat_row <= row;
+      beat_row_first <= first_column;
+      beat_row_last <= last_column;
+      beat_frame_first <= frame_first;
+      beat_frame_last <= frame_last;
+    end
+  end
+
+endmodule
