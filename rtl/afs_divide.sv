@@ -22,21 +22,33 @@ module afs_divide
   localparam int STEPS_PER_STAGE = 1;
   localparam int STAGES = (X_QUOTIENT_W + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
   localparam int REMAINDER_W = COUNT_W + X_QUOTIENT_W;
-  localparam int TRIAL_W = COUNT_W + 2;
+  localparam int TRIAL_W = COUNT_W + 3;
 
-  // The subtraction is split in two halves with the upper half computed for both borrows, so that
-  // the borrow chain of a step stays near half its width at the slow corner.
-  localparam int LOW_W = TRIAL_W / 2;
-  localparam int HIGH_W = TRIAL_W - LOW_W;
+  // The subtraction is a conditional sum of 8-bit segments, each upper segment computed for both
+  // borrows, so that no borrow ripples across more than one segment at the slow corner.
+  localparam int SEGMENT_W = 8;
+  localparam int SEGMENTS = (TRIAL_W + SEGMENT_W - 1) / SEGMENT_W;
+  localparam int PADDED_W = SEGMENTS * SEGMENT_W;
 
   function automatic logic [TRIAL_W-1:0] carry_select_subtract(input logic [TRIAL_W-1:0] minuend, input logic [TRIAL_W-1:0] subtrahend);
-    logic [LOW_W:0] low;
-    logic [HIGH_W-1:0] high_no_borrow;
-    logic [HIGH_W-1:0] high_borrow;
-    low = {1'b0, minuend[LOW_W-1:0]} - {1'b0, subtrahend[LOW_W-1:0]};
-    high_no_borrow = minuend[TRIAL_W-1:LOW_W] - subtrahend[TRIAL_W-1:LOW_W];
-    high_borrow = minuend[TRIAL_W-1:LOW_W] - subtrahend[TRIAL_W-1:LOW_W] - HIGH_W'(1);
-    return {low[LOW_W] ? high_borrow : high_no_borrow, low[LOW_W-1:0]};
+    logic [PADDED_W-1:0] left;
+    logic [PADDED_W-1:0] right;
+    logic [SEGMENTS-1:0][SEGMENT_W:0] no_borrow;
+    logic [SEGMENTS-1:0][SEGMENT_W:0] with_borrow;
+    logic borrow;
+    logic [PADDED_W-1:0] difference;
+    left = PADDED_W'(minuend);
+    right = PADDED_W'(subtrahend);
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      no_borrow[segment] = {1'b0, left[SEGMENT_W * segment +: SEGMENT_W]} - {1'b0, right[SEGMENT_W * segment +: SEGMENT_W]};
+      with_borrow[segment] = {1'b0, left[SEGMENT_W * segment +: SEGMENT_W]} - {1'b0, right[SEGMENT_W * segment +: SEGMENT_W]} - (SEGMENT_W + 1)'(1);
+    end
+    borrow = 1'b0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      difference[SEGMENT_W * segment +: SEGMENT_W] = borrow ? with_borrow[segment][SEGMENT_W-1:0] : no_borrow[segment][SEGMENT_W-1:0];
+      borrow = borrow ? with_borrow[segment][SEGMENT_W] : no_borrow[segment][SEGMENT_W];
+    end
+    return TRIAL_W'(difference);
   endfunction
 
   // One restoring step for quotient bit k. The partial remainder is below divisor << (k + 1),

@@ -131,17 +131,36 @@ module afs_seam
     return decoded;
   endfunction
 
+  // Sums are added as a conditional sum of four 8-bit segments, each upper segment computed for
+  // both carries, to keep the accumulator loop within one cycle at the slow corner.
+  function automatic logic [31:0] add_split(input logic [31:0] first, input logic [31:0] second);
+    logic [3:0][8:0] sum_no_carry;
+    logic [3:0][8:0] sum_carry;
+    logic carry;
+    logic [31:0] total;
+    for (int segment = 0; segment < 4; segment++) begin
+      sum_no_carry[segment] = {1'b0, first[8 * segment +: 8]} + {1'b0, second[8 * segment +: 8]};
+      sum_carry[segment] = {1'b0, first[8 * segment +: 8]} + {1'b0, second[8 * segment +: 8]} + 9'd1;
+    end
+    carry = 1'b0;
+    for (int segment = 0; segment < 4; segment++) begin
+      total[8 * segment +: 8] = carry ? sum_carry[segment][7:0] : sum_no_carry[segment][7:0];
+      carry = carry ? sum_carry[segment][8] : sum_no_carry[segment][8];
+    end
+    return total;
+  endfunction
+
   function automatic stats_t merge_stats(input stats_t first, input stats_t second);
     stats_t merged;
     merged.y_min = (second.y_min < first.y_min) ? second.y_min : first.y_min;
     merged.y_max = (second.y_max > first.y_max) ? second.y_max : first.y_max;
     merged.x_min = (second.x_min < first.x_min) ? second.x_min : first.x_min;
     merged.x_max = (second.x_max > first.x_max) ? second.x_max : first.x_max;
-    merged.count = first.count + second.count;
-    merged.sum_x = first.sum_x + second.sum_x;
-    merged.sum_y = first.sum_y + second.sum_y;
-    merged.sum_d = first.sum_d + second.sum_d;
-    merged.sum_c = first.sum_c + second.sum_c;
+    merged.count = COUNT_W'(add_split(32'(first.count), 32'(second.count)));
+    merged.sum_x = add_split(first.sum_x, second.sum_x);
+    merged.sum_y = add_split(first.sum_y, second.sum_y);
+    merged.sum_d = SUM_D_W'(add_split(32'(first.sum_d), 32'(second.sum_d)));
+    merged.sum_c = SUM_C_W'(add_split(32'(first.sum_c), 32'(second.sum_c)));
     return merged;
   endfunction
 
@@ -183,7 +202,11 @@ module afs_seam
   logic                               select_valid;
   logic [PART_W-1:0]                  select_part;
   logic                               member_valid;
+  logic [PART_W-1:0]                  member_part;
   logic [PART_W-1:0]                  member_group;
+  logic                               decide_valid;
+  logic                               decide_live;
+  logic [PARTS-1:0]                   decide_match;
 
   logic                               group_active;
   logic [PARTS-1:0]                   drain_set;
@@ -392,8 +415,8 @@ module afs_seam
   assign select_bit = part_bit(select_part);
   assign select_remaining = |(remaining & select_bit);
   assign select_closing = |(member_closing & select_bit);
-  assign member_closing = match & remaining;
-  assign member_open = match & open_all;
+  assign member_closing = decide_match & remaining;
+  assign member_open = decide_match & open_all;
 
   assign drain_part = lowest_part(drain_set);
   assign drain_count = count_parts(drain_set);
@@ -401,20 +424,22 @@ module afs_seam
   // arrives two cycles after the request and cannot be held back.
   assign fold_room = (3'(fold_count) + 3'(tag_valid[0] && tag_fold[0]) + 3'(tag_valid[1] && tag_fold[1]) + 3'(tag_valid[2] && tag_fold[2])) < 3'(FOLD_DEPTH);
   assign drain_issue = group_active && (!group_fold || fold_room);
-  // member_live and drain_single are kept in registers so that the stall decision, which fans out
-  // to every part vector, starts from flops.
+  // The match vector, the live flags and drain_single are kept in registers so that the stall
+  // decision, which fans out to every part vector, starts from flops.
   assign group_load = !group_active || (drain_single && drain_issue);
 
-  assign member_accept = member_valid && member_live && group_load;
-  assign select_advance = !member_valid || !member_live || group_load;
+  assign member_accept = decide_valid && decide_live && group_load;
+  assign select_advance = !decide_valid || !decide_live || group_load;
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
       select_valid <= 1'b0;
       member_valid <= 1'b0;
+      decide_valid <= 1'b0;
     end else if (select_advance) begin
       select_valid <= scan_any;
       member_valid <= select_valid;
+      decide_valid <= member_valid;
     end
   end
 
@@ -434,8 +459,11 @@ module afs_seam
 
     if (select_advance) begin
       select_part <= scan_part;
+      member_part <= select_part;
       member_group <= read_keep_raw;
       member_live <= select_remaining && !(member_accept && select_closing);
+      decide_match <= match;
+      decide_live <= member_live && !(member_accept && |(member_closing & part_bit(member_part)));
     end
   end
 
@@ -501,19 +529,29 @@ module afs_seam
   assign arrive_data = drain_data[tag_stripe[2]];
   assign fold_push = arrive_valid && tag_fold[2];
 
-  // The region is presented straight from the accumulator, which the next group overwrites one cycle later.
+  // Drain data is registered before the accumulator because it crosses from the lanes.
+  // The region is presented straight from the accumulator, which the next group overwrites one
+  // cycle later.
+  logic   capture_valid;
+  logic   capture_last;
+  stats_t capture_data;
+
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
+      capture_valid <= 1'b0;
       accumulate_open <= 1'b0;
       region_valid <= 1'b0;
     end else begin
-      region_valid <= arrive_valid && !tag_fold[2] && tag_last[2];
-      if (arrive_valid && !tag_fold[2]) begin
-        accumulate_open <= !tag_last[2];
+      capture_valid <= arrive_valid && !tag_fold[2];
+      region_valid <= capture_valid && capture_last;
+      if (capture_valid) begin
+        accumulate_open <= !capture_last;
       end
     end
-    if (arrive_valid && !tag_fold[2]) begin
-      accumulate <= accumulate_open ? merge_stats(accumulate, arrive_data) : arrive_data;
+    capture_last <= tag_last[2];
+    capture_data <= arrive_data;
+    if (capture_valid) begin
+      accumulate <= accumulate_open ? merge_stats(accumulate, capture_data) : capture_data;
     end
   end
 
@@ -577,7 +615,7 @@ module afs_seam
   logic                               close_quiet;
   logic                               blank_start;
 
-  assign close_quiet = !scan_any && !select_valid && !member_valid && !group_active && !(|tag_valid) && (fold_count == 2'd0);
+  assign close_quiet = !scan_any && !select_valid && !member_valid && !decide_valid && !group_active && !(|tag_valid) && !capture_valid && (fold_count == 2'd0);
   assign blank_start = (&blank_ready) && (&armed) && !(|union_valid) && !(|union_waiting) && !op_valid && !read_valid && !write_valid;
 
   always_ff @(posedge clk) begin

@@ -237,6 +237,7 @@ module afs_tracker
   logic [7:0]            frame_count;
   logic                  output_free;
   logic                  af_valid;
+  logic [95:0]           af_result;
   logic                  scan_better;
   logic [INDEX_W-1:0]    slot_select;
 
@@ -350,10 +351,10 @@ module afs_tracker
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       af_valid <= 1'b0;
-      af_result_o <= '0;
+      af_result <= '0;
     end else if (step == OUTPUT && output_free && !soft_reset) begin
       af_valid <= 1'b1;
-      af_result_o <= result_word;
+      af_result <= result_word;
     end else if (af_ready_i) begin
       af_valid <= 1'b0;
     end
@@ -367,10 +368,11 @@ module afs_tracker
     end
   end
 
-  // Held low in every cycle of rst, including the first, before the register has cleared.
+  // Held at 0 in every cycle of rst, including the first, before the registers have cleared.
   assign af_valid_o = af_valid && !rst;
+  assign af_result_o = rst ? '0 : af_result;
   assign af_taken = af_valid_o && af_ready_i;
-  assign frame_number = af_result_o[95:88];
+  assign frame_number = af_result[95:88];
 
   // ACTIVITY
 
