@@ -8,6 +8,7 @@ WIDTH = STRIPES * COLUMNS
 MAX_ROWS = 1080
 LABELS = 64
 LIST_RECORDS = 512
+NUM_SLOTS = 6                      # afs_top's NUM_SLOTS
 ROW_KEY = 512                      # free-list position key = row * ROW_KEY + column
 
 # FIELD WIDTHS
@@ -616,7 +617,7 @@ def best_two(items, key):
 
 
 class Tracker:
-    def __init__(self, num_slots=8):
+    def __init__(self, num_slots=NUM_SLOTS):
         self.num_slots = num_slots
         self.reset()
 
@@ -726,7 +727,7 @@ class FrameResult:
 
 
 class AfsModel:
-    def __init__(self, num_slots=8):
+    def __init__(self, num_slots=NUM_SLOTS):
         self.tracker = Tracker(num_slots)
         self.reset()
 

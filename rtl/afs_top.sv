@@ -2,7 +2,7 @@
 module afs_top
   import afs_pkg::*;
 #(
-  parameter int NUM_SLOTS = 8
+  parameter int NUM_SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
