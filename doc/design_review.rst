@@ -10,8 +10,9 @@ in free read slots of later rows. The blanking now completes every drain, fold
 and free of a row before the next row is accepted, and that design is what the
 Fix column describes.
 
-No bench run or flow run exists yet, so every cover below is planned. The bench
-runs are selected by plusarg (``+test=NAME``) and their names may still change.
+The bench runs are selected by plusarg (``+test=NAME``). "Passes" means that
+the run passes on the RTL of the commit that the README's status table names.
+Covers still marked planned have no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,32 +31,33 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
      - High
      - The rewrite lands at the end of the decide cycle, and decide corrects an
        upper label looked up before it for the merge decided since.
-     - ``test=labeling`` (merge lookup), planned
+     - ``test=labeler`` (merge lookup), passes
    * - 2
      - Subjects P and Q touch for one frame and form one region, which both
        slots take. Both then track the same subject and Q is lost.
      - Medium
      - Each slot keeps its two best regions, and the frame-end assignment by
        score gives no region to two slots.
-     - ``test=tracking`` (touching subjects), planned
+     - ``test=tracker`` (touching subjects), passes
    * - 3
      - Every unconfident cell took a new label, so a flat low-confidence area
        used up the free list.
      - Medium
      - Only a confident cell takes a new label. An unconfident cell takes none,
        updates nothing and writes valid 0.
-     - ``test=labeling`` (unconfident runs), planned
+     - ``test=labeler`` (unconfident runs), passes
    * - 4
      - A subject inside stripe 2 at x 1000 to 1100 was reported at x 40 to 140.
      - Medium
      - Statistics are kept in global coordinates from the first cell.
-     - ``test=labeling`` (stripe-local regions), planned
+     - ``test=labeler`` (stripe-local regions), passes
    * - 5
      - Behind a closed clock gate the labelers and the tracker never saw the
        synchronous reset and left it with unknown state.
      - High
      - Each gate's enable includes the synchronized reset and the soft reset.
-     - Four-state reset simulation and ``test=resets``, planned
+     - ``test=reset`` and ``test=soft_reset`` pass. The four-state
+       reset simulation is planned
    * - 6
      - Short dashes in stripe 0, joined across the seam to one tall region in
        stripe 1, each kept a label until the whole group closed. By row 126
@@ -64,14 +66,15 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
      - A part that closes while its group stays open is folded into an open
        part in the same blanking and its label is freed.
      - ``test=seam`` (seam dashes, groups, a subject starting below row 128),
-       planned
+       passes
    * - 7
      - With ``af_ready_i`` low across a frame end, the next frame's regions were
        written into the bank that still held the previous list.
      - High
      - The first beat of a frame waits until the previous AF result is accepted
        and the banks have swapped.
-     - ``test=af_stall`` (two frame ends, firmware reading the list), planned
+     - ``test=registers`` (two frame ends, firmware reading the list),
+       passes
    * - 8
      - 32 short dashes per row in every stripe send 128 regions per row through
        one stream. Blanking grew to about 134 cycles and the frame to about
@@ -82,7 +85,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
        is bounded (32 + 2 L + C cycles a row) and the 590,000-cycle budget is
        held on the workload map, as the requirements ask.
      - ``test=closure`` reports its frame cycles beside ``test=workload``,
-       planned
+       passes
    * - 9
      - With no free label a confident cell stayed unlabeled, and its right
        neighbour joined through a stale left label and merged two unrelated
@@ -90,7 +93,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
      - Medium
      - The left label carries a valid bit, and an unlabeled cell counts as not
        confident to its neighbours.
-     - ``test=exhaustion`` (no free label), planned
+     - ``test=capacity`` (no free label), passes
    * - 10
      - The unit estimates add up to about 52,000 cells, not 48,000, and about
        1,800 macro data inputs need 50 ps of hold at every corner.
@@ -119,7 +122,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
      - Medium
      - A loser is freed at column M + 2 of the next row, M being the last merge
        column. The capacity rule is stated exactly in the interface document.
-     - ``test=exhaustion`` (capacity with merges), planned
+     - ``test=capacity`` (capacity with merges), passes
    * - S1
      - In row y each stripe has 64 one-cell regions at columns 0, 2 to 126. Row
        y + 1 has no confident cell, so 256 labels close. Row y + 2 repeats row
@@ -130,7 +133,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
        in the blanking in which it closes, before the next row is accepted, so
        overflow depends only on open regions and unreleased losers. Row y + 2
        labels all 64 cells of each stripe, whatever the gaps.
-     - ``test=closure``, planned
+     - ``test=closure``, passes
    * - S2
      - A (stripe 0) and B (stripe 1) form one group. Row y closes A, and with
        over 64 regions closing A drains late. Row y + 1 closes B too, so A's
@@ -140,7 +143,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
        which their parts close, so A is folded into B in row y's blanking and
        leaves with B. Parts of a group that close together are added in the
        seam accumulator.
-     - ``test=closure``, planned
+     - ``test=seam`` (this map), passes
    * - S3
      - A loser was freed once the row-buffer read of the next row passed the
        merge column, while copies of it were still untranslated. With the left
@@ -153,7 +156,7 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
        column M + 2 of the next row, after the classify stage has translated the
        upper label at column M. With every other label in use the new region at
        column 2 gets no label and column 3 joins L.
-     - ``test=exhaustion`` (this map), planned
+     - ``test=capacity`` (this map), passes
    * - S4
      - A soft reset at row 500 of 1080 leaves the correlator going without a
        frame start, and the plan said nothing of what follows.
@@ -162,8 +165,8 @@ runs are selected by plusarg (``+test=NAME``) and their names may still change.
        discarded until ``pd_frame_start_i``, the partial frame makes no result,
        and an AF result already offered stays valid through the soft reset
        until it is accepted.
-     - ``test=resets`` (both resets in mid-traffic, first access after each),
-       planned
+     - ``test=soft_reset`` (cut at row 96 of a 1080-row frame, then 30 rows
+       with no frame start, to keep the run short), passes
 
 The budgets review also recomputed the frame cycles (587,456), the field widths,
 the row-buffer use (8,160 of 8,192 bits), the AF latency (about 374 of 400
