@@ -156,10 +156,15 @@ module afs_rowbuf
     end
   end
 
+  // Each cell slot is written with a constant index. Yosys turns a write
+  // through a variable part-select into a read of the data at a negative
+  // offset, which Verilator takes as offset 0 in the written netlist.
   always_ff @(posedge clk) begin
-    if (store_valid && store_column[1:0] != 2'd3) begin
-      store_cells[CELL_W * store_column[1:0] +: CELL_W] <= {store_label, store_disp};
-      store_valids[store_column[1:0]] <= store_labeled;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (store_valid && store_column[1:0] == 2'(slot)) begin
+        store_cells[CELL_W * slot +: CELL_W] <= {store_label, store_disp};
+        store_valids[slot] <= store_labeled;
+      end
     end
 
     if (store_group_end) begin
