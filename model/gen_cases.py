@@ -646,6 +646,36 @@ def depth_frames():
     return frames
 
 
+def handover_frames():
+    # Slots 0 and 1 track P and Q, slots 2 and 3 two fillers, slots 4 and 5 R
+    # and S. In the fourth frame region A covers P's box and part of Q's, and
+    # C covers S's box and the edge of R's, so the slots of Q and R rank lower
+    # and take their second best. Q's second best B only touches the corner of
+    # Q's box but is the largest region, so slot 1 is the AF area. The last
+    # frame matches only R's second best D.
+    frames = []
+    for k in range(3):
+        spec = MapSpec()
+        spec.paint(100, 2, 163, 9, 40, 30)
+        spec.paint(200, 2, 259, 9, 41, 30)
+        if k >= 1:
+            spec.paint(1000, 1, 1025, 8, -100, 30)
+            spec.paint(1100, 1, 1124, 8, -50, 30)
+        if k == 2:
+            spec.paint(600, 2, 639, 9, 100, 30)
+            spec.paint(700, 2, 735, 9, 100, 30)
+        frames.append(spec)
+    spec = MapSpec()
+    spec.paint(100, 2, 215, 9, 40, 30)
+    spec.paint(255, 9, 269, 9, 42, 45)
+    spec.paint(270, 2, 479, 9, 42, 45)
+    spec.paint(630, 2, 735, 9, 100, 30)
+    spec.paint(600, 8, 603, 9, 101, 30)
+    frames.append(spec)
+    frames.append(MapSpec().paint(600, 8, 603, 9, 102, 30))
+    return frames
+
+
 def gen_tracker():
     s = Script()
     s.watchdog(900_000)
@@ -664,6 +694,19 @@ def gen_tracker():
         s.frame(index, gap=5)
         s.auto()
         s.list_check()
+
+    s.comment('two slots want one region at frame end, the lower-ranked one takes its second best')
+    s.soft_reset(2)
+    configure(s, map_height=10, min_size=16, max_age=3)
+    for k, spec in enumerate(handover_frames()):
+        index = s.add_map(spec)
+        result = s.frame(index)
+        s.auto()
+        s.list_check()
+        if k == 3:
+            slots = s.model.tracker.slots
+            assert result.picked == 1 and slots[1].x_min == 255 and slots[4].x_min == 600
+    assert result.picked == 4
     s.status_reads()
     return s
 
