@@ -1,4 +1,4 @@
-// Row blanking sequencer and seam unit joining regions across the four stripes.
+// Row blanking sequencer and group map joining regions across the four stripes.
 module afs_seam
   import afs_pkg::*;
 (
@@ -48,19 +48,23 @@ module afs_seam
 
   localparam int PARTS = STRIPES * LABELS;
   localparam int PART_W = LABEL_W + 2;     // {stripe, label}
-  localparam int FOLD_DEPTH = 2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     JOIN,
-    JOIN_WAIT,
-    CLOSE,
-    SETTLE
+    ALONE,
+    SEEK,
+    LOAD,
+    MEMBER,
+    TARGET,
+    WAIT,
+    RELEASE
   } phase_t;
 
   // HELPERS
 
-  function automatic logic [PART_W-1:0] lowest_part(input logic [PARTS-1:0] parts);
+  // Lowest set bit as {found, index}, built as a tree of pairs.
+  function automatic logic [PART_W:0] lowest_part(input logic [PARTS-1:0] parts);
     logic [PARTS-1:0] found;
     logic [PARTS-1:0][PART_W-1:0] index;
     found = parts;
@@ -71,36 +75,9 @@ module afs_seam
         found[node] = found[2 * node] | found[2 * node + 1];
       end
     end
-    return index[0];
+    return {found[0], index[0]};
   endfunction
 
-  // Number of set bits, saturated at 3.
-  function automatic logic [1:0] count_parts(input logic [PARTS-1:0] parts);
-    logic [PARTS-1:0][1:0] count;
-    for (int part = 0; part < PARTS; part++) begin
-      count[part] = {1'b0, parts[part]};
-    end
-    for (int level = 0; level < PART_W; level++) begin
-      for (int node = 0; node < (PARTS >> (level + 1)); node++) begin
-        logic [2:0] sum;
-        sum = {1'b0, count[2 * node]} + {1'b0, count[2 * node + 1]};
-        count[node] = (sum > 3'd3) ? 2'd3 : sum[1:0];
-      end
-    end
-    return count[0];
-  endfunction
-
-  // Map reads are AND-OR trees over a decoded index, which map to about half the cells of a mux tree.
-  function automatic logic [PART_W-1:0] read_group(input logic [PARTS-1:0][PART_W-1:0] map, input logic [PARTS-1:0] select);
-    logic [PART_W-1:0] value;
-    value = '0;
-    for (int part = 0; part < PARTS; part++) begin
-      value = value | (select[part] ? map[part] : '0);
-    end
-    return value;
-  endfunction
-
-  // Decoders are built as trees, one bit of the index a level, to keep them at 2N gates.
   function automatic logic [PARTS-1:0] part_bit(input logic [PART_W-1:0] part);
     logic [PARTS-1:0] decoded;
     decoded = '0;
@@ -116,23 +93,8 @@ module afs_seam
     return decoded;
   endfunction
 
-  function automatic logic [LABELS-1:0] label_bit(input logic [LABEL_W-1:0] label);
-    logic [LABELS-1:0] decoded;
-    decoded = '0;
-    decoded[0] = 1'b1;
-    for (int level = 0; level < LABEL_W; level++) begin
-      for (int node = (1 << level) - 1; node >= 0; node--) begin
-        logic parent;
-        parent = decoded[node];
-        decoded[2 * node + 1] = parent & label[LABEL_W - 1 - level];
-        decoded[2 * node] = parent & !label[LABEL_W - 1 - level];
-      end
-    end
-    return decoded;
-  endfunction
-
-  // Sums are added as a conditional sum of four 8-bit segments, each upper segment computed for
-  // both carries, to keep the accumulator loop within one cycle at the slow corner.
+  // Sums are added as four 8-bit segments, each upper one formed for both carries, so that the
+  // accumulator loop stays within one cycle at the slow corner.
   function automatic logic [31:0] add_split(input logic [31:0] first, input logic [31:0] second);
     logic [3:0][8:0] sum_no_carry;
     logic [3:0][8:0] sum_carry;
@@ -166,185 +128,49 @@ module afs_seam
 
   // STATE
 
-  phase_t                             phase;
-  logic [1:0]                         join_index;
-  logic [1:0]                         settle_count;
-  logic [STRIPES-1:0]                 armed;
-  logic                               last_row;
-  logic                               free_pulse;
+  phase_t                       phase;
+  logic                         last_row;
+  logic [STRIPES-2:0]           join_todo;
+  logic                         free_pulse;
+  logic                         last_free;
 
-  logic [PARTS-1:0][PART_W-1:0]       group_map;
+  logic [PARTS-1:0][PART_W-1:0] group_map;
+  logic [PARTS-1:0]             solo;          // the part is alone in its group
+  logic [PARTS-1:0]             remaining;     // closing parts whose group is not drained yet
 
-  logic [STRIPES-1:0][1:0]            union_count;
-  logic [STRIPES-1:0][1:0][LABEL_W-1:0] union_buffer_loser;
-  logic [STRIPES-1:0][1:0][LABEL_W-1:0] union_buffer_root;
-  logic [1:0]                         union_turn;
+  logic                         read_drop;     // union steps
+  logic                         read_keep;
+  logic                         write_valid;
+  logic [PART_W-1:0]            op_keep;
+  logic [PART_W-1:0]            op_drop;
+  logic                         op_leave;      // op_drop is a loser and leaves
+  logic                         drop_solo;
+  logic [PART_W-1:0]            write_keep;
+  logic [PART_W-1:0]            write_drop;
+  logic                         write_leave;
+  logic [PART_W-1:0]            keep_group;
+  logic [PART_W-1:0]            key;           // group compared against the map
 
-  logic                               op_valid;
-  logic [PART_W-1:0]                  op_keep;      // survivor side of the union
-  logic [PART_W-1:0]                  op_drop;      // side whose group is rewritten
-  logic                               op_leave;     // op_drop is a loser and leaves
-  logic                               read_valid;
-  logic [PART_W-1:0]                  read_keep;
-  logic [PART_W-1:0]                  read_drop;
-  logic                               read_leave;
-  logic [PART_W-1:0]                  keep_raw;
-  logic [PART_W-1:0]                  drop_raw;
-  logic                               write_valid;
-  logic [PART_W-1:0]                  write_match;
-  logic [PART_W-1:0]                  write_group;
-  logic                               previous_valid;
-  logic [PART_W-1:0]                  previous_match;
-  logic [PART_W-1:0]                  previous_group;
+  logic [PART_W-1:0]            target;        // open member that takes the fold
+  logic                         rename;
+  logic                         fold_block;
+  logic                         fold_taken;
 
-  logic [PARTS-1:0]                   scan;
-  logic [PARTS-1:0]                   remaining;
-  logic                               select_valid;
-  logic [PART_W-1:0]                  select_part;
-  logic                               member_valid;
-  logic [PART_W-1:0]                  member_part;
-  logic [PART_W-1:0]                  member_group;
-  logic                               decide_valid;
-  logic                               decide_live;
-  logic [PARTS-1:0]                   decide_match;
+  // UNION AND JOIN REQUESTS
 
-  logic                               group_active;
-  logic [PARTS-1:0]                   drain_set;
-  logic [PARTS-1:0]                   rename_set;
-  logic                               rename_now;
-  logic                               group_fold;
-
-  logic [2:0]                         tag_valid;
-  logic [2:0][1:0]                    tag_stripe;
-  logic [2:0]                         tag_fold;
-  logic [2:0]                         tag_last;
-  logic [2:0][PART_W-1:0]             tag_target;
-  logic [LABEL_W-1:0]                 drain_label_q;
-
-  logic                               accumulate_open;
-  stats_t                             accumulate;
-
-  stats_t [FOLD_DEPTH-1:0]            fold_entry_data;
-  logic [FOLD_DEPTH-1:0][PART_W-1:0]  fold_entry_target;
-  logic                               fold_write;
-  logic                               fold_read;
-  logic [1:0]                         fold_count;
-
-  logic [PART_W-1:0]                  scan_part;
-  logic                               scan_any;
-  logic                               member_live;
-  logic [PARTS-1:0]                   remaining_next;
-  logic [PARTS-1:0]                   member_closing;
-  logic [PARTS-1:0]                   member_open;
-  logic                               member_accept;
-  logic                               select_advance;
-  logic [PART_W-1:0]                  drain_part;
-  logic                               drain_single;
-  logic [1:0]                         drain_count;
-  logic                               fold_room;
-  logic                               drain_issue;
-  logic                               group_load;
-
-  // GROUP MAP READ AND MATCH
-
-  logic [PARTS-1:0]                   live_all;
-  logic [PARTS-1:0]                   closing_all;
-  logic [PARTS-1:0]                   open_all;
-  logic [PART_W-1:0]                  read_index;
-  logic [PART_W-1:0]                  read_keep_raw;
-  logic [PART_W-1:0]                  read_drop_raw;
-  logic [PART_W-1:0]                  keep_group;
-  logic [PART_W-1:0]                  drop_group;
-  logic [PART_W-1:0]                  compare_group;
-  logic [PARTS-1:0]                   match;
-
-  assign live_all = live_mask;
-  assign closing_all = closing_mask;
-  assign open_all = live_all & ~closing_all;
-
-  assign read_index = (phase == CLOSE) ? select_part : op_keep;
-  assign read_keep_raw = read_group(group_map, part_bit(read_index));
-  assign read_drop_raw = read_group(group_map, part_bit(op_drop));
-
-  // The raw reads miss the two rewrites still in flight, so they are corrected in order, the
-  // older one first.
-  always_comb begin
-    keep_group = (previous_valid && keep_raw == previous_match) ? previous_group : keep_raw;
-    keep_group = (write_valid && keep_group == write_match) ? write_group : keep_group;
-    drop_group = (previous_valid && drop_raw == previous_match) ? previous_group : drop_raw;
-    drop_group = (write_valid && drop_group == write_match) ? write_group : drop_group;
-  end
-
-  assign compare_group = write_valid ? write_match : member_group;
-
-  always_comb begin
-    for (int part = 0; part < PARTS; part++) begin
-      match[part] = (group_map[part] == compare_group);
-    end
-  end
-
-  // UNION BUFFERS
-
-  logic [STRIPES-1:0]                 union_waiting;
-  logic [STRIPES-1:0]                 union_grant;
-  logic [1:0]                         grant_stripe;
-  logic                               grant_any;
-
-  always_comb begin
-    for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      union_waiting[stripe] = (union_count[stripe] != 2'd0);
-      union_ready[stripe] = (union_count[stripe] != 2'd2);
-    end
-  end
-
-  always_comb begin
-    grant_any = 1'b0;
-    grant_stripe = union_turn;
-    for (int offset = STRIPES - 1; offset >= 0; offset--) begin
-      if (union_waiting[2'(union_turn + 2'(offset))]) begin
-        grant_any = 1'b1;
-        grant_stripe = 2'(union_turn + 2'(offset));
-      end
-    end
-  end
-
-  always_comb begin
-    union_grant = '0;
-    if (phase == IDLE && grant_any) begin
-      union_grant[grant_stripe] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      union_count <= '0;
-      union_turn <= '0;
-    end else begin
-      for (int stripe = 0; stripe < STRIPES; stripe++) begin
-        if (union_grant[stripe]) begin
-          union_buffer_loser[stripe][0] <= union_buffer_loser[stripe][1];
-          union_buffer_root[stripe][0] <= union_buffer_root[stripe][1];
-        end
-        if (union_valid[stripe] && union_ready[stripe]) begin
-          if (union_count[stripe] == 2'd0 || (union_count[stripe] == 2'd1 && union_grant[stripe])) begin
-            union_buffer_loser[stripe][0] <= union_loser[stripe];
-            union_buffer_root[stripe][0] <= union_root[stripe];
-          end else begin
-            union_buffer_loser[stripe][1] <= union_loser[stripe];
-            union_buffer_root[stripe][1] <= union_root[stripe];
-          end
-        end
-        union_count[stripe] <= union_count[stripe] + 2'(union_valid[stripe] && union_ready[stripe]) - 2'(union_grant[stripe]);
-      end
-      if (grant_any && phase == IDLE) begin
-        union_turn <= grant_stripe + 2'd1;
-      end
-    end
-  end
-
-  // SEAM JOINS
-
-  logic [STRIPES-2:0]                 seam_join;
+  logic [STRIPES-2:0]           seam_join;
+  logic                         blank_start;
+  logic [STRIPES-1:0]              held_valid;
+  logic [STRIPES-1:0][LABEL_W-1:0] held_loser;
+  logic [STRIPES-1:0][LABEL_W-1:0] held_root;
+  logic                         grant_any;
+  logic [1:0]                   grant_stripe;
+  logic                         held_solo;
+  logic [1:0]                   join_index;
+  logic                         union_skip;
+  logic                         union_start;
+  logic                         join_start;
+  logic                         op_idle;
 
   always_comb begin
     for (int seam = 0; seam < STRIPES - 1; seam++) begin
@@ -356,317 +182,382 @@ module afs_seam
     end
   end
 
-  // REWRITE PIPELINE
+  always_comb begin
+    grant_any = 1'b0;
+    grant_stripe = '0;
+    for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
+      if (held_valid[stripe]) begin
+        grant_any = 1'b1;
+        grant_stripe = 2'(stripe);
+      end
+    end
+    held_solo = |(part_bit({grant_stripe, held_loser[grant_stripe]}) & solo);
+  end
+
+  assign union_ready = ~held_valid;
+
+  always_ff @(posedge clk) begin
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      if (datapath_reset) begin
+        held_valid[stripe] <= 1'b0;
+      end else if (union_valid[stripe] && union_ready[stripe]) begin
+        held_valid[stripe] <= 1'b1;
+      end else if ((union_skip || union_start) && grant_stripe == 2'(stripe)) begin
+        held_valid[stripe] <= 1'b0;
+      end
+      if (union_valid[stripe] && union_ready[stripe]) begin
+        held_loser[stripe] <= union_loser[stripe];
+        held_root[stripe] <= union_root[stripe];
+      end
+    end
+  end
+
+  assign op_idle = !read_drop && !read_keep && !write_valid;
+  assign blank_start = phase == IDLE && (&blank_ready) && !(|union_valid) && !(|held_valid) && op_idle;
+  assign join_index = join_todo[0] ? 2'd0 : (join_todo[1] ? 2'd1 : 2'd2);
+
+  // A loser alone in its group leaves nothing to rename, so its union ends here, one a cycle.
+  // The solo flags are read only while no union is writing them. Any other union enters while the
+  // one before reads its keep side, so one starts every two cycles.
+  assign union_skip = phase == IDLE && grant_any && held_solo && !read_keep && !write_valid;
+  assign union_start = phase == IDLE && grant_any && !held_solo && !read_drop;
+  assign join_start = phase == JOIN && !read_drop && (|join_todo);
+
+  // PART SEARCH
+
+  logic [PARTS-1:0]             closing_parts;
+  logic [PARTS-1:0]             open_parts;
+  logic [PARTS-1:0]             match;
+  logic [PARTS-1:0]             search;
+  logic                         search_found;
+  logic [PART_W-1:0]            search_part;
+  logic                         any_open;
+  logic [PARTS-1:0]             read_select;
+  logic [PART_W-1:0]            drain_part;
+  logic [3:0]                   tag_drain;     // drain request, data, capture, sum
+  logic [3:0]                   tag_first;
+  logic [PART_W-1:0]            seek_floor;
+  logic                         floor_valid;
+  logic [PART_W-1:0]            floor;
+
+  // Parts are drained in rising order, so a search only looks above the last part it drained and
+  // nothing has to be cleared from the remaining set on the way. A group is drained only once, so
+  // its members are taken from the closing mask, and they leave the remaining set together.
+  assign closing_parts = closing_mask;
+  assign open_parts = live_mask & ~closing_mask;
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      logic above;
+      above = !floor_valid || PART_W'(part) > floor;
+      match[part] = group_map[part] == key;
+      search[part] = (phase == ALONE && remaining[part] && solo[part] && above)
+                  || (phase == SEEK && remaining[part] && !solo[part] && above)
+                  || (phase == MEMBER && closing_parts[part] && match[part] && above)
+                  || (phase == TARGET && match[part] && open_parts[part]);
+    end
+  end
+
+  assign {search_found, search_part} = lowest_part(search);
+  assign any_open = |(match & open_parts);
+
+  // MAP READ
+
+  logic [PART_W-1:0]            read_index;
+  logic [PART_W-1:0]            read_group;
+  logic                         read_solo;
+  logic                         read_renamed;
+
+  always_comb begin
+    if (read_drop) begin
+      read_index = op_drop;
+    end else if (read_keep) begin
+      read_index = op_keep;
+    end else begin
+      read_index = drain_part;
+    end
+    read_select = part_bit(read_index);
+    read_group = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      read_group = read_group | (read_select[part] ? group_map[part] : '0);
+    end
+    read_solo = |(read_select & solo);
+    read_renamed = write_valid && |(read_select & match);
+  end
+
+  // CLOSING STEPS
+
+  logic seek_issue;
+  logic drain_issue;
+  logic region_end;
+
+  // Parts alone in their group are drained first, then the groups. A new group waits while the
+  // accumulator still holds the sum for the last fold.
+  assign seek_issue = (phase == ALONE && search_found) || (phase == SEEK && search_found && !fold_block && !rename);
+  assign drain_issue = seek_issue || (phase == MEMBER && search_found);
+  assign region_end = phase == MEMBER && !search_found && !any_open;
+
+  // UNION PIPELINE
+
+  logic [PART_W-1:0] write_group;
+  logic [PART_W-1:0] union_group;
+
+  // A loser whose own id names the group hands the group to the survivor's id.
+  assign union_group = (write_leave && keep_group == write_drop) ? write_keep : keep_group;
+  assign write_group = write_valid ? union_group : target;
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
-      op_valid <= 1'b0;
-      read_valid <= 1'b0;
+      read_drop <= 1'b0;
+      read_keep <= 1'b0;
       write_valid <= 1'b0;
-      previous_valid <= 1'b0;
     end else begin
-      op_valid <= 1'b0;
-      if (phase == IDLE && grant_any) begin
-        op_valid <= 1'b1;
-        op_keep <= {grant_stripe, union_buffer_root[grant_stripe][0]};
-        op_drop <= {grant_stripe, union_buffer_loser[grant_stripe][0]};
-        op_leave <= 1'b1;
-      end
-      if (phase == JOIN) begin
-        op_valid <= seam_join[join_index];
-        op_keep <= {join_index, seam_last_label[join_index]};
-        op_drop <= {join_index + 2'd1, seam_first_label[join_index + 2'd1]};
-        op_leave <= 1'b0;
-      end
-
-      read_valid <= op_valid;
-      write_valid <= read_valid;
-      previous_valid <= write_valid;
+      read_drop <= union_start || join_start;
+      read_keep <= read_drop;
+      write_valid <= read_keep;
     end
-    read_keep <= op_keep;
-    read_drop <= op_drop;
-    read_leave <= op_leave;
-    keep_raw <= read_keep_raw;
-    drop_raw <= read_drop_raw;
-    previous_match <= write_match;
-    previous_group <= write_group;
-    write_match <= drop_group;
-    // A loser that still names its own group hands the group id to the survivor.
-    if (member_accept) begin
-      write_group <= lowest_part(member_open);
-    end else if (read_valid) begin
-      write_group <= (read_leave && keep_group == read_drop) ? read_keep : keep_group;
+
+    if (union_start) begin
+      op_keep <= {grant_stripe, held_root[grant_stripe]};
+      op_drop <= {grant_stripe, held_loser[grant_stripe]};
+      op_leave <= 1'b1;
+    end else if (join_start) begin
+      op_keep <= {join_index, seam_last_label[join_index]};
+      op_drop <= {join_index + 2'd1, seam_first_label[join_index + 2'd1]};
+      op_leave <= 1'b0;
+    end
+
+    // The drop side is read while the union before is written, so its rename is forwarded.
+    if (read_drop) begin
+      key <= read_renamed ? write_group : read_group;
+      drop_solo <= read_solo && !read_renamed;
+    end else if (phase == LOAD) begin
+      key <= read_group;
+    end
+
+    if (read_keep) begin
+      keep_group <= read_group;
+      write_keep <= op_keep;
+      write_drop <= op_drop;
+      write_leave <= op_leave;
     end
   end
 
-  // CLOSING SELECTION
+  // MAP WRITE
 
-  assign scan_part = lowest_part(scan);
-  assign scan_any = (phase == CLOSE) && (|scan);
-
-  assign remaining_next = remaining & ~(member_accept ? member_closing : '0);
-
-  // The selected part is looked up before and inside the accepted group separately, so that the
-  // accept decision only gates the last AND.
-  logic [PARTS-1:0] select_bit;
-  logic             select_remaining;
-  logic             select_closing;
-
-  assign select_bit = part_bit(select_part);
-  assign select_remaining = |(remaining & select_bit);
-  assign select_closing = |(member_closing & select_bit);
-  assign member_closing = decide_match & remaining;
-  assign member_open = decide_match & open_all;
-
-  assign drain_part = lowest_part(drain_set);
-  assign drain_count = count_parts(drain_set);
-  // A fold drain is issued only when the queue can take its data without any pop, because the data
-  // arrives two cycles after the request and cannot be held back.
-  assign fold_room = (3'(fold_count) + 3'(tag_valid[0] && tag_fold[0]) + 3'(tag_valid[1] && tag_fold[1]) + 3'(tag_valid[2] && tag_fold[2])) < 3'(FOLD_DEPTH);
-  assign drain_issue = group_active && (!group_fold || fold_room);
-  // The match vector, the live flags and drain_single are kept in registers so that the stall
-  // decision, which fans out to every part vector, starts from flops.
-  assign group_load = !group_active || (drain_single && drain_issue);
-
-  assign member_accept = decide_valid && decide_live && group_load;
-  assign select_advance = !decide_valid || !decide_live || group_load;
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      select_valid <= 1'b0;
-      member_valid <= 1'b0;
-      decide_valid <= 1'b0;
-    end else if (select_advance) begin
-      select_valid <= scan_any;
-      member_valid <= select_valid;
-      decide_valid <= member_valid;
-    end
-  end
-
-  // The part vectors carry no reset because the phase and valid flags qualify every use of them.
-  always_ff @(posedge clk) begin
-    if (phase == JOIN_WAIT) begin
-      scan <= closing_all;
-      remaining <= closing_all;
-    end else begin
-      if (select_advance && scan_any) begin
-        scan <= scan & ~part_bit(scan_part) & ~(member_accept ? member_closing : '0);
-      end else begin
-        scan <= scan & ~(member_accept ? member_closing : '0);
-      end
-      remaining <= remaining_next;
-    end
-
-    if (select_advance) begin
-      select_part <= scan_part;
-      member_part <= select_part;
-      member_group <= read_keep_raw;
-      member_live <= select_remaining && !(member_accept && select_closing);
-      decide_match <= match;
-      decide_live <= member_live && !(member_accept && |(member_closing & part_bit(member_part)));
-    end
-  end
-
-  // GROUP DRAIN
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      group_active <= 1'b0;
-      rename_now <= 1'b0;
-    end else begin
-      rename_now <= member_accept && (|member_open);
-      if (member_accept) begin
-        group_active <= 1'b1;
-      end else if (drain_issue && drain_single) begin
-        group_active <= 1'b0;
-      end
-    end
-    if (member_accept) begin
-      drain_single <= (count_parts(member_closing) == 2'd1);
-    end else if (drain_issue) begin
-      drain_single <= (drain_count == 2'd2);
-    end
-    if (member_accept) begin
-      drain_set <= member_closing;
-      rename_set <= member_open;
-      group_fold <= |member_open;
-    end else if (drain_issue) begin
-      drain_set <= drain_set & ~part_bit(drain_part);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      drain_valid <= '0;
-      tag_valid <= '0;
-    end else begin
-      for (int stripe = 0; stripe < STRIPES; stripe++) begin
-        drain_valid[stripe] <= drain_issue && (drain_part[PART_W-1:LABEL_W] == 2'(stripe));
-      end
-      tag_valid <= {tag_valid[1:0], drain_issue};
-    end
-    drain_label_q <= drain_part[LABEL_W-1:0];
-    tag_stripe <= {tag_stripe[1:0], drain_part[PART_W-1:LABEL_W]};
-    tag_fold <= {tag_fold[1:0], group_fold};
-    tag_last <= {tag_last[1:0], drain_single};
-    tag_target <= {tag_target[1:0], write_group};
-  end
+  // Each stripe has its own write bus, which carries the allocated label's own id in the row and
+  // the union or fold group in blanking. The two never meet, because union events, joins and
+  // renames all come after the last cell of the row, so the map needs one 2:1 select per bit.
+  logic [STRIPES-1:0][LABELS-1:0] alloc_hit;
+  logic [STRIPES-1:0][PART_W-1:0] write_bus;
+  logic [PARTS-1:0]               write_enable;
+  logic [PARTS-1:0]               solo_clear;
 
   always_comb begin
     for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      drain_label[stripe] = drain_label_q;
+      alloc_hit[stripe] = alloc_valid[stripe] ? (LABELS'(1) << alloc_label[stripe]) : '0;
+      write_bus[stripe] = alloc_valid[stripe] ? {2'(stripe), alloc_label[stripe]} : write_group;
     end
-  end
-
-  // REGION ACCUMULATOR
-
-  logic                               arrive_valid;
-  stats_t                             arrive_data;
-  logic                               fold_push;
-  logic                               fold_pop;
-
-  assign arrive_valid = tag_valid[2] && drain_data_valid[tag_stripe[2]];
-  assign arrive_data = drain_data[tag_stripe[2]];
-  assign fold_push = arrive_valid && tag_fold[2];
-
-  // Drain data is registered before the accumulator because it crosses from the lanes.
-  // The region is presented straight from the accumulator, which the next group overwrites one
-  // cycle later.
-  logic   capture_valid;
-  logic   capture_last;
-  stats_t capture_data;
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      capture_valid <= 1'b0;
-      accumulate_open <= 1'b0;
-      region_valid <= 1'b0;
-    end else begin
-      capture_valid <= arrive_valid && !tag_fold[2];
-      region_valid <= capture_valid && capture_last;
-      if (capture_valid) begin
-        accumulate_open <= !capture_last;
-      end
-    end
-    capture_last <= tag_last[2];
-    capture_data <= arrive_data;
-    if (capture_valid) begin
-      accumulate <= accumulate_open ? merge_stats(accumulate, capture_data) : capture_data;
-    end
-  end
-
-  assign region_stats = accumulate;
-
-  // FOLD QUEUE
-
-  assign fold_pop = |(fold_valid & fold_ready);
-
-  always_comb begin
-    for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      fold_valid[stripe] = (fold_count != 2'd0) && (fold_entry_target[fold_read][PART_W-1:LABEL_W] == 2'(stripe));
-      fold_label[stripe] = fold_entry_target[fold_read][LABEL_W-1:0];
-      fold_data[stripe] = fold_entry_data[fold_read];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (datapath_reset) begin
-      fold_write <= 1'b0;
-      fold_read <= 1'b0;
-      fold_count <= '0;
-    end else begin
-      if (fold_push) begin
-        fold_write <= !fold_write;
-      end
-      if (fold_pop) begin
-        fold_read <= !fold_read;
-      end
-      fold_count <= fold_count + 2'(fold_push) - 2'(fold_pop);
-    end
-    if (fold_push) begin
-      fold_entry_data[fold_write] <= arrive_data;
-      fold_entry_target[fold_write] <= tag_target[2];
-    end
-  end
-
-  // GROUP MAP WRITE
-
-  // The closing rename reuses write_group, which holds the fold target while a group drains.
-  logic [STRIPES-1:0][LABELS-1:0]     alloc_hit;
-
-  always_comb begin
-    for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      alloc_hit[stripe] = alloc_valid[stripe] ? label_bit(alloc_label[stripe]) : '0;
+    for (int part = 0; part < PARTS; part++) begin
+      write_enable[part] = alloc_hit[part / LABELS][part % LABELS] || (match[part] && (write_valid || (rename && open_parts[part])));
+      solo_clear[part] = (write_valid && match[part]) || (read_keep && read_select[part] && !(op_leave && drop_solo));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
+      if (write_enable[part]) begin
+        group_map[part] <= write_bus[part / LABELS];
+      end
       if (alloc_hit[part / LABELS][part % LABELS]) begin
-        group_map[part] <= PART_W'(part);
-      end else if ((rename_now && rename_set[part]) || (write_valid && match[part])) begin
-        group_map[part] <= write_group;
+        solo[part] <= 1'b1;
+      end else if (solo_clear[part]) begin
+        solo[part] <= 1'b0;
+      end
+    end
+  end
+
+  // CLOSING STATE
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE) begin
+      remaining <= closing_mask;
+    end else if (phase == MEMBER) begin
+      remaining <= remaining & ~match;
+    end
+
+    if (phase == IDLE || (phase == ALONE && !search_found)) begin
+      floor_valid <= 1'b0;
+    end else if (seek_issue) begin
+      floor_valid <= 1'b1;
+    end
+    if (seek_issue) begin
+      seek_floor <= search_part;
+    end
+    if (drain_issue) begin
+      floor <= search_part;
+    end else if (phase != MEMBER || !search_found) begin
+      floor <= seek_floor;
+    end
+    if (phase == TARGET) begin
+      target <= search_part;
+    end
+  end
+
+  // DRAIN REQUESTS
+
+  logic [3:0] tag_last;
+  logic [3:0] tag_end;
+
+  always_ff @(posedge clk) begin
+    if (datapath_reset) begin
+      drain_valid <= '0;
+      tag_drain <= '0;
+      tag_end <= '0;
+    end else begin
+      for (int stripe = 0; stripe < STRIPES; stripe++) begin
+        drain_valid[stripe] <= drain_issue && search_part[PART_W-1:LABEL_W] == 2'(stripe);
+      end
+      tag_drain <= {tag_drain[2:0], drain_issue};
+      tag_end <= {tag_end[2:0], region_end};
+    end
+    if (drain_issue) begin
+      drain_part <= search_part;
+    end
+    tag_first <= {tag_first[2:0], phase == ALONE || phase == SEEK};
+    tag_last <= {tag_last[2:0], phase == ALONE};
+  end
+
+  always_comb begin
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      drain_label[stripe] = drain_part[LABEL_W-1:0];
+    end
+  end
+
+  // REGION ACCUMULATOR
+
+  stats_t arrive_data;
+  stats_t capture_data;
+  stats_t accumulate;
+
+  always_comb begin
+    arrive_data = '0;
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      arrive_data = arrive_data | (drain_data_valid[stripe] ? drain_data[stripe] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_reset) begin
+      region_valid <= 1'b0;
+    end else begin
+      region_valid <= (tag_drain[3] && tag_last[3]) || tag_end[3];
+    end
+    // Drain data is registered once it is selected, because it comes from the far side of the lanes.
+    capture_data <= arrive_data;
+    if (tag_drain[3]) begin
+      accumulate <= tag_first[3] ? capture_data : merge_stats(accumulate, capture_data);
+    end
+  end
+
+  assign region_stats = accumulate;
+
+  // SEAM FOLD
+
+  logic fold_accept;
+
+  assign fold_accept = |(fold_valid & fold_ready);
+
+  // The sum is complete once no drain of the group is in flight, and no new group drains before the fold is taken.
+  always_comb begin
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      fold_valid[stripe] = fold_block && !rename && !(|tag_drain) && target[PART_W-1:LABEL_W] == 2'(stripe);
+      fold_label[stripe] = target[LABEL_W-1:0];
+      fold_data[stripe] = accumulate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_reset) begin
+      rename <= 1'b0;
+      fold_block <= 1'b0;
+      fold_taken <= 1'b0;
+    end else begin
+      rename <= phase == TARGET;
+      fold_taken <= fold_accept;
+      if (fold_accept) begin
+        fold_block <= 1'b0;
+      end else if (phase == TARGET) begin
+        fold_block <= 1'b1;
       end
     end
   end
 
   // BLANKING SEQUENCE
 
-  logic                               close_quiet;
-  logic                               blank_start;
+  logic close_quiet;
 
-  assign close_quiet = !scan_any && !select_valid && !member_valid && !decide_valid && !group_active && !(|tag_valid) && !capture_valid && (fold_count == 2'd0);
-  assign blank_start = (&blank_ready) && (&armed) && !(|union_valid) && !(|union_waiting) && !op_valid && !read_valid && !write_valid;
+  // The free waits until fold_busy can show the last fold, which rises the cycle after it is taken.
+  assign close_quiet = !(|tag_drain[1:0]) && !(|tag_end[1:0]) && !fold_block && !fold_taken && !(|fold_busy);
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
       phase <= IDLE;
-      join_index <= '0;
-      settle_count <= '0;
-      armed <= '1;
+      join_todo <= '0;
       last_row <= 1'b0;
       free_pulse <= 1'b0;
+      last_free <= 1'b0;
+      frame_regions_done <= 1'b0;
     end else begin
       free_pulse <= 1'b0;
-      for (int stripe = 0; stripe < STRIPES; stripe++) begin
-        if (!blank_ready[stripe]) begin
-          armed[stripe] <= 1'b1;
-        end
+      // The last region of the frame can leave up to two cycles after the free.
+      last_free <= free_pulse && last_row;
+      frame_regions_done <= last_free;
+
+      if (join_start) begin
+        join_todo[join_index] <= 1'b0;
       end
 
       case (phase)
         IDLE: begin
           if (blank_start) begin
-            phase <= JOIN;
-            join_index <= '0;
+            phase <= (|seam_join) ? JOIN : ALONE;
+            join_todo <= seam_join;
             last_row <= |blank_last_row;
           end
         end
         JOIN: begin
-          join_index <= join_index + 2'd1;
-          if (join_index == 2'(STRIPES - 2)) begin
-            phase <= JOIN_WAIT;
+          if (!(|join_todo) && !read_drop && !read_keep) begin
+            phase <= ALONE;
           end
         end
-        JOIN_WAIT: begin
-          if (!op_valid && !read_valid && !write_valid) begin
-            phase <= CLOSE;
+        ALONE: begin
+          if (!search_found) begin
+            phase <= SEEK;
           end
         end
-        CLOSE: begin
+        SEEK: begin
+          if (seek_issue) begin
+            phase <= LOAD;
+          end else if (!search_found) begin
+            phase <= WAIT;
+          end
+        end
+        LOAD: begin
+          phase <= MEMBER;
+        end
+        MEMBER: begin
+          if (!search_found) begin
+            phase <= any_open ? TARGET : SEEK;
+          end
+        end
+        TARGET: begin
+          phase <= SEEK;
+        end
+        WAIT: begin
           if (close_quiet) begin
-            phase <= SETTLE;
-            settle_count <= 2'd2;
-          end
-        end
-        SETTLE: begin
-          // Hold off the free until fold_busy has had time to rise for the last fold taken.
-          if (settle_count != 2'd0) begin
-            settle_count <= settle_count - 2'd1;
-          end else if (!(|fold_busy)) begin
-            phase <= IDLE;
+            phase <= RELEASE;
             free_pulse <= 1'b1;
-            armed <= '0;
           end
         end
         default: begin
@@ -681,6 +572,5 @@ module afs_seam
   assign free_valid = {STRIPES{free_pulse}};
   assign free_mask = closing_mask;
   assign row_done = free_pulse;
-  assign frame_regions_done = free_pulse && last_row;
 
 endmodule
