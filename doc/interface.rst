@@ -535,7 +535,8 @@ the write that sets it to the cycle before the acknowledge of the write that
 clears it. It resets the input, the labelers, the seam unit, the divider, the
 tracker's slots and the writing side of the region list. It keeps the registers,
 the sensor codes, the readable bank, and an AF result that is already offered,
-together with the list of that frame waiting for the swap.
+together with the list of that frame waiting for the swap. The datapath enters and
+leaves either reset one cycle after the ports.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1

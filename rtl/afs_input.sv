@@ -43,6 +43,7 @@ module afs_input
   logic [ROW_W-1:0]    last_row;
   logic                row_wait;       // row ended, blanking work not done
   logic                frame_pending;  // frame ended, AF result not taken
+  logic                result_taken;   // af_taken of the cycle before
 
   logic                accept;
   logic                take;
@@ -58,7 +59,12 @@ module afs_input
   logic [ROW_W-1:0]    row_next;
   logic                row_wait_next;
   logic                frame_pending_next;
-  logic                expect_frame_first;
+  logic                row_wait_idle;
+  logic                frame_pending_idle;
+  logic                ready_idle;
+  logic                row_wait_take;
+  logic                frame_pending_take;
+  logic                ready_take;
 
   // ACCEPT AND CLASSIFY
   assign pd_ready_o = ready & ~rst;
@@ -125,20 +131,32 @@ module afs_input
 
   // READY
   // Ready is decided a cycle ahead from the position counters, so a beat that is accepted
-  // is never held and no second buffer entry is needed.
-  assign row_wait_next = row_wait ? ~row_done : take & last_column;
-  assign frame_pending_next = frame_pending ? ~af_taken : take & frame_last;
-  assign expect_frame_first = (column_next == '0) & (row_next == '0);
+  // is never held and no second buffer entry is needed. Take arrives late from pd_valid_i,
+  // so both outcomes are formed from flops and take only selects one.
+  assign row_wait_idle = row_wait & ~row_done;
+  assign frame_pending_idle = frame_pending & ~result_taken;
+  assign ready_idle = ~row_wait_idle & ~(frame_first & (frame_pending_idle | ~frame_ready));
 
+  assign row_wait_take = row_wait ? ~row_done : last_column;
+  assign frame_pending_take = frame_pending ? ~result_taken : frame_last;
+  assign ready_take = ~row_wait_take & ~(frame_last & (frame_pending_take | ~frame_ready));
+
+  assign row_wait_next = take ? row_wait_take : row_wait_idle;
+  assign frame_pending_next = take ? frame_pending_take : frame_pending_idle;
+
+  // The handshake is used a cycle late. frame_ready rises only in the cycle after it, when
+  // the banks have swapped, so the next frame's first beat is not delayed.
   always_ff @(posedge clk) begin
     if (rst) begin
       row_wait <= 1'b0;
       frame_pending <= 1'b0;
+      result_taken <= 1'b0;
       ready <= 1'b0;
     end else begin
       row_wait <= row_wait_next;
       frame_pending <= frame_pending_next;
-      ready <= ~row_wait_next & ~(expect_frame_first & (frame_pending_next | ~frame_ready));
+      result_taken <= af_taken;
+      ready <= take ? ready_take : ready_idle;
     end
   end
 

@@ -38,6 +38,7 @@ module afs_region_list
   logic [8:0]          write_record;
   logic [RECORD_W-1:0] write_word;
   logic                swap;
+  logic                swapped;        // swap of the cycle before
   logic [RECORD_W-1:0] record;
 
   always_comb begin
@@ -55,13 +56,30 @@ module afs_region_list
 
   assign swap = af_taken && waiting;
 
-  // A soft reset keeps a finished list whose AF result is still pending, so that the swap at
-  // af_taken still pairs that list with its result.
+  // BANK SWAP
+  // The readable side swaps on af_taken itself because register reads see the new bank from
+  // the cycle after the handshake. The write side is cleared a cycle later to keep the late
+  // af_taken out of its logic, and no region can arrive in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       readable_bank <= 1'b0;
       readable_count <= '0;
       readable_frame <= '0;
+      swapped <= 1'b0;
+    end else begin
+      swapped <= swap;
+      if (swap) begin
+        readable_bank <= !readable_bank;
+        readable_count <= write_count;
+        readable_frame <= frame_number;
+      end
+    end
+  end
+
+  // A soft reset keeps a finished list whose AF result is still pending, so that the swap at
+  // af_taken still pairs that list with its result.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       write_count <= '0;
       waiting <= 1'b0;
       write_valid <= 1'b0;
@@ -69,10 +87,7 @@ module afs_region_list
     end else begin
       write_valid <= 1'b0;
       list_overflow_pulse <= 1'b0;
-      if (swap) begin
-        readable_bank <= !readable_bank;
-        readable_count <= write_count;
-        readable_frame <= frame_number;
+      if (swapped) begin
         write_count <= '0;
         waiting <= 1'b0;
       end else if (soft_reset) begin
@@ -97,7 +112,7 @@ module afs_region_list
     write_word <= record;
   end
 
-  assign frame_ready = !waiting;
+  assign frame_ready = !waiting || swapped;
   assign list_info = {readable_count, readable_bank, readable_frame};
 
   // READ SIDE

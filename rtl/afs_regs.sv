@@ -70,6 +70,7 @@ module afs_regs
   logic [2:0]  overflow_cells;
   logic [16:0] overflow_sum;
   logic [31:0] frame_count;
+  logic [31:0] frame_count_ahead;    // frame_count + 1
 
   // REQUEST CAPTURE
   assign start = reg_req_i & ~busy;
@@ -176,11 +177,18 @@ module afs_regs
   end
 
   // FRAME COUNT
+  // af_taken arrives late from af_ready_i, so it only selects a count prepared in a register.
+  // That register has no enable because synthesis would otherwise make af_taken the carry-in,
+  // and it may lag the count by a cycle because af_valid_o is low after every handshake.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_count <= '0;
-    end else if (af_taken) begin
-      frame_count <= frame_count + 1'b1;
+      frame_count_ahead <= 32'd1;
+    end else begin
+      if (af_taken) begin
+        frame_count <= frame_count_ahead;
+      end
+      frame_count_ahead <= frame_count + 1'b1;
     end
   end
 

@@ -40,6 +40,8 @@ module afs_top
   logic rst_sync_n;
   logic rst;
   logic soft_reset;
+  logic input_reset;
+  logic rst_delayed;
   logic datapath_reset;
 
   // INPUT TO LANES
@@ -73,6 +75,7 @@ module afs_top
   logic [STRIPES-1:0]                 alloc_valid;
   logic [STRIPES-1:0][LABEL_W-1:0]    alloc_label;
   logic [STRIPES-1:0]                 overflow_pulse;
+  logic [STRIPES-1:0]                 overflow_counted;
   logic [STRIPES-1:0]                 drain_valid;
   logic [STRIPES-1:0][LABEL_W-1:0]    drain_label;
   logic [STRIPES-1:0]                 drain_data_valid;
@@ -125,12 +128,21 @@ module afs_top
   );
 
   assign rst = ~rst_sync_n;
-  assign datapath_reset = rst | soft_reset;
+  assign input_reset = rst | soft_reset;
+
+  // DATAPATH RESET
+  // The ports, the registers, the input and the AF output register take the synchronized
+  // reset directly. Everything else takes these copies a cycle later, which keeps the port
+  // gating off the large reset tree. Only the synchronizer's last stage may fan out.
+  always_ff @(posedge clk) begin
+    rst_delayed <= rst;
+    datapath_reset <= input_reset;
+  end
 
   // INPUT
   afs_input u_input (
     .clk              (clk),
-    .rst              (datapath_reset),
+    .rst              (input_reset),
     .pd_valid_i       (pd_valid_i),
     .pd_ready_o       (pd_ready_o),
     .pd_cell_i        (pd_cell_i),
@@ -389,25 +401,26 @@ module afs_top
   afs_tracker #(
     .NUM_SLOTS (NUM_SLOTS)
   ) u_tracker (
-    .clk          (clk),
-    .rst          (rst),
-    .soft_reset   (soft_reset),
-    .scan_en      (scan_en),
-    .frame_config (frame_config),
-    .result_valid (result_valid),
-    .result       (result),
-    .frame_end    (frame_end),
-    .af_valid_o   (af_valid_o),
-    .af_ready_i   (af_ready_i),
-    .af_result_o  (af_result_o),
-    .af_taken     (af_taken),
-    .frame_number (frame_number)
+    .clk            (clk),
+    .rst            (rst),
+    .soft_reset     (soft_reset),
+    .datapath_reset (datapath_reset),
+    .scan_en        (scan_en),
+    .frame_config   (frame_config),
+    .result_valid   (result_valid),
+    .result         (result),
+    .frame_end      (frame_end),
+    .af_valid_o     (af_valid_o),
+    .af_ready_i     (af_ready_i),
+    .af_result_o    (af_result_o),
+    .af_taken       (af_taken),
+    .frame_number   (frame_number)
   );
 
   // REGION LIST
   afs_region_list u_region_list (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_delayed),
     .soft_reset          (soft_reset),
     .result_valid        (result_valid),
     .result              (result),
@@ -425,6 +438,10 @@ module afs_top
   );
 
   // REGISTERS
+  // The labelers run one cycle into the soft reset, so their overflow pulses are masked
+  // while the delayed reset is active. The count then matches a reset taken at once.
+  assign overflow_counted = overflow_pulse & ~{STRIPES{datapath_reset}};
+
   afs_regs u_regs (
     .clk                 (clk),
     .rst                 (rst),
@@ -437,7 +454,7 @@ module afs_top
     .soft_reset          (soft_reset),
     .register_config     (register_config),
     .flag_error_pulse    (flag_error_pulse),
-    .overflow_pulse      (overflow_pulse),
+    .overflow_pulse      (overflow_counted),
     .list_overflow_pulse (list_overflow_pulse),
     .af_taken            (af_taken),
     .list_info           (list_info),
@@ -460,7 +477,7 @@ module afs_top
 
   afs_sensor_sync u_sensor_sync (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_delayed),
     .sample_clk   (sample_clk),
     .temp_code    (temp_code),
     .droop_code   (droop_code),

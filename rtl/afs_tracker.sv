@@ -8,6 +8,7 @@ module afs_tracker
   input  logic               clk,
   input  logic               rst,
   input  logic               soft_reset,
+  input  logic               datapath_reset,   // rst | soft_reset, one cycle later
   input  logic               scan_en,
   input  config_t            frame_config,
 
@@ -42,13 +43,10 @@ module afs_tracker
 
   logic gated_clk;
   logic busy;
-  logic datapath_reset;
-
-  assign datapath_reset = rst || soft_reset;
 
   afs_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy || datapath_reset),
+    .enable      (busy || rst || datapath_reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -236,6 +234,7 @@ module afs_tracker
   logic [COUNT_W-1:0]    pick_count;
   logic [7:0]            frame_count;
   logic                  output_free;
+  logic                  result_load;
   logic                  af_valid;
   logic [95:0]           af_result;
   logic                  scan_better;
@@ -243,7 +242,10 @@ module afs_tracker
 
   assign slot_select = INDEX_W'(step_index);
 
-  assign output_free = !af_valid || af_ready_i;
+  // A new result waits for af_valid to drop rather than for the handshake, which keeps
+  // af_ready_i out of the next-state logic. No cycle is lost because the next frame cannot
+  // start while a result is pending.
+  assign output_free = !af_valid;
   assign scan_better = slot_valid[slot_select] && (slot_age[slot_select] == 4'd0) && (!pick_found || {slot_hits[slot_select], slot_track[slot_select].count} > {pick_hits, pick_count});
 
   always_comb begin
@@ -330,6 +332,8 @@ module afs_tracker
   // after either reset.
   logic [95:0] result_word;
 
+  assign result_load = step == OUTPUT && output_free && !soft_reset;
+
   always_comb begin
     result_word = '0;
     if (pick_found) begin
@@ -348,15 +352,23 @@ module afs_tracker
     result_word[95:88] = frame_count;
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The valid flop runs on the free-running clock because the handshake must clear it while
+  // the tracker's clock is gated.
+  always_ff @(posedge clk) begin
     if (rst) begin
       af_valid <= 1'b0;
-      af_result <= '0;
-    end else if (step == OUTPUT && output_free && !soft_reset) begin
+    end else if (result_load) begin
       af_valid <= 1'b1;
-      af_result <= result_word;
     end else if (af_ready_i) begin
       af_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      af_result <= '0;
+    end else if (result_load) begin
+      af_result <= result_word;
     end
   end
 
@@ -376,6 +388,6 @@ module afs_tracker
 
   // ACTIVITY
 
-  assign busy = result_valid || frame_end || (|pipe_valid[SCORE_STAGES:1]) || (|pipe_end[SCORE_STAGES:1]) || (step != IDLE) || af_taken;
+  assign busy = result_valid || frame_end || (|pipe_valid[SCORE_STAGES:1]) || (|pipe_end[SCORE_STAGES:1]) || (step != IDLE);
 
 endmodule
