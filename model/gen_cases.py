@@ -476,6 +476,52 @@ def group_closing_map():
     return spec
 
 
+def closing_order(spec, y0):
+    # Labels are counted on purpose. Row y0 gives stripe 0 labels 0-42 to the
+    # dots and 43 to column 479, and stripe 1 labels 1-26 to the dots and 27 to
+    # column 479, so both high labels close in seam groups beside many lone
+    # parts. Row y0 + 3 puts stripe 0 label 5 in a four-stripe group, and
+    # row y0 + 4 adds lone labels 6-17 that close with it.
+    for k in range(43):
+        spec.paint(x_of(0, 2 * k), y0, x_of(0, 2 * k), y0 + 1, -300 + 5 * k, 30)
+    for k in range(1, 27):
+        spec.paint(x_of(1, 2 * k), y0, x_of(1, 2 * k), y0 + 1, 100 + 5 * k, 30)
+
+    # two stripes, no open member
+    spec.paint(x_of(0, 479), y0, x_of(1, 0), y0 + 1, -40, 30)
+
+    # three stripes, folded into stripe 2
+    spec.paint(x_of(1, 479), y0, x_of(1, 479), y0 + 1, 60, 30)
+    spec.paint(x_of(2, 0), y0, x_of(3, 0), y0, 60, 30)
+    spec.paint(x_of(2, 0), y0 + 1, x_of(2, 0), y0 + 2, 60, 30)
+    spec.paint(x_of(3, 0), y0 + 1, x_of(3, 0), y0 + 1, 60, 30)
+
+    # four stripes, folded twice
+    y1 = y0 + 3
+    for k in range(5):
+        spec.paint(x_of(0, 2 * k), y1, x_of(0, 2 * k), y1 + 1, 300 + 5 * k, 30)
+    spec.paint(x_of(0, 479), y1, x_of(3, 0), y1, -120, 30)
+    spec.paint(x_of(0, 479), y1 + 1, x_of(1, 0), y1 + 1, -120, 30)
+    spec.paint(x_of(1, 0), y1 + 2, x_of(1, 0), y1 + 3, -120, 30)
+    for k in range(12):
+        spec.paint(x_of(0, 100 + 2 * k), y1 + 1, x_of(0, 100 + 2 * k), y1 + 1, 200 + 5 * k, 30)
+    return spec
+
+
+def check_closing_order(spec, height):
+    labels = {}
+
+    def probe(stripes, y, c, where):
+        if where == 'row_end':
+            for stripe in stripes:
+                labels[stripe.index, y] = stripe.labels
+
+    disp, conf = spec.render(height)
+    m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    assert labels[0, 8][479] == 43 and labels[1, 8][479] == 27
+    assert labels[0, 12][479] == 5 and labels[0, 12][122] == 17
+
+
 def wide_bands():
     spec = MapSpec()
     spec.noise(0, 0, 1919, 5, 7, 1023, 60, 5, 20, 30)
@@ -518,10 +564,15 @@ def gen_seam():
     run(seam_dashes(2, 3, 'right', 24), gap=10)
     run(seam_dashes(1, 2, 'left', 24))
 
-    configure(s, map_height=8, min_size=8)
-    result = run(group_closing_map())
+    configure(s, map_height=16, min_size=8)
+    spec = closing_order(group_closing_map(), 8)
+    check_closing_order(spec, 16)
+    result = run(spec)
     assert result.max_closing > 64
     assert any(r.x_min == 470 and r.x_max == 489 for r in result.regions)
+    assert any(r.x_min == 479 and r.x_max == 480 and r.y_max == 9 for r in result.regions)
+    assert any(r.x_min == 959 and r.x_max == 1440 and r.y_max == 10 for r in result.regions)
+    assert any(r.x_min == 479 and r.x_max == 1440 and r.y_min == 11 and r.y_max == 14 for r in result.regions)
     configure(s, map_height=32)
     run(wide_bands(), gap=50)
     s.status_reads()
