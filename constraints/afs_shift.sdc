@@ -1,0 +1,76 @@
+# SCAN CLOCK
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# SENSOR CLOCK
+# The sensor's strobe launches the alarm inside the macro. In the core it is
+# only data, for the three-stage strobe synchronizer.
+create_clock -name sensor_clk -period 20000 [get_pins u_sensor/sample_clk]
+set_clock_uncertainty -setup 30 [get_clocks sensor_clk]
+set_clock_uncertainty -hold 8 [get_clocks sensor_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files and region-list SRAMs have a typical Liberty view only,
+# so their delays get 10% either way instead of 5%.
+foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+}
+
+# MODE
+# Scan enable is held high in shift mode, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# scan ports
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# functional ports
+# The tester holds the functional inputs during shift and ignores the outputs.
+set_input_delay {*}$outside -max 3000 [get_ports {pd_*_i af_*_i reg_*_i}]
+set_input_delay {*}$outside -min 0 [get_ports {pd_*_i af_*_i reg_*_i}]
+set_output_delay {*}$outside -max 3000 [get_ports {pd_*_o af_*_o reg_*_o}]
+set_output_delay {*}$outside -min 0 [get_ports {pd_*_o af_*_o reg_*_o}]
+
+# CROSSINGS
+# rst_n is asynchronous and reaches only the reset synchronizer (u_reset_sync).
+# Its delay is bounded to one core period and its hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The strobe is asynchronous to the core clock and reaches only the first
+# stage of the strobe synchronizer in u_sensor_sync. Its delay is bounded to
+# one core period and its hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks scan_clk]
+
+# The codes are stable from 5 ns after each strobe and are captured no earlier
+# than 6.2 ns after it, on the synchronized strobe. Their delay is bounded to
+# one core period and their hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_pins {u_sensor/temp_code[*] u_sensor/droop_code[*]}]
+set_false_path -hold -from [get_pins {u_sensor/temp_code[*] u_sensor/droop_code[*]}]
+
+# SENSOR ALARM
+# The droop alarm runs unregistered through buffers to the chip's clock
+# throttle. Its delay from the sensor pin to the port is bounded instead of
+# a port budget. The sensor's arc from the strobe to the alarm is zero.
+set_max_delay 150 -from [get_clocks sensor_clk] -to [get_ports droop_alarm_o]

@@ -1,0 +1,410 @@
+import math
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+# TARGETS
+UTILIZATION = 0.52
+ASPECT = 1.6
+SENSOR_CENTRE = 0.62                 # of the core width
+SENSOR_HALO = 5.0
+
+# GRID OF THE KIT
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+M4_PITCH, M4_OFFSET = 0.048, 0.012   # horizontal, macro signal pins
+M5_PITCH, M5_OFFSET = 0.048, 0.012   # vertical
+M7_PITCH, M7_OFFSET = 0.064, 0.016   # vertical; every third track is the top's
+MEMORY_PIN_Y = 0.060                 # first signal pin centre above a memory's origin
+VT = "L"                             # flops and buffers take the first threshold, LVT
+
+# The die margin is a whole number of sites and of M7 track triples in x, and of
+# rows and M4 tracks in y, so that the core, the rows and the reserved M7
+# tracks keep one phase however the core is sized.
+MARGIN_X = 1.728
+MARGIN_Y = 2.16
+
+# Growth from the synthesized netlist to the routed one. Hold buffers at the
+# macro inputs are planned at about 3,000, and the tree and timing repair add
+# 8 to 24% of cell area on this kit, so 12% is taken.
+HOLD_BUFFERS = 3000
+REPAIR_GROWTH = 0.12
+TAP_DISTANCE = 25.0
+
+# MACRO QUERIES
+# Register-file columns from west to east. Each is four macros, north first,
+# given as (lane, hierarchy below the lane). Columns 0 and 2 are mirrored so
+# that their pins face east into the lane channel.
+COLUMNS = [
+    ("MY", [(0, "u_rowbuf"), (0, "u_stats.u_ram_a"), (1, "u_rowbuf"), (1, "u_stats.u_ram_a")]),
+    ("R0", [(0, "u_stats.u_ram_b"), (0, "u_stats.u_ram_c"), (1, "u_stats.u_ram_b"), (1, "u_stats.u_ram_c")]),
+    ("MY", [(2, "u_rowbuf"), (2, "u_stats.u_ram_a"), (3, "u_rowbuf"), (3, "u_stats.u_ram_a")]),
+    ("R0", [(2, "u_stats.u_ram_b"), (2, "u_stats.u_ram_c"), (3, "u_stats.u_ram_b"), (3, "u_stats.u_ram_c")]),
+]
+REGION_LIST = [("MY", "u_bank0_low"), ("R0", "u_bank0_high"), ("MY", "u_bank1_low"), ("R0", "u_bank1_high")]
+REGION_LIST_CHANNEL = 10.8           # between facing SRAMs, for hold buffers
+
+
+def snap(value, pitch, offset=0.0):
+    return round((value - offset) / pitch) * pitch + offset
+
+
+def snap_down(value, pitch, offset=0.0):
+    return math.floor((value - offset) / pitch + 1e-9) * pitch + offset
+
+
+# Core M5 straps (VDD and VSS, 0.12 um wide and 0.192 um apart, every 5.4 um)
+# run over the sensor, whose own M5 pins they must clear. The sensor keeps its
+# site, so the straps' offset from the core edge is chosen to suit it.
+M5_STRAP_PAIR, M5_STRAP_PITCH, M5_STRAP_WIDTH = 0.192, 5.4, 0.12
+SENSOR_M5_PINS = [(0.864, 1.080), (4.032, 7.728), (10.944, 11.160)]
+M5_CLEARANCE = 0.08
+
+
+def m5_strap_offset(sensor_x, core_x0):
+    for step in range(round(M5_STRAP_PITCH / M5_PITCH)):
+        offset = 0.3 + step * M5_PITCH
+        clear = True
+        for low, high in SENSOR_M5_PINS:
+            for centre_offset in (offset, offset + M5_STRAP_PAIR):
+                n = math.floor((sensor_x + low - core_x0 - centre_offset) / M5_STRAP_PITCH)
+                for centre in (core_x0 + centre_offset + k * M5_STRAP_PITCH for k in (n, n + 1)):
+                    if centre + M5_STRAP_WIDTH / 2 + M5_CLEARANCE > sensor_x + low and \
+                            centre - M5_STRAP_WIDTH / 2 - M5_CLEARANCE < sensor_x + high:
+                        clear = False
+        if clear:
+            return offset
+    sys.exit("no offset of the M5 straps clears the sensor's pins")
+
+
+def free_m7_track(low, high):
+    """The first M7 track between low and high that is not the top's."""
+    n = math.ceil((low - M7_OFFSET) / M7_PITCH)
+    while M7_OFFSET + n * M7_PITCH <= high:
+        if n % 3:
+            return M7_OFFSET + n * M7_PITCH
+        n += 1
+    sys.exit(f"no free M7 track between {low:.3f} and {high:.3f}")
+
+
+def path_pattern(*parts):
+    return re.compile(r"^" + r"[./]".join(re.escape(part).replace(r"\.", r"[./]") for part in parts) + r"$")
+
+
+class Netlist:
+    def __init__(self, odb_path):
+        self.db = odb.read_db(odb.dbDatabase.create(), odb_path)
+        if self.db is None or self.db.getChip() is None:
+            sys.exit(f"cannot read {odb_path}")
+        self.block = self.db.getChip().getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.instances = list(self.block.getInsts())
+        if not self.instances:
+            sys.exit(f"{odb_path} holds no instances")
+
+    def area(self, master):
+        return master.getWidth() * master.getHeight() / self.dbu ** 2
+
+    def master(self, name):
+        found = self.db.findMaster(name)
+        if found is None:
+            sys.exit(f"no master {name} in the database")
+        return found
+
+    def macro(self, master_name, pattern):
+        found = [inst for inst in self.instances
+                 if inst.getMaster().getName() == master_name and pattern.match(inst.getName())]
+        if len(found) != 1:
+            sys.exit(f"expected one {master_name} matching {pattern.pattern}, found {len(found)}")
+        return found[0]
+
+
+def main():
+    odb_path, out = Path(sys.argv[1]), Path(sys.argv[2])
+    netlist = Netlist(str(odb_path))
+    out.mkdir(parents=True, exist_ok=True)
+
+    # MEASURED AREA
+    cells = [inst for inst in netlist.instances if not inst.getMaster().isBlock()]
+    macros = [inst for inst in netlist.instances if inst.getMaster().isBlock()]
+    cell_area = sum(netlist.area(inst.getMaster()) for inst in cells)
+    macro_area = sum(netlist.area(inst.getMaster()) for inst in macros)
+    flops = [inst for inst in cells if re.match(r"DFFHQNx\d_", inst.getMaster().getName())]
+    scan_area = len(flops) * (netlist.area(netlist.master(f"SDFHx1_ASAP7_75t_{VT}"))
+                              - netlist.area(netlist.master(f"DFFHQNx1_ASAP7_75t_{VT}")))
+    hold_area = HOLD_BUFFERS * netlist.area(netlist.master(f"BUFx2_ASAP7_75t_{VT}"))
+    repair_area = REPAIR_GROWTH * cell_area
+    tap = netlist.master(f"TAPCELL_ASAP7_75t_{VT}")
+    sensor = [inst for inst in macros if inst.getMaster().getName() == "td_sensor"]
+    if len(sensor) != 1:
+        sys.exit(f"expected one td_sensor, found {len(sensor)}")
+    sensor = sensor[0]
+    sensor_width = sensor.getMaster().getWidth() / netlist.dbu
+    sensor_height = sensor.getMaster().getHeight() / netlist.dbu
+
+    # CORE SIZE
+    # core = (cells after scan, hold, repair and taps + macros) / utilization,
+    # with taps counted on the first estimate of the core and then once again.
+    core_area = (cell_area + scan_area + hold_area + repair_area + macro_area) / UTILIZATION
+    for _ in range(2):
+        width = math.sqrt(core_area * ASPECT)
+        height = core_area / width
+        taps = (height / ROW_HEIGHT) * (width / TAP_DISTANCE + 2)
+        tap_area = taps * netlist.area(tap)
+        core_area = (cell_area + scan_area + hold_area + repair_area + tap_area + macro_area) / UTILIZATION
+    final_cells = cell_area + scan_area + hold_area + repair_area + tap_area
+    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    height = snap(core_area / width, 4.32)   # whole rows, and the top edge on the M4 grid
+    core_x0, core_y0 = MARGIN_X, MARGIN_Y
+    core_x1, core_y1 = core_x0 + width, core_y0 + height
+    die_x1, die_y1 = core_x1 + MARGIN_X, core_y1 + MARGIN_Y
+
+    print(f"synthesized cells  {len(cells):7d} {cell_area:10.1f} um2 ({len(flops)} flops)")
+    print(f"scan flops                 {scan_area:10.1f} um2")
+    print(f"hold buffers               {hold_area:10.1f} um2 ({HOLD_BUFFERS} planned)")
+    print(f"tree and repair            {repair_area:10.1f} um2 ({REPAIR_GROWTH:.0%})")
+    print(f"taps                       {tap_area:10.1f} um2")
+    print(f"macros             {len(macros):7d} {macro_area:10.1f} um2")
+    print(f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2 "
+          f"at {(final_cells + macro_area) / (width * height):.1%} utilization, "
+          f"{width / height:.2f}:1")
+
+    # REGISTER FILE COLUMNS
+    placements = []
+    columns = []
+    for orientation, members in COLUMNS:
+        insts = []
+        for lane, below in members:
+            master = "fakeregfile_128x64" if below == "u_rowbuf" else "fakeregfile_64x64"
+            pattern = path_pattern(f"u_lane{lane}", *below.split("."), *(["u_ram"] if below == "u_rowbuf" else []), "u_macro")
+            insts.append(netlist.macro(master, pattern))
+        columns.append((orientation, insts))
+    column_width = max(inst.getMaster().getWidth() for _, insts in columns for inst in insts) / netlist.dbu
+    column_height = max(sum(inst.getMaster().getHeight() for inst in insts) for _, insts in columns) / netlist.dbu
+    if column_height > height:
+        sys.exit(f"register file columns ({column_height:.1f} um) do not fit the core height ({height:.1f} um)")
+
+    # The channels between the register file columns get the lanes' share of
+    # the free area. Flops keep their hierarchical names through synthesis and
+    # logic cells do not, so the lanes' share of the flops stands for it.
+    lane_flops = [inst for inst in flops if re.match(r"u_lane\d[./]", inst.getName())]
+    lane_share = len(lane_flops) / len(flops)
+    free_area = width * height - macro_area - (sensor_width + 2 * SENSOR_HALO) * (sensor_height + SENSOR_HALO)
+    channel = snap(lane_share * free_area / (2 * height), SITE_WIDTH)
+    print(f"lanes hold {lane_share:.1%} of the flops")
+    column_x = [core_x0,
+                core_x0 + column_width + channel,
+                core_x0 + 2 * column_width + channel,
+                core_x0 + 3 * column_width + 2 * channel]
+    print(f"lane channels {channel:.3f} um wide, columns at " + " ".join(f"{x:.3f}" for x in column_x))
+    for x, (orientation, insts) in zip(column_x, columns):
+        top = core_y1
+        for inst in insts:
+            y = snap_down(top - inst.getMaster().getHeight() / netlist.dbu, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
+            placements.append((inst.getName(), x, y, orientation))
+            top = y
+
+    # REGION LIST
+    region_list = [(orientation, netlist.macro("fakeram_256x128", path_pattern("u_region_list", bank, "u_macro")))
+                   for orientation, bank in REGION_LIST]
+    ram_width = region_list[0][1].getMaster().getWidth() / netlist.dbu
+    ram_height = region_list[0][1].getMaster().getHeight() / netlist.dbu
+    region_list_x = snap_down(core_x1 - 4 * ram_width - 2 * REGION_LIST_CHANNEL, SITE_WIDTH)
+    x = region_list_x
+    y = snap_down(core_y1 - ram_height, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
+    for index, (orientation, inst) in enumerate(region_list):
+        placements.append((inst.getName(), x, y, orientation))
+        x += ram_width + (REGION_LIST_CHANNEL if index % 2 == 0 else 0.0)
+    if column_x[3] + column_width > region_list_x:
+        sys.exit("the register file columns run into the region list")
+
+    # SENSOR
+    sensor_x = snap(core_x0 + SENSOR_CENTRE * width - sensor_width / 2, M5_PITCH)
+    sensor_y = core_y0 + SENSOR_HALO
+    placements.append((sensor.getName(), sensor_x, sensor_y, "R0"))
+    keepout = (sensor_x - SENSOR_HALO, core_y0, sensor_x + sensor_width + SENSOR_HALO, sensor_y + sensor_height + SENSOR_HALO)
+    print(f"td_sensor at ({sensor_x:.3f}, {sensor_y:.3f}), centre at "
+          f"{(sensor_x + sensor_width / 2 - core_x0) / width:.1%} of the core width")
+
+    # OUTPUTS
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA = 0 0 {die_x1:.3f} {die_y1:.3f}\n"
+        f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
+    write_macros(out / "macros.tcl", placements, keepout)
+    write_pins(out / "pins.tcl", netlist, (core_x0, core_y0, core_x1, core_y1), (die_x1, die_y1),
+               (column_x[3] + column_width + region_list_x) / 2, keepout, core_y1 - ram_height)
+    write_grid(out / "grid.tcl", core_x0, sensor_x)
+
+
+def write_macros(path, placements, keepout):
+    lines = ["# REGISTER FILES, REGION LIST AND SENSOR"]
+    for name, x, y, orientation in placements:
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
+    lines += [
+        "foreach inst [[ord::get_db_block] getInsts] {",
+        "    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }",
+        "}",
+        "",
+        "# SENSOR KEEP-OUT",
+        "# The halo and the body take no cell and no signal wire on M1 to M4.",
+        "set block [ord::get_db_block]",
+        "set dbu [$block getDbUnitsPerMicron]",
+        f"set keepout {{{' '.join(f'{value:.3f}' for value in keepout)}}}",
+        "lassign [lmap value $keepout { expr {round($value * $dbu)} }] x0 y0 x1 y1",
+        "odb::dbBlockage_create $block $x0 $y0 $x1 $y1",
+        "foreach layer {M1 M2 M3 M4} {",
+        "    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1",
+        "}",
+        "",
+        "# Rows are cut over the whole keep-out, so that the end caps and rails",
+        "# stand outside it.",
+        "foreach row [$block getRows] {",
+        "    set box [$row getBBox]",
+        "    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue",
+        "    set site [$row getSite]",
+        "    set step [$site getWidth]",
+        "    lassign [$row getOrigin] row_x row_y",
+        "    set name [$row getName]",
+        "    set orient [$row getOrient]",
+        "    set count [$row getSiteCount]",
+        "    odb::dbRow_destroy $row",
+        "    set west [expr {($x0 - $row_x) / $step}]",
+        "    if {$west > 0} {",
+        "        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west $step",
+        "    }",
+        "    set skip [expr {($x1 - $row_x + $step - 1) / $step}]",
+        "    if {$count - $skip > 0} {",
+        "        odb::dbRow_create $block ${name}_east $site [expr {$row_x + $skip * $step}] $row_y $orient HORIZONTAL [expr {$count - $skip}] $step",
+        "    }",
+        "}",
+    ]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def spread(names, start, end, pitch, offset):
+    """Pin positions on tracks, spread evenly from start to end."""
+    if len(names) == 1:
+        return {names[0]: snap((start + end) / 2, pitch, offset)}
+    step = (end - start) / (len(names) - 1)
+    if abs(step) < 2 * pitch:
+        sys.exit(f"{len(names)} pins do not fit between {start:.1f} and {end:.1f} um")
+    return {name: snap(start + index * step, pitch, offset) for index, name in enumerate(names)}
+
+
+def bits(netlist, prefix):
+    names = [term.getName() for term in netlist.block.getBTerms() if re.match(prefix, term.getName())]
+    return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
+def write_pins(path, netlist, core, die, centre, keepout, region_list_bottom):
+    core_x0, core_y0, core_x1, core_y1 = core
+    die_x1, die_y1 = die
+    west, east, north, south = {}, {}, {}, {}
+
+    # West, PD map: control and lanes 0 and 2 in the north half, lanes 1 and 3 in the south half
+    lane = {s: [f"pd_cell_i[{bit}]" for bit in range(16 * s + 15, 16 * s - 1, -1)] for s in range(4)}
+    control = [name for name in bits(netlist, r"pd_") if not name.startswith("pd_cell_i")]
+    middle = (core_y0 + core_y1) / 2
+    west.update(spread(control + lane[0] + lane[2], core_y1 - 2.0, middle + 1.0, M4_PITCH, M4_OFFSET))
+    west.update(spread(lane[1] + lane[3], middle - 1.0, core_y0 + 2.0, M4_PITCH, M4_OFFSET))
+
+    # East, AF result, below the region list
+    east.update(spread(bits(netlist, r"af_"), region_list_bottom - 4.0, core_y0 + 4.0, M4_PITCH, M4_OFFSET))
+
+    # North, register port with clock and reset in its middle, between the
+    # register file columns and the region list
+    registers = bits(netlist, r"reg_")
+    half = len(registers) // 2
+    names = registers[:half] + ["clk", "rst_n"] + registers[half:]
+    north.update(spread(names, centre - 0.24 * len(names), centre + 0.24 * len(names), M5_PITCH, M5_OFFSET))
+
+    # South, scan in the west half and the alarm beside the sensor halo
+    scan = bits(netlist, r"scan_")
+    south.update(spread(scan, core_x0 + 0.10 * (core_x1 - core_x0), core_x0 + 0.40 * (core_x1 - core_x0), M5_PITCH, M5_OFFSET))
+    south["droop_alarm_o"] = snap(keepout[2] + 1.0, M5_PITCH, M5_OFFSET)
+
+    placed = set(west) | set(east) | set(north) | set(south)
+    missing = [term.getName() for term in netlist.block.getBTerms()
+               if term.getSigType() not in ("POWER", "GROUND") and term.getName() not in placed]
+    if missing:
+        sys.exit(f"ports without an edge: {' '.join(missing[:10])}")
+
+    lines = ["# PINS BY EDGE"]
+    for name, y in west.items():
+        lines.append(f"place_pin -pin_name {{{name}}} -layer M4 -location {{0 {y:.3f}}} -pin_size {{0.192 0.024}} -force_to_die_boundary")
+    for name, y in east.items():
+        lines.append(f"place_pin -pin_name {{{name}}} -layer M4 -location {{{die_x1:.3f} {y:.3f}}} -pin_size {{0.192 0.024}} -force_to_die_boundary")
+    for name, x in north.items():
+        lines.append(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{x:.3f} {die_y1:.3f}}} -pin_size {{0.024 0.192}} -force_to_die_boundary")
+    for name, x in south.items():
+        lines.append(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{x:.3f} 0}} -pin_size {{0.024 0.192}} -force_to_die_boundary")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_grid(path, core_x0, sensor_x):
+    m5_offset = m5_strap_offset(sensor_x, core_x0)
+
+    # M7 straps sit on the two free tracks of a triple, VDD on the first and
+    # VSS on the second. pdngen's offset counts from the core edge to the
+    # strap's centre line.
+    m7_offset = snap(core_x0 + 2.0, 3 * M7_PITCH, M7_OFFSET + M7_PITCH) - core_x0
+
+    # VDDS is fed on a free M7 track over the sensor's VDDS pin, and a VSS
+    # strap stands over its VSS pin. Offsets in a macro grid count from the
+    # macro's origin.
+    vdds_x = free_m7_track(sensor_x + 0.864 + 0.016, sensor_x + 1.080 - 0.016)
+    vss_x = free_m7_track(sensor_x + 10.944 + 0.016, sensor_x + 11.160 - 0.016)
+
+    text = GRID.format(m5_offset=m5_offset, m7_offset=m7_offset, vdds_offset=vdds_x - sensor_x, vss_offset=vss_x - sensor_x)
+    path.write_text(text)
+
+
+GRID = """\
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {{.*}} -pin_pattern {{^VDD$}} -power
+add_global_connection -net VSS -inst_pattern {{.*}} -pin_pattern {{^VSS$}} -ground
+add_global_connection -net VDDS -inst_pattern {{^u_sensor$}} -pin_pattern {{^VDDS$}} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.054 -pitch 10.8 -offset 2.7 -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset {m5_offset:.3f} -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset {m7_offset:.3f} -nets {{VDD VSS}}
+add_pdn_connect -grid core -layers {{M1 M2}}
+add_pdn_connect -grid core -layers {{M2 M3}}
+add_pdn_connect -grid core -layers {{M2 M5}}
+add_pdn_connect -grid core -layers {{M5 M6}}
+add_pdn_connect -grid core -layers {{M6 M7}} -cut_pitch {{0.34 0.08}}
+
+# MEMORY GRID
+# The buses from the lanes to the seam unit cross the register file columns on
+# M6, so M6 over every memory is four times sparser than in the core.
+define_pdn_grid -name memories -macro -cells {{fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}} -halo {{1 1 1 1}} -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0 -nets {{VDD VSS}}
+add_pdn_connect -grid memories -layers {{M4 M5}}
+add_pdn_connect -grid memories -layers {{M5 M6}}
+add_pdn_connect -grid memories -layers {{M6 M7}} -cut_pitch {{0.34 0.08}}
+
+# SENSOR GRID
+# VDDS is fed at one point, an M7 strap over the sensor, and reaches the
+# sensor's M5 pin through M6. The sensor's VSS joins the core M5 straps that
+# cross its M6 VSS stripes. The core grid is kept off the sensor body only.
+define_pdn_grid -name sensor -macro -instances {{u_sensor}} -halo {{0 0 0 0}} -voltage_domains CORE
+add_pdn_stripe -grid sensor -layer M6 -width 0.288 -pitch 5.4 -offset 1.0 -nets {{VSS}}
+add_pdn_stripe -grid sensor -layer M6 -width 0.288 -pitch 5.4 -offset 3.7 -nets {{VDDS}}
+add_pdn_stripe -grid sensor -layer M7 -width 0.032 -pitch 100 -offset {vdds_offset:.3f} -nets {{VDDS}}
+add_pdn_stripe -grid sensor -layer M7 -width 0.032 -pitch 100 -offset {vss_offset:.3f} -nets {{VSS}}
+add_pdn_connect -grid sensor -layers {{M5 M6}}
+add_pdn_connect -grid sensor -layers {{M6 M7}} -cut_pitch {{0.34 0.08}}
+"""
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+r01-grid-tie-cells,2026-12-21,uncommitted,floorplan (stopped at grid check),,,,,,
+r02-place-supplies,2026-12-21,uncommitted,global placement (stopped at checks),,,,,,
+r03-place-checks,2026-12-21,uncommitted,global placement,,,,,,
+r04-place-timing,2026-12-21,uncommitted,detailed placement,-173.3,-1844.6,-12.1,,,26353
+r05-cts-scan-enable,2026-12-21,uncommitted,clock tree (no repair),-290.6,-9381.0,-99.7,,,26353
+r06-place-setup-repair,2026-12-21,uncommitted,detailed placement,3.9,0.0,-11.7,,,25104
+r07-ci-keepout,2026-12-21,uncommitted,global placement,,,,,,25221

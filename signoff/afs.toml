@@ -1,0 +1,85 @@
+include = "signoff/afs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/afs/results/1_2_yosys.v"
+odb = "build/afs/results/6_final.odb"
+gds = "build/afs/results/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "td_sensor"
+lef = "views/td_sensor.lef"
+lib = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
+model = ["tb/models/td_sensor_model.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/afs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afs_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset from outside, taken by the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.sample_clk"]
+stages = 3
+reason = "the sensor's 50 MHz sample clock, asynchronous to clk, taken as data by a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor.temp_code", "u_sensor.droop_code"]
+reason = "codes held stable from 5 ns after each strobe, captured on the synchronized strobe no earlier than 6.2 ns after it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
+
+# POWER
+# First estimate, from the r06 floorplan. VDD and VSS are fed on their M7
+# straps at about 50 um, as the top's M8 and M9 grid would land on them, and
+# VDDS at its one feed strap over the sensor. The straps keep their places
+# while the core only grows, but the VDDS strap moves with the sensor.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M7", 25.232, 40.0], ["M7", 73.616, 40.0], ["M7", 127.376, 40.0],
+    ["M7", 175.760, 40.0], ["M7", 224.144, 40.0], ["M7", 272.528, 40.0],
+    ["M7", 25.232, 90.0], ["M7", 73.616, 90.0], ["M7", 127.376, 90.0],
+    ["M7", 175.760, 90.0], ["M7", 224.144, 90.0], ["M7", 272.528, 90.0],
+    ["M7", 25.232, 140.0], ["M7", 73.616, 140.0], ["M7", 127.376, 140.0],
+    ["M7", 175.760, 140.0], ["M7", 224.144, 140.0], ["M7", 272.528, 140.0],
+]
+sources.VSS = [
+    ["M7", 25.296, 40.0], ["M7", 73.680, 40.0], ["M7", 127.440, 40.0],
+    ["M7", 175.824, 40.0], ["M7", 224.208, 40.0], ["M7", 272.592, 40.0],
+    ["M7", 25.296, 90.0], ["M7", 73.680, 90.0], ["M7", 127.440, 90.0],
+    ["M7", 175.824, 90.0], ["M7", 224.208, 90.0], ["M7", 272.592, 90.0],
+    ["M7", 25.296, 140.0], ["M7", 73.680, 140.0], ["M7", 127.440, 140.0],
+    ["M7", 175.824, 140.0], ["M7", 224.208, 140.0], ["M7", 272.592, 140.0],
+]
+sources.VDDS = [["M7", 175.632, 16.0]]
