@@ -1,4 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+r00-first-synthesis,2026-12-21,b698a43,synthesis (count),,,,,,
 r01-grid-tie-cells,2026-12-21,uncommitted,floorplan (stopped at grid check),,,,,,
 r02-place-supplies,2026-12-21,uncommitted,global placement (stopped at checks),,,,,,
 r03-place-checks,2026-12-21,uncommitted,global placement,,,,,,
