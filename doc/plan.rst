@@ -635,6 +635,42 @@ halo blocks another 572 um2 (22 x 26 um), 1.5% of the core, which is taken into
 account when the outline is set. The final outline is set at RTL freeze from the measured
 netlist.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit bc84cd4. From there on an RTL change needs a
+reason from a report, a review or a failing test. The bench covers 99.8% of
+the RTL's lines and 99.0% of its branches.
+
+The frozen netlist, as the flow synthesizes it, has 109,476 cells (16,669
+flops), about twice the 50,000 of the requirements (``runs/r00``), so the
+outline follows the measured area and not the estimate above.
+``flow/floorplan.py`` derives it:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Part
+     - um2
+   * - Synthesized cells
+     - 14,022.3
+   * - Scan flops, growth over plain flops
+     - 1,215.2
+   * - Hold buffers, 3,000 planned
+     - 218.7
+   * - Clock tree and repair, 12%
+     - 1,682.7
+   * - Taps
+     - 264.5
+   * - Macros
+     - 9,742.5
+   * - Core for 52% at 1.6:1, 51.8% once snapped to the grid
+     - 52,437.6
+
+The core is 289.008 x 181.440 um (1.59:1, snapped to the site and row grid)
+and the die 292.464 x 185.760 um, 54,328 um2, with the long side east-west.
+
 Floorplan
 ---------
 
