@@ -6,13 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# SENSOR CLOCK
-# The sensor's strobe launches the alarm inside the macro. In the core it is
-# only data, for the three-stage strobe synchronizer.
-create_clock -name sensor_clk -period 20000 [get_pins u_sensor/sample_clk]
-set_clock_uncertainty -setup 30 [get_clocks sensor_clk]
-set_clock_uncertainty -hold 8 [get_clocks sensor_clk]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -58,10 +51,12 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The strobe is asynchronous to the core clock and reaches only the first
-# stage of the strobe synchronizer in u_sensor_sync. Its delay is bounded to
-# one core period and its hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks scan_clk]
+# stage of the strobe synchronizer in u_sensor_sync. No clock is created on
+# sample_clk, because it clocks nothing in the block and the sensor Liberty
+# gives it no arc. Its delay is bounded to one core period from the pin and its
+# hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_pins u_sensor/sample_clk]
+set_false_path -hold -from [get_pins u_sensor/sample_clk]
 
 # The codes are stable from 5 ns after each strobe and are captured no earlier
 # than 6.2 ns after it, on the synchronized strobe. Their delay is bounded to
@@ -71,6 +66,6 @@ set_false_path -hold -from [get_pins {u_sensor/temp_code[*] u_sensor/droop_code[
 
 # SENSOR ALARM
 # The droop alarm runs unregistered through buffers to the chip's clock
-# throttle. Its delay from the sensor pin to the port is bounded instead of
-# a port budget. The sensor's arc from the strobe to the alarm is zero.
-set_max_delay 150 -from [get_clocks sensor_clk] -to [get_ports droop_alarm_o]
+# throttle and has no clock. Its delay from the sensor pin to the port is
+# bounded instead of a port budget, so that repair keeps the path short.
+set_max_delay 150 -from [get_pins u_sensor/droop_alarm] -to [get_ports droop_alarm_o]

@@ -29,15 +29,6 @@ library (td_sensor_TT) {
   }
   default_operating_conditions : PVT_0P7V_25C;
 
-  lu_table_template (alarm_delay_template) {
-    variable_1 : total_output_net_capacitance;
-    index_1 ("1.44, 5.76, 23.04, 46.08");
-  }
-  lu_table_template (alarm_transition_template) {
-    variable_1 : total_output_net_capacitance;
-    index_1 ("1.44, 5.76, 23.04, 46.08");
-  }
-
   type (temp_code_bus) {
     base_type : array;
     data_type : bit;
@@ -70,10 +61,13 @@ library (td_sensor_TT) {
       voltage_name : VSS;
     }
 
+    /* No pin has a timing arc. Every output is asynchronous to the core clock and
+       is bounded from its pin by set_max_delay, while an arc from sample_clk would
+       make it a clock pin that the block's constraints must then clock. */
+
     /* STROBE */
     pin (sample_clk) {
       direction : output;
-      clock : true;
       max_capacitance : 46.08;
       related_power_pin : VDDS;
       related_ground_pin : VSS;
@@ -96,29 +90,11 @@ library (td_sensor_TT) {
     }
 
     /* ALARM */
-    /* The arc from the strobe carries only the drive of the alarm output. Its delay is zero
-       so that a path timed from the strobe measures the pin-to-port delay alone. */
     pin (droop_alarm) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDDS;
       related_ground_pin : VSS;
-      timing () {
-        related_pin : "sample_clk";
-        timing_type : rising_edge;
-        cell_rise (alarm_delay_template) {
-          values ("0, 0, 0, 0");
-        }
-        cell_fall (alarm_delay_template) {
-          values ("0, 0, 0, 0");
-        }
-        rise_transition (alarm_transition_template) {
-          values ("15, 26, 68, 128");
-        }
-        fall_transition (alarm_transition_template) {
-          values ("14, 23, 60, 113");
-        }
-      }
     }
   }
 }
