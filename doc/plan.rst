@@ -456,11 +456,11 @@ Clocks and crossings
      - shift
      - 10 ns
      - Port ``clk``
-   * - ``sensor_clk``
-     - func
-     - 20 ns
-     - ``u_sensor/sample_clk``. It clocks no register of the block, so the
-       crossing is constrained from the macro pins and the clock is optional.
+
+The sensor's 50 MHz ``sample_clk`` clocks no register of the block, so the SDC
+creates no clock on it (the specification's ``sensor_clk`` is optional). The
+sensor's Liberty gives its pins no arcs, and the strobe and the codes are
+bounded from the pins as asynchronous inputs.
 
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes. The crossings
 and the alarm path are bounded as follows.
