@@ -55,8 +55,12 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(AFS_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(AFS_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 6 ps, the loss that flat timing showed inside a block.
+# At 20 ps, 12,000 endpoints failed, most by less than the margin, and repair
+# did not converge (r09).
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
