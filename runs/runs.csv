@@ -7,3 +7,7 @@ r04-place-timing,2026-12-21,uncommitted,detailed placement,-173.3,-1844.6,-12.1,
 r05-cts-scan-enable,2026-12-21,uncommitted,clock tree (no repair),-290.6,-9381.0,-99.7,,,26353
 r06-place-setup-repair,2026-12-21,uncommitted,detailed placement,3.9,0.0,-11.7,,,25104
 r07-ci-keepout,2026-12-21,uncommitted,global placement,,,,,,25221
+r08-cts-memory-clocks,2026-12-21,uncommitted,clock tree (stopped in hold repair),,,-58.5,,,
+r09-cts-memory-leaves,2026-12-21,uncommitted,clock tree (stopped in hold repair),,,-59.2,,,
+r10-cts-hold-margin,2026-12-21,uncommitted,clock tree,-4.0,-4.0,4.0,,,26270
+r11-global-route,2026-12-21,uncommitted,global route (running at the time of writing),,,,,,
