@@ -8,7 +8,7 @@ per frame. It is one flat ASAP7 block, `afs_top`, at 900 MHz (1111 ps at SS),
 with twenty SRAM macros and the temperature and droop sensor `td_sensor` as a
 black box.
 
-![Placed layout](runs/layout.png)
+![Layout after the clock tree (run r10)](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -17,9 +17,10 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit bc84cd4. The
-block is placed and its clock tree is being repaired. Routing, the final stage
-and the whole sign-off run have not been made yet, so every layout figure
-below is from placement and is an estimate.
+block has its clock tree (run r10), and global routing was started but has not
+finished. Detailed routing, the final stage and the whole sign-off run have
+not been made yet, so every layout figure below comes from placement
+parasitics and is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -30,14 +31,15 @@ below is from placement and is an estimate.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, e264540 |
 | size | about 50,000 cells | 109,476 cells (**missed**) | flow synthesis, bc84cd4 (runs/r00) |
 | utilization at RTL freeze | 52% | core sized for 51.8%, 47.9% placed | floorplan and r08 placement |
-| setup at SS with OCV | closed | +3.9 ps after placement, no tree | r06 |
-| hold at SS and FF | closed | open, repair after the tree in progress | r09 |
+| setup at SS with OCV | closed | -4.0 ps after the tree, one endpoint from `af_ready_i` | r10, 05901c8 |
+| hold at SS and FF | closed | +4.0 ps after the tree, 7,462 hold buffers | r10, 05901c8 |
 | SLVT share | at most 28% of cells | 10.3% | r08 placement, `make targets` |
 | alarm path, sensor pin to port | at most 150 ps at SS | 43.5 ps (placement estimate) | r08 placement, `make targets` |
 | sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells; wires not routed yet | r08 placement, `make targets` |
 | VDDS | its own net, LVS-clean | own net and block pin; LVS not run | r08 placement, `make targets` |
 | static IR drop | within 2% on VDD, VSS, VDDS | not run | |
 | crossings | every crossing listed and of its scheme | 5 of 5 on the placed netlist | r08 placement |
+| constraints, taps | sign-off early checks | lock, placement, sdc, constrained, exceptions pass | r10 database |
 | routing, DRC, LVS, timing at every corner | SIGNOFF PASS | not run | |
 
 Open items with their figures stand in `signoff/pending`. The block is flat,
