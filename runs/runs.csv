@@ -10,4 +10,4 @@ r07-ci-keepout,2026-12-21,uncommitted,global placement,,,,,,25221
 r08-cts-memory-clocks,2026-12-21,uncommitted,clock tree (stopped in hold repair),,,-58.5,,,
 r09-cts-memory-leaves,2026-12-21,uncommitted,clock tree (stopped in hold repair),,,-59.2,,,
 r10-cts-hold-margin,2026-12-21,uncommitted,clock tree,-4.0,-4.0,4.0,,,26270
-r11-global-route,2026-12-21,05901c8,global route (overflow; stopped in extra iterations),,,,not read,,
+r11-global-route,2026-12-21,05901c8,global route (repair after it not finished),,,,0,,
