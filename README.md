@@ -17,8 +17,8 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit bc84cd4. The
-block has its clock tree (run r10), and global routing was started but has not
-finished. Detailed routing, the final stage and the whole sign-off run have
+block has its clock tree (run r10), and global routing closes with no
+overflow (run r11), but the repair after it has not finished. Detailed routing, the final stage and the whole sign-off run have
 not been made yet, so every layout figure below comes from placement
 parasitics and is an estimate.
 
@@ -40,6 +40,7 @@ parasitics and is an estimate.
 | static IR drop | within 2% on VDD, VSS, VDDS | not run | |
 | crossings | every crossing listed and of its scheme | 5 of 5 on the placed netlist | r08 placement |
 | constraints, taps | sign-off early checks | lock, placement, sdc, constrained, exceptions pass | r10 database |
+| global route overflow | none | 0 on every layer, M6 at 19.5%, M7 at 5.8% | r11, 05901c8 |
 | routing, DRC, LVS, timing at every corner | SIGNOFF PASS | not run | |
 
 Open items with their figures stand in `signoff/pending`. The block is flat,
