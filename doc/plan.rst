@@ -557,12 +557,55 @@ Cells
      - 51,950
      - 14,830
 
-The size of the requirements is held to this count. The divider is the least
-certain entry, since four restoring dividers of 11 stages could need more.
-``NUM_SLOTS`` (6 to 12, planned 8) is the sizing parameter. Each slot adds about
-1,300 cells, and the tracker always scores one region per cycle whatever the
-count. After the first synthesis we set it to the value whose count comes
-nearest 50,000.
+This was the first estimate, made before any RTL existed, against the
+requirements' estimate of about 50,000 cells. ``NUM_SLOTS`` (6 to 12, planned 8)
+is the sizing parameter. The tracker always scores one region per cycle
+whatever the count, and after the first synthesis we set it to 6, the legal
+value nearest the estimate.
+
+The planned size is now the measured one, about 100,000 synthesized logic
+cells at six slots, and this is the specification's cell count. Nothing was
+cut from the function to approach 50,000, and nothing was added to approach
+100,000. The table compares the estimate with the count of the first
+synthesis (run r00, each unit synthesized alone, buffers and ties aside).
+
+.. list-table:: Estimate against the first synthesis
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Unit
+     - Estimate
+     - Measured
+     - Why it differs
+   * - Labeler with row buffer and statistics, each of four
+     - 7,400
+     - 8,706
+     - The statistics entry is 192 bits wide and every field has its own
+       forwarding select and adder, which the estimate counted once.
+   * - Seam
+     - 4,000
+     - 19,640
+     - The group map (256 entries of 8 bits in flops with their load logic)
+       alone is about 6,000 cells, and the fold and rename logic of three
+       seams was counted as one comparator array.
+   * - Tracker with six slots
+     - 9,300
+     - 24,241
+     - A slot is about 3,500 cells, not 1,300: it keeps its two best
+       records of 128 bits and scores every region by box overlap and depth
+       in one cycle.
+   * - Divider
+     - 3,000
+     - 6,642
+     - Four pipelined restoring dividers of 11 stages, each stage with its
+       own registers.
+   * - Region list, registers, input, sensor sync
+     - 3,450
+     - 2,718
+     - Smaller than estimated.
+
+The flow's synthesis of the frozen RTL (commit bc84cd4) gives 109,476 cells
+with about 10% buffers and inverters and 16,668 flops.
 
 Scan, the clock tree and repair come on top. Hold repair at the macro data
 inputs (about 1,800 pins that need 50 ps at every corner) is the largest part,

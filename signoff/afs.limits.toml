@@ -101,3 +101,10 @@ max = 590000
 [[goal]]
 figure = "bench_max_af_latency_cycles"
 max = 400
+
+# OUTLINE
+# Set at RTL freeze from the frozen netlist at 52% utilization, 1.57:1:
+# die 292.464 x 185.760 um.
+[[goal]]
+figure = "die_area_um2"
+max = 54330
