@@ -40,13 +40,13 @@ synth_SECTIONS := SYNTHESIS
 floorplan_INPUTS := flow/floorplan.py flow/scan_swap.tcl flow/post_grid.tcl \
 	flow/make_tracks.tcl flow/layer_rc.tcl views/td_sensor.lef
 floorplan_SECTIONS := FLOORPLAN
-place_INPUTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_placed.tcl
+place_INPUTS := flow/post_global_place.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/check_placed.tcl
 place_SECTIONS := PLACEMENT
 legalize_INPUTS := flow/post_resize.tcl
 legalize_SECTIONS := PLACEMENT
 cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 cts_SECTIONS := CLOCK TREE
-route_INPUTS :=
+route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
 
 $(SUMS)/%.sum: FORCE
@@ -68,6 +68,12 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SUMS)/floorplan.sum
 	$(OPENROAD) -no_init -exit -python flow/floorplan.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan
 	$(ORFS) do-floorplan
 
+# The sign-off feed points sit on the floorplan's M7 straps, so they are
+# written again into signoff/afs.toml whenever the grid moves.
+.PHONY: feedpoints
+feedpoints: $(RESULTS)/2_floorplan.odb
+	$(OPENROAD) -no_init -exit -python flow/feed_points.py $< signoff/afs.toml
+
 # PLACEMENT
 # The chains are stitched after global placement, and the constraints,
 # macros and supplies are checked on that database.
@@ -88,28 +94,22 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SUMS)/cts.sum
 	$(ORFS) do-cts
 
 # ROUTING
-# Global routing is a target of its own, so that its congestion and timing
-# are read before the long detailed route.
+# Global routing is a target of its own, so that its congestion, timing
+# before repair and detours are read before the long detailed route.
 groute: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SUMS)/route.sum
 	$(ORFS) do-5_1_grt
+	$(OPENROAD) -no_init -exit -python flow/detours.py $@ > $(BUILD)/reports/5_1_grt_detours.rpt
+	cat $(BUILD)/reports/5_1_grt_before_repair.rpt $(BUILD)/reports/5_1_grt_detours.rpt
 
-# The first pass stops the detailed router after its passes 0, 1 and 2
-# (-droute_end_iter 2): the first took 24 minutes at 44 GB on 8 threads and
-# left 55,374 violations, the next two about 28 and 21 minutes, and 9,248
-# remained (r13). Its DRC count is recorded, not closed.
-ROUTE_ITERATIONS ?= 2
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SUMS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL
-# The sensor is a black box with a LEF only; its cell stays empty in the
-# block's GDS, as the kit's memories' do, and the top merges the sensor's own
-# layout.
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds GDS_ALLOW_EMPTY='fake.*|td_sensor'
+	$(ORFS) do-finish do-gds
 
 # CHECKS
 check: $(RESULTS)/3_place.odb

@@ -719,192 +719,169 @@ Floorplan
 
 ::
 
-   N  +------------------------------------------------------------------------------+
-      |RB0 |          |ST0b|RB2 |          |ST2b|      |RL0 >  < RL1   RL2 >  < RL3 |
-      |ST0a| lane 0   |ST0c|ST2a| lane 2   |ST2c| seam |                            |
-      |RB1 |          |ST1b|RB3 |          |ST3b|      |  region list, registers    |
-      |ST1a| lane 1   |ST1c|ST3a| lane 3   |ST3c|      |----------------------------|  E
-   W  |----+----------+----+----+----------+----+      |  divider, tracker, AF out  |
-      |  input   mask buses of the four lanes ------->  |        +------+            |
-      |                                                 |        |sensor|            |
-   S  +------------------------------------------------------------------------------+
-           scan ports                                        [td_sensor]  alarm port
+   N  +--------------------------------------------------------------------------------+
+      |RB0>  <ST0a ST0b>  <ST0c RB1>  <ST1a ST1b>  <ST1c  reg_* clk rst_n RL0>  <RL1 RL2>  <RL3|
+      |     lane 0                lane 1                       |  region list, registers  |
+   W  | input                                  seam            |------------------------- | E
+      |     lane 3                lane 2              divider, tracker           AF port    |
+      |RB3>  <ST3a ST3b>  <ST3c RB2>  <ST2a ST2b>  <ST2c  scan ports  [td_sensor]  alarm   |
+   S  +--------------------------------------------------------------------------------+
 
-West to east, with the outline estimate of 243 x 152 um:
+Every macro stands against the north or the south edge, so the interior is one
+region in which the data flow from west to east (input, lanes, seam, divider,
+tracker, AF port) meets no macro. The first floorplan stood the register files
+in four columns between the lane channels; the macros block M1 to M4, so wires
+between a channel and the units east of it either crossed on M6 or went round
+the columns' ends, and 2,000 nets came out more than 100 um longer than their
+half perimeter (runs/r12).
 
-.. list-table::
+* Each lane's four register files form one group: row buffer (MY), statistics
+  a (R0), statistics b (MY) and statistics c (R0), west to east. Every signal
+  pin of a register file is on its west edge in R0, so the row buffer and
+  statistics a face each other across one pin channel and statistics b and c
+  across the other. A group is 4 x 8.36 + 2 x 14.04 = 61.52 um wide and
+  33.6 um deep. Lanes 0 and 1 stand on the north edge, lanes 3 and 2 on the
+  south edge, in that order from the west, so lanes 1 and 2, which each take
+  part in two seams, are nearest the seam unit. The groups end at
+  x = 124.838 um.
+* The lane's logic sits at the mouths of its two channels, so the statistics
+  loop (read, update, write) runs at most about 35 um up a channel.
+* The region-list SRAMs (16.72 x 84 um) stand in two facing pairs against the
+  north edge in the east (RL0 MY, RL1 R0, RL2 MY, RL3 R0) from x = 187.758 um
+  to the core's east edge, with the region-list logic and registers below them.
+* The ``reg_*`` pins, with ``clk`` and ``rst_n`` in their middle, are on the
+  north edge between the lane groups and the SRAMs. The ``pd_*`` pins spread
+  along the west edge between the north and south groups, control first and
+  then lanes 0 to 3 from north to south. The ``af_*`` pins spread along the
+  east edge below the SRAMs. The scan ports are on the south edge between the
+  lane groups and the sensor halo, and ``droop_alarm_o`` is just east of the
+  halo. No pin stands on an edge behind a macro.
+* ``td_sensor`` keeps its site on the south edge, its centre at 62% of the core
+  width (x = 180.9 um), 5 um above the core edge so that its halo reaches the
+  edge. The halo is a hard placement blockage and an M1 to M4 routing
+  blockage.
+* The first register behind every input port and the register that drives
+  every output port are placed beside their pin after global placement
+  (``flow/place_ports.tcl``), so the port paths and the port registers' clock
+  arrivals do not depend on where the placer puts the logic.
+
+Pin channels
+~~~~~~~~~~~~
+
+A channel carries the wires of the pins that face it on M3 and M5, which run
+north-south, and the hold buffers of the macro inputs. The macros block M1 to
+M4 over their whole area.
+
+.. list-table:: Channel width
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 40 30 30
 
-   * - Part
-     - x (um)
-     - Content
-   * - West column
-     - 0 to 8.4
-     - RB0, ST0a, RB1, ST1a, mirrored so that their pins face east
-   * - Channel 0/1
-     - 8.4 to 48
-     - Lane 0 in the north half, lane 1 in the south half
-   * - Middle columns
-     - 48 to 65
-     - ST0b, ST0c, ST1b, ST1c facing west, then RB2, ST2a, RB3, ST3a facing east
-   * - Channel 2/3
-     - 65 to 105
-     - Lanes 2 and 3
-   * - East column
-     - 105 to 113
-     - ST2b, ST2c, ST3b, ST3c facing west
-   * - Seam
-     - 113 to 130
-     - Seam unit
-   * - East part
-     - 130 to 243
-     - Region list, registers, divider, tracker, AF port
+   * -
+     - Register-file pair
+     - Region-list pair
+   * - Signal pins facing the channel
+     - 418 (210 + 208)
+     - 534 (2 x 267)
+   * - Inputs, which take hold buffers
+     - 290
+     - 278
+   * - Width
+     - 14.04 um
+     - 18.036 um
+   * - Tracks on M3 (0.036 um) and M5 (0.048 um)
+     - 390 + 292 = 682
+     - 501 + 375 = 876
+   * - After the global router's 0.25 derating
+     - 511
+     - 657
+   * - After the M3 and M5 supply straps
+     - about 486
+     - about 625
+   * - Margin over the pins
+     - 16%
+     - 17%
 
-* Every register-file column is four macros, 123.2 um tall for the columns with
-  row buffers and 112 um for the others. The columns stand against the north
-  edge, which leaves a strip of about 29 um along the south edge under them.
-  Each lane sits in its half of a channel between its own four macros, so the
-  statistics loop never leaves the channel.
-* The ``pd_*`` pins are on the west edge within the south strip, where the
-  input unit sits, so the beats reach lanes 2 and 3 through the strip and not
-  over the macros. The scan ports are on the south edge in the west half.
-* The region-list SRAMs (84 um tall) stand in two facing pairs in the north-east
-  (RL0 mirrored facing RL1, RL2 mirrored facing RL3), with the region-list logic
-  between the pairs and the registers beside them. The ``reg_*`` pins are on
-  the north edge between the seam unit and RL0, with ``clk`` and ``rst_n`` at
-  the centre of the north edge.
-* The ``af_*`` pins are on the east edge in the south half, next to the tracker.
-* ``td_sensor`` sits on the south edge with its centre at 62% of the core width
-  (x = 150.7 um), 5 um above the core edge so that its halo reaches the edge.
-  The sensor spans x 144.7 to 156.7 and y 5 to 21, the halo x 139.7 to 161.7 and
-  y 0 to 26. The halo is a hard placement blockage and an M1 to M4 routing
-  blockage. ``droop_alarm_o`` is on the south edge just east of the halo, and
-  its wire crosses the halo on M5 and M6, about 30 um long (estimate 40 ps at
-  SS with one buffer against the 150 ps limit).
+The hold buffers of a pair (about 290) take about 25 um2 of the channel's
+470 um2, and their wires are short local connections. Soft placement
+blockages keep the global placer's logic out of the channels, while repair
+may still put buffers there.
 
 Routing layers and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-M1 to M4 are blocked over every macro. M5 and M7 run north-south, so M6 (64 nm
-pitch) is the only layer that carries the buses east over a macro column. A
-column of 123.2 um has 1,925 M6 tracks, about 1,650 after the sparse M6 straps.
+Signals use M2 to M7. M1 to M4 are blocked over every macro, and M5 and M7
+run north-south, so M6 is the only layer that crosses a macro east-west. No
+wide bus has to: the lanes, seam and tracker all meet in the interior on M2
+to M7.
 
-The buses between the lanes and the seam unit are counted from the labeler's
-interface. Per lane they are about 187 control and seam signals eastward (the
-column 0 and 479 cells, union events, allocation, the live and closing masks and
-the handshakes), the 64-bit free mask westward and the drain and fold data. The
-drain data of the four lanes are combined by an AND-OR in the channels, because
-only one part is drained per cycle, and the fold data is one bus that every
-lane taps. The busiest crossing is the east column, which carries every lane's
-buses.
-
-.. list-table:: M6 over the east column, estimate
-   :header-rows: 1
-   :widths: 60 20
-
-   * - Bus
-     - Wires
-   * - Control and seam signals, 4 lanes x 59 (without the masks)
-     - 236
-   * - Handshakes westward, 4 lanes x 4
-     - 16
-   * - Drain data, combined, with its label and valids
-     - 198
-   * - Fold data, shared, with its label
-     - 193
-   * - Live, closing and free masks of lanes 2 and 3, 2 x 192
-     - 384
-   * - Total, of about 1,650
-     - 1,027
-
-The masks of lanes 0 and 1 (384 wires) run east through the south strip on M4
-and M6 instead, where about 1,000 tracks are free of macros. Over the middle
-columns the count is about 520. M6 straps over the columns are kept sparse for
-this reason.
-
-The top reserves every third M7 track across the block for the ISP's buses. We
-keep those tracks free of our wires and straps, which leaves about 2,500 of the
-3,800 M7 tracks of a 243 um block. M8 and M9 carry the top's power grid and we
-do not use them.
+The top reserves every third M7 track across the block for the ISP's buses.
+We keep those tracks free of our wires and straps, which leaves two of every
+three M7 tracks. A gap between two reserved tracks fits only minimum-width
+wires with spacing to the top's wire, so every M7 supply strap is a
+minimum-width wire (0.032 um) on a free track. M8 and M9 carry the top's power
+grid and we do not use them.
 
 Power grid
 ~~~~~~~~~~
 
-* VDD and VSS run on M1 and M2 rails, with straps on M3, M5 and M6. M7 straps,
-  placed only on unreserved M7 tracks, are the block's supply pins, and the top's
-  M8 and M9 grid lands on them. The sign-off feed points model that grid.
-* The register-file and SRAM supply pins are on M4 and connect to M5 straps
-  that run along each macro column, with M6 straps over the columns kept sparse.
+* VDD and VSS run on M1 and M2 rails, with straps on M3 (every 10.8 um), M5
+  and M6 (every 5.4 um). The M7 straps are minimum-width VDD and VSS pairs on
+  the two free tracks of a triple, one pair every 1.344 um (7 triples, 2 of
+  every 14 free tracks), so the top's M8 lines land on many straps in
+  parallel and each minimum-width strap carries little current. They are the block's
+  supply pins. Where an M7 strap crosses an M6 strap of its net it takes a
+  column of V6 cuts 0.08 um apart (three on a 0.288 um M6 strap), which the
+  kit's V6 spacing allows.
+* The memories' supply pins are M4 rails across the whole macro. A macro grid
+  puts M5 straps (a pair every 2.7 um) over every memory, with a via at every
+  M4 rail that an M5 strap crosses, and the core's M6 straps run on over the
+  memories.
+  In the first floorplan the memories had no M5 straps of their own and were
+  reached only by the one to three core M5 straps that happened to cross them.
 * ``VDDS`` comes from its own feed point on an M7 strap over the sensor and goes
-  down a via stack to the sensor's ``VDDS`` pin. It touches no VDD shape and is
-  checked by LVS as its own net. VSS is shared with the block.
+  down M6 to the sensor's ``VDDS`` pin. It touches no VDD shape and is checked
+  by LVS as its own net. VSS is shared with the block.
 
 Feed points
 ~~~~~~~~~~~
 
-The top's grid is not given to the block, so the sign-off feed points assume
-the sparser of the grids that a top would build over it: horizontal M8 lines
-for VDD and VSS every 50 um, at y = 40, 90 and 140 um in the block, and vias
-from M8 down to the block only at every ninth M7 strap pair, that is every
-9 x 5.376 = 48.384 um, on the pairs nearest x = 25, 75, 125, 175, 225 and
-275 um. That gives 18 points on each of VDD and VSS, with no point nearer than
-about 25 um to a core corner. A real top lands M8 on every strap it crosses,
-so its drop is lower than this model's.
+The top's grid is not given to the block, so the sign-off feed points model
+the grid that the block asks of the top: horizontal M8 lines for VDD and VSS
+over every third pair of the block's M6 straps, 16.2 um apart, and a via from
+each line to every M7 strap of its net that it crosses. A line then lands
+right above an M6 crossing, so the minimum-width M7 straps carry current only
+through their vias. Of the three phases the one with lines nearest both core
+edges is taken (0.5 um from the south edge and 2.7 um from the north edge),
+because the densest loads, the register files (7.1 uW/um2 for a row buffer,
+5.1 for a statistics macro, against 2.1 for a region-list SRAM), stand
+against those edges. ``flow/feed_points.py`` reads the straps of the floorplan database
+and writes the points into ``signoff/afs.toml`` (``make feedpoints``). The
+first floorplan's model landed M8 only on every ninth strap pair at three
+lines 50 um apart, so that each point fed about 3,000 um2 through one
+minimum-width M7 strap and one via. In r13 the mean drop over every supply
+pin was 30% of VDD, not only at the worst memory, which points at the feed
+and the M7 straps rather than at one macro.
 
-The M7 straps of the core grid lie every 5.376 um (28 M7 tracks, a whole
-number of the top's track triples), VDD on the first free track of a triple
-and VSS on the next, 0.064 um to its east. Their centres are those of the
-flow's grid: VDD at 3.728 + 5.376 n um, VSS at 3.792 + 5.376 n um, so the
-points lie at x = 25.232, 73.616, 127.376, 175.760, 224.144 and 272.528 um
-for VDD and 0.064 um further east for VSS.
+VDDS has one point on its only M7 strap over the sensor, 0.8 um from the
+strap's north end, next to the sensor's pins and clear of the VDD and VSS
+lines.
 
-VDDS has one point, the middle of its only M7 strap, which stands on the VSS
-track at x = 175.824 um between y = 10.716 and 21.804 um, over the sensor; the
-VSS strap on that track stops 2 um short of it at each end. The point is at
-y = 16.0 um.
+The IR limit is 2% on VDD, VSS and VDDS, which is this block's share, since
+the top's drop adds to it. Sign-off judges the drop at the typical corner
+(0.7 V), so the limit is 14 mV, with the power of the workload run on the
+final netlist. In r13 that power was 148 mW (34.4 mW of it in the memories
+at the requirements' figures), about 211 mA, nearly three times the 54 mW of
+the first estimate.
 
-The IR limit is 2% on VDD, VSS and VDDS, which is this block's share, since the
-top's drop adds to it. At 0.63 V that is 12.6 mV. The figures below are
-estimates until the workload run gives activity.
-
-.. list-table:: Static IR budget, estimate
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Item
-     - VDD and VSS
-     - VDDS
-   * - Macros (12 x 1.2, 4 x 2.0, 4 x 3.0 mW)
-     - 34.4 mW
-     -
-   * - Sensor
-     -
-     - 0.4 mW
-   * - Logic and clock tree
-     - 20 mW
-     -
-   * - Current at 0.63 V
-     - 86 mA
-     - 0.63 mA
-   * - M7 straps and vias to M6
-     - 4 mV
-     - 
-   * - M5 and M6 mesh
-     - 4 mV
-     -
-   * - M3 straps and M1, M2 rails
-     - 4.5 mV
-     -
-   * - Strap and via stack to the pin
-     -
-     - 2 mV
-   * - Total against 12.6 mV
-     - 12.5 mV
-     - 2 mV
-
-The region-list SRAMs (3.0 mW each) are the densest load and sit closest to the
-north and east feed points.
+Before the grid was fixed we estimated its drop in a scratch session (not
+part of the repository) with the flow's own solver: the r15 placement, the
+148 mW spread evenly over the standard cells, the memories at their figures
+and the feed points above. The first floorplan's feed model gave 129% of VDD
+there, in line with the 279.6% that sign-off measured in r13. With the
+memory straps, the feed lines over the M6 straps and M7 pairs every
+2.688 um, the worst drop was 1.82%; with pairs every 1.344 um it was 1.35%,
+in the logic in the middle of the block, and no memory was among the worst.
+The grid takes 1.344 um.
 
 Timing budgets at SS
 --------------------

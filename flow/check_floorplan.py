@@ -13,16 +13,19 @@ CHAINS = 8
 CHAIN_SPREAD = 0.05                  # longest and shortest chain within 5% of the mean
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ICG)")   # no Liberty is read here
 
-# Orientation by hierarchy: the west column of each pair and the west SRAM of
-# each region-list pair are mirrored, so that their pins face their neighbour.
+# Orientation by hierarchy: in each lane group the row buffer and statistics b
+# are mirrored, and so is the west SRAM of each region-list pair, so that
+# every macro's pins face its neighbour across a pin channel.
 ORIENTATION = [
     (r"u_lane\d[./]u_rowbuf[./]u_ram[./]u_macro$", "MY"),
-    (r"u_lane\d[./]u_stats[./]u_ram_a[./]u_macro$", "MY"),
-    (r"u_lane\d[./]u_stats[./]u_ram_[bc][./]u_macro$", "R0"),
+    (r"u_lane\d[./]u_stats[./]u_ram_a[./]u_macro$", "R0"),
+    (r"u_lane\d[./]u_stats[./]u_ram_b[./]u_macro$", "MY"),
+    (r"u_lane\d[./]u_stats[./]u_ram_c[./]u_macro$", "R0"),
     (r"u_region_list[./]u_bank\d_low[./]u_macro$", "MY"),
     (r"u_region_list[./]u_bank\d_high[./]u_macro$", "R0"),
     (r"^u_sensor$", "R0"),
 ]
+NORTH = (r"u_lane[01][./]", r"u_region_list[./]")   # every other memory stands on the south edge
 
 failures = []
 passes = 0
@@ -147,7 +150,7 @@ def main():
         ("reg_", lambda side, at: side == "north" and abs(at - (die.xMin() + die.xMax()) / 2) < die.dx() / 4),
         ("clk", lambda side, at: side == "north" and abs(at - (die.xMin() + die.xMax()) / 2) < die.dx() / 4),
         ("rst_n", lambda side, at: side == "north" and abs(at - (die.xMin() + die.xMax()) / 2) < die.dx() / 4),
-        ("scan_", lambda side, at: side == "south" and at < (die.xMin() + die.xMax()) / 2),
+        ("scan_", lambda side, at: side == "south" and at < keepout[0]),
         ("droop_alarm_o", lambda side, at: side == "south" and keepout[2] <= at <= keepout[2] + 10 * dbu),
     ]
     for prefix, rule in rules:
@@ -166,12 +169,32 @@ def main():
         if len(wanted) != 1 or inst.getOrient() != wanted[0]:
             wrong.append(f"{inst.getName()} {inst.getOrient()}")
     result("macro orientation", len(macros) == 21 and not wrong, f"{len(macros)} macros" + (f", wrong: {'; '.join(wrong[:3])}" if wrong else ""))
-    columns = {}
-    for inst in macros:
-        if inst.getMaster().getName().startswith("fakeregfile"):
-            columns.setdefault(inst.getBBox().xMin(), []).append(inst)
-    result("register file columns", sorted(len(column) for column in columns.values()) == [4, 4, 4, 4],
-           f"{len(columns)} columns of " + ", ".join(str(len(column)) for column in columns.values()))
+    memories = [inst for inst in macros if inst.getMaster().getName().startswith("fake")]
+    astray = []
+    for inst in memories:
+        box = inst.getBBox()
+        north = any(re.search(pattern, inst.getName()) for pattern in NORTH)
+        gap = core.yMax() - box.yMax() if north else box.yMin() - core.yMin()
+        if not 0 <= gap < round(0.1 * dbu):
+            astray.append(f"{inst.getName()} {microns(gap, dbu):.3f} um off the {'north' if north else 'south'} edge")
+    result("memories on the edges", len(memories) == 20 and not astray,
+           f"{len(memories)} memories" + (f", {'; '.join(astray[:2])}" if astray else ", lanes 0 and 1 and the region list north, lanes 2 and 3 south"))
+
+    # PINS BEHIND MACROS
+    # A pin may not stand on an edge where a macro touches it, within the
+    # macro's span.
+    behind = []
+    for name, (side, at) in sides.items():
+        for inst in macros:
+            box = inst.getBBox()
+            touching = {"west": box.xMin() <= core.xMin(), "east": box.xMax() >= core.xMax(),
+                        "north": box.yMax() >= core.yMax() - round(0.1 * dbu), "south": box.yMin() <= core.yMin() + round(0.1 * dbu)}
+            if not touching.get(side):
+                continue
+            low, high = (box.yMin(), box.yMax()) if side in ("west", "east") else (box.xMin(), box.xMax())
+            if low <= at <= high:
+                behind.append(f"{name} behind {inst.getName()}")
+    result("no pin behind a macro", not behind, f"{len(behind)} pins" + (f", such as {behind[0]}" if behind else ""))
 
     # ROUTING LAYERS
     layers = (values["MIN_ROUTING_LAYER"], values["MAX_ROUTING_LAYER"])

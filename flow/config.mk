@@ -19,7 +19,9 @@ export ADDITIONAL_LEFS = $(foreach memory,$(KIT_MEMORIES),$(PLATFORM_ASAP7)/lef/
                          $(AFS_ROOT)/views/td_sensor.lef
 MEMORY_LIBS = $(foreach memory,$(KIT_MEMORIES),$(PLATFORM_ASAP7)/lib/NLDM/$(memory).lib)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(AFS_ROOT)/views/td_sensor_ss.lib
-export GDS_ALLOW_EMPTY = fake.*
+# The memories and the sensor are black boxes with abstracts only; their cells
+# stay empty in the block's GDS and the top merges their layouts.
+export GDS_ALLOW_EMPTY = fake.*|td_sensor
 
 # CORNERS
 # The memories have a typical view only, which both corners take.
@@ -66,12 +68,4 @@ export TNS_END_PERCENT = 100
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
-# Timing repair after global routing is skipped in this first pass: with
-# global-route parasitics the tree database read -642 ps of setup and
-# -169 ps of hold, and repair ran at about 20 hold endpoints a minute with
-# 2,315 to go after 40 minutes of setup repair that left -250 ps (r12). The
-# cause is in the placement, not in repair; see r12.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Each antenna round reruns the detailed router's first passes, about 20
-# minutes at this size; the global router's own rounds come first.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export PRE_GLOBAL_ROUTE_TCL = $(AFS_ROOT)/flow/pre_global_route.tcl

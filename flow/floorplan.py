@@ -34,17 +34,19 @@ REPAIR_GROWTH = 0.12
 TAP_DISTANCE = 25.0
 
 # MACRO QUERIES
-# Register-file columns from west to east. Each is four macros, north first,
-# given as (lane, hierarchy below the lane). Columns 0 and 2 are mirrored so
-# that their pins face east into the lane channel.
-COLUMNS = [
-    ("MY", [(0, "u_rowbuf"), (0, "u_stats.u_ram_a"), (1, "u_rowbuf"), (1, "u_stats.u_ram_a")]),
-    ("R0", [(0, "u_stats.u_ram_b"), (0, "u_stats.u_ram_c"), (1, "u_stats.u_ram_b"), (1, "u_stats.u_ram_c")]),
-    ("MY", [(2, "u_rowbuf"), (2, "u_stats.u_ram_a"), (3, "u_rowbuf"), (3, "u_stats.u_ram_a")]),
-    ("R0", [(2, "u_stats.u_ram_b"), (2, "u_stats.u_ram_c"), (3, "u_stats.u_ram_b"), (3, "u_stats.u_ram_c")]),
-]
+# Each lane's register files form one group against the north or the south
+# edge, west to east: row buffer, statistics a, b and c. Every pin of a
+# register file is on its west edge in R0, so the first two and the last two
+# face each other across a pin channel (MY, R0).
+NORTH_LANES = [0, 1]
+SOUTH_LANES = [3, 2]
+GROUP = [("u_rowbuf", "MY"), ("u_stats.u_ram_a", "R0"), ("u_stats.u_ram_b", "MY"), ("u_stats.u_ram_c", "R0")]
 REGION_LIST = [("MY", "u_bank0_low"), ("R0", "u_bank0_high"), ("MY", "u_bank1_low"), ("R0", "u_bank1_high")]
-REGION_LIST_CHANNEL = 10.8           # between facing SRAMs, for hold buffers
+
+# Pin channels, derived in the plan (section Floorplan): a register-file
+# pair carries about 420 driven pins, a region-list pair about 530.
+RF_CHANNEL = 14.04
+RL_CHANNEL = 18.036
 
 
 def snap(value, pitch, offset=0.0):
@@ -53,6 +55,10 @@ def snap(value, pitch, offset=0.0):
 
 def snap_down(value, pitch, offset=0.0):
     return math.floor((value - offset) / pitch + 1e-9) * pitch + offset
+
+
+def snap_up(value, pitch, offset=0.0):
+    return math.ceil((value - offset) / pitch - 1e-9) * pitch + offset
 
 
 # Core M5 straps (VDD and VSS, 0.12 um wide and 0.192 um apart, every 5.4 um)
@@ -171,54 +177,54 @@ def main():
           f"at {(final_cells + macro_area) / (width * height):.1%} utilization, "
           f"{width / height:.2f}:1")
 
-    # REGISTER FILE COLUMNS
+    # REGISTER FILE GROUPS
     placements = []
-    columns = []
-    for orientation, members in COLUMNS:
-        insts = []
-        for lane, below in members:
-            master = "fakeregfile_128x64" if below == "u_rowbuf" else "fakeregfile_64x64"
-            pattern = path_pattern(f"u_lane{lane}", *below.split("."), *(["u_ram"] if below == "u_rowbuf" else []), "u_macro")
-            insts.append(netlist.macro(master, pattern))
-        columns.append((orientation, insts))
-    column_width = max(inst.getMaster().getWidth() for _, insts in columns for inst in insts) / netlist.dbu
-    column_height = max(sum(inst.getMaster().getHeight() for inst in insts) for _, insts in columns) / netlist.dbu
-    if column_height > height:
-        sys.exit(f"register file columns ({column_height:.1f} um) do not fit the core height ({height:.1f} um)")
+    channels = []
 
-    # The channels between the register file columns get the lanes' share of
-    # the free area. Flops keep their hierarchical names through synthesis and
-    # logic cells do not, so the lanes' share of the flops stands for it.
-    lane_flops = [inst for inst in flops if re.match(r"u_lane\d[./]", inst.getName())]
-    lane_share = len(lane_flops) / len(flops)
-    free_area = width * height - macro_area - (sensor_width + 2 * SENSOR_HALO) * (sensor_height + SENSOR_HALO)
-    channel = snap(lane_share * free_area / (2 * height), SITE_WIDTH)
-    print(f"lanes hold {lane_share:.1%} of the flops")
-    column_x = [core_x0,
-                core_x0 + column_width + channel,
-                core_x0 + 2 * column_width + channel,
-                core_x0 + 3 * column_width + 2 * channel]
-    print(f"lane channels {channel:.3f} um wide, columns at " + " ".join(f"{x:.3f}" for x in column_x))
-    for x, (orientation, insts) in zip(column_x, columns):
-        top = core_y1
-        for inst in insts:
-            y = snap_down(top - inst.getMaster().getHeight() / netlist.dbu, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
+    def group(lane, x, north):
+        for index, (below, orientation) in enumerate(GROUP):
+            master = "fakeregfile_128x64" if below == "u_rowbuf" else "fakeregfile_64x64"
+            parts = below.split(".") + (["u_ram"] if below == "u_rowbuf" else [])
+            inst = netlist.macro(master, path_pattern(f"u_lane{lane}", *parts, "u_macro"))
+            macro_width = inst.getMaster().getWidth() / netlist.dbu
+            macro_height = inst.getMaster().getHeight() / netlist.dbu
+            x = snap_up(x, SITE_WIDTH, core_x0)
+            if north:
+                y = snap_down(core_y1 - macro_height, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
+            else:
+                y = snap_up(core_y0, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
             placements.append((inst.getName(), x, y, orientation))
-            top = y
+            x += macro_width
+            if index % 2 == 0:
+                channels.append((x, y, x + RF_CHANNEL, y + macro_height))
+                x += RF_CHANNEL
+        return x
+
+    north_end = core_x0
+    for lane in NORTH_LANES:
+        north_end = group(lane, north_end, True)
+    south_end = core_x0
+    for lane in SOUTH_LANES:
+        south_end = group(lane, south_end, False)
+    print(f"register file groups end at x = {north_end:.3f} (north) and {south_end:.3f} um (south)")
 
     # REGION LIST
     region_list = [(orientation, netlist.macro("fakeram_256x128", path_pattern("u_region_list", bank, "u_macro")))
                    for orientation, bank in REGION_LIST]
     ram_width = region_list[0][1].getMaster().getWidth() / netlist.dbu
     ram_height = region_list[0][1].getMaster().getHeight() / netlist.dbu
-    region_list_x = snap_down(core_x1 - 4 * ram_width - 2 * REGION_LIST_CHANNEL, SITE_WIDTH)
+    region_list_x = snap_down(core_x1 - 4 * ram_width - 2 * RL_CHANNEL, SITE_WIDTH, core_x0)
     x = region_list_x
     y = snap_down(core_y1 - ram_height, M4_PITCH, M4_OFFSET - MEMORY_PIN_Y)
     for index, (orientation, inst) in enumerate(region_list):
         placements.append((inst.getName(), x, y, orientation))
-        x += ram_width + (REGION_LIST_CHANNEL if index % 2 == 0 else 0.0)
-    if column_x[3] + column_width > region_list_x:
-        sys.exit("the register file columns run into the region list")
+        x += ram_width
+        if index % 2 == 0:
+            channels.append((x, y, x + RL_CHANNEL, y + ram_height))
+            x += RL_CHANNEL
+    if north_end > region_list_x:
+        sys.exit("the north register file groups run into the region list")
+    region_list_bottom = y
 
     # SENSOR
     sensor_x = snap(core_x0 + SENSOR_CENTRE * width - sensor_width / 2, M5_PITCH)
@@ -232,13 +238,16 @@ def main():
     (out / "floorplan.mk").write_text(
         f"export DIE_AREA = 0 0 {die_x1:.3f} {die_y1:.3f}\n"
         f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
-    write_macros(out / "macros.tcl", placements, keepout)
+    if south_end > keepout[0]:
+        sys.exit("the south register file groups run into the sensor keep-out")
+    group_depth = netlist.master("fakeregfile_128x64").getHeight() / netlist.dbu
+    write_macros(out / "macros.tcl", placements, keepout, channels)
     write_pins(out / "pins.tcl", netlist, (core_x0, core_y0, core_x1, core_y1), (die_x1, die_y1),
-               (column_x[3] + column_width + region_list_x) / 2, keepout, core_y1 - ram_height)
+               (north_end, region_list_x), (south_end, keepout), group_depth, region_list_bottom)
     write_grid(out / "grid.tcl", core_x0, sensor_x)
 
 
-def write_macros(path, placements, keepout):
+def write_macros(path, placements, keepout, channels):
     lines = ["# REGISTER FILES, REGION LIST AND SENSOR"]
     for name, x, y, orientation in placements:
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
@@ -247,10 +256,20 @@ def write_macros(path, placements, keepout):
         "    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }",
         "}",
         "",
-        "# SENSOR KEEP-OUT",
-        "# The halo and the body take no cell and no signal wire on M1 to M4.",
+        "# PIN CHANNELS",
+        "# Soft blockages keep the global placer's logic out of the channels,",
+        "# which the macros' wires and hold buffers need. Repair may still",
+        "# place buffers there.",
         "set block [ord::get_db_block]",
         "set dbu [$block getDbUnitsPerMicron]",
+    ]
+    for box in channels:
+        lines.append(f"set channel [odb::dbBlockage_create $block {' '.join(f'[expr {{round({value:.3f} * $dbu)}}]' for value in box)}]")
+        lines.append("$channel setSoft")
+    lines += [
+        "",
+        "# SENSOR KEEP-OUT",
+        "# The halo and the body take no cell and no signal wire on M1 to M4.",
         f"set keepout {{{' '.join(f'{value:.3f}' for value in keepout)}}}",
         "lassign [lmap value $keepout { expr {round($value * $dbu)} }] x0 y0 x1 y1",
         "odb::dbBlockage_create $block $x0 $y0 $x1 $y1",
@@ -298,31 +317,35 @@ def bits(netlist, prefix):
     return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
 
 
-def write_pins(path, netlist, core, die, centre, keepout, region_list_bottom):
+def write_pins(path, netlist, core, die, north_span, south_span, group_depth, region_list_bottom):
     core_x0, core_y0, core_x1, core_y1 = core
     die_x1, die_y1 = die
+    north_end, region_list_x = north_span
+    south_end, keepout = south_span
     west, east, north, south = {}, {}, {}, {}
 
-    # West, PD map: control and lanes 0 and 2 in the north half, lanes 1 and 3 in the south half
+    # West, PD map between the north and south groups: control, then the
+    # lanes from north to south, so that lanes 1 and 2 enter nearest the middle
     lane = {s: [f"pd_cell_i[{bit}]" for bit in range(16 * s + 15, 16 * s - 1, -1)] for s in range(4)}
     control = [name for name in bits(netlist, r"pd_") if not name.startswith("pd_cell_i")]
-    middle = (core_y0 + core_y1) / 2
-    west.update(spread(control + lane[0] + lane[2], core_y1 - 2.0, middle + 1.0, M4_PITCH, M4_OFFSET))
-    west.update(spread(lane[1] + lane[3], middle - 1.0, core_y0 + 2.0, M4_PITCH, M4_OFFSET))
+    west.update(spread(control + lane[0] + lane[1] + lane[2] + lane[3],
+                       core_y1 - group_depth - 4.0, core_y0 + group_depth + 4.0, M4_PITCH, M4_OFFSET))
 
-    # East, AF result, below the region list
+    # East, AF result below the region list
     east.update(spread(bits(netlist, r"af_"), region_list_bottom - 4.0, core_y0 + 4.0, M4_PITCH, M4_OFFSET))
 
     # North, register port with clock and reset in its middle, between the
-    # register file columns and the region list
+    # lane groups and the region list
     registers = bits(netlist, r"reg_")
     half = len(registers) // 2
     names = registers[:half] + ["clk", "rst_n"] + registers[half:]
+    centre = (north_end + region_list_x) / 2
     north.update(spread(names, centre - 0.24 * len(names), centre + 0.24 * len(names), M5_PITCH, M5_OFFSET))
 
-    # South, scan in the west half and the alarm beside the sensor halo
+    # South, scan between the lane groups and the sensor halo, and the alarm
+    # east of the halo
     scan = bits(netlist, r"scan_")
-    south.update(spread(scan, core_x0 + 0.10 * (core_x1 - core_x0), core_x0 + 0.40 * (core_x1 - core_x0), M5_PITCH, M5_OFFSET))
+    south.update(spread(scan, south_end + 4.0, keepout[0] - 4.0, M5_PITCH, M5_OFFSET))
     south["droop_alarm_o"] = snap(keepout[2] + 1.0, M5_PITCH, M5_OFFSET)
 
     placed = set(west) | set(east) | set(north) | set(south)
@@ -376,7 +399,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.054 -pitch 10.8 -offset 2.7 -nets {{VDD VSS}}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset {m5_offset:.3f} -nets {{VDD VSS}}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {{VDD VSS}}
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset {m7_offset:.3f} -nets {{VDD VSS}}
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 1.344 -offset {m7_offset:.3f} -nets {{VDD VSS}}
 add_pdn_connect -grid core -layers {{M1 M2}}
 add_pdn_connect -grid core -layers {{M2 M3}}
 add_pdn_connect -grid core -layers {{M2 M5}}
@@ -384,13 +407,13 @@ add_pdn_connect -grid core -layers {{M5 M6}}
 add_pdn_connect -grid core -layers {{M6 M7}} -cut_pitch {{0.34 0.08}}
 
 # MEMORY GRID
-# The buses from the lanes to the seam unit cross the register file columns on
-# M6, so M6 over every memory is four times sparser than in the core.
+# The memories' supply pins are M4 rails across the whole macro, so M5
+# straps over every macro take a via at each rail they cross. The core's M6
+# straps run on over the memories.
 define_pdn_grid -name memories -macro -cells {{fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}} -halo {{1 1 1 1}} -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0 -nets {{VDD VSS}}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.42 -nets {{VDD VSS}}
 add_pdn_connect -grid memories -layers {{M4 M5}}
 add_pdn_connect -grid memories -layers {{M5 M6}}
-add_pdn_connect -grid memories -layers {{M6 M7}} -cut_pitch {{0.34 0.08}}
 
 # SENSOR GRID
 # VDDS is fed at one point, an M7 strap over the sensor, and reaches the
