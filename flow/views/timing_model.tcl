@@ -1,0 +1,92 @@
+set corner $::env(VIEWS_CORNER)
+set out $::env(VIEWS_OUT)
+set reports $::env(VIEWS_REPORTS)
+set sdc $::env(AFS_ROOT)/constraints/afs_func.sdc
+
+# LIBRARIES, LAYOUT AND PARASITICS
+foreach library $::env(VIEWS_LIBS) {
+    read_liberty $library
+}
+read_db $::env(VIEWS_DB)
+read_spef $::env(VIEWS_SPEF)
+
+# CONSTRAINTS WITHOUT THE CLOCK DRIVER AND THE LOADS
+# The functional constraints give every input a BUFx2 driver, clk too.
+# write_timing_model would count the clock port's driver into every arc of the
+# model (50 ps at SS in r13), and the top's own tree drives that pin, so clk
+# gets no driver here. The output loads are held back as well, because the
+# model's output tables would otherwise start at the constraints' load and the
+# top would count it twice.
+set ::clock_tree_built 1
+set loads {}
+rename set_driving_cell sdc_set_driving_cell
+rename set_load sdc_set_load
+proc set_driving_cell {args} {
+    set ports [lmap port [lindex $args end] { if {[get_full_name $port] eq "clk"} continue; set port }]
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+proc set_load {args} {
+    lappend ::loads $args
+}
+source $sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+rename set_load {}
+rename sdc_set_load set_load
+
+# MODEL
+write_timing_model -library_name afs_top_$corner -cell_name afs_top $out/afs_top_$corner.lib
+
+# The loads go back for the comparison below. A load set after timing is read
+# wrongly until the parasitics are read again.
+foreach load $loads {
+    set_load {*}$load
+}
+read_spef $::env(VIEWS_SPEF)
+
+# CLOCK AT THE PIN
+report_clock_latency -clocks core_clk -digits 1 > $reports/${corner}_clock.rpt
+set figures [open $reports/${corner}_figures.txt w]
+puts $figures "mean_arrival [format %.1f [mean_clock_arrival core_clk]]"
+
+# PATHS WITHOUT MARGINS
+# Derates and uncertainty are off, as in the model, since the top adds its own.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$memory]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$memory]
+}
+set_clock_uncertainty 0 [get_clocks core_clk]
+
+set setup_end [lindex [find_timing_paths -from [get_ports pd_*_i] -path_delay max] 0]
+set setup_port [get_full_name [get_property $setup_end startpoint]]
+set hold_end [lindex [find_timing_paths -from [get_ports reg_*_i] -path_delay min] 0]
+set hold_port [get_full_name [get_property $hold_end startpoint]]
+puts $figures "period [get_property [get_clocks core_clk] period]"
+puts $figures "setup_port $setup_port"
+puts $figures "hold_port $hold_port"
+
+proc report_arcs {stem} {
+    global reports corner setup_port hold_port
+    report_checks -from [get_ports $setup_port] -path_delay max -format json > $reports/${corner}_${stem}_setup.json
+    report_checks -to [get_ports af_valid_o] -path_delay max -format json > $reports/${corner}_${stem}_output.json
+    report_checks -to [get_ports af_valid_o] -path_delay min -format json > $reports/${corner}_${stem}_output_min.json
+    report_checks -from [get_ports $hold_port] -path_delay min -format json > $reports/${corner}_${stem}_hold.json
+}
+report_arcs bare
+
+# PATHS AS SIGNED OFF
+# The functional constraints once more, as they stand, with the driver on clk.
+source $sdc
+report_arcs signoff
+
+# ALARM PATH
+# The sensor's Liberty gives the alarm pin no drive, so its output slew into
+# about 6 fF is assigned instead.
+set alarm_slew [dict get {SS 35 TT 26 FF 21} $corner]
+set_assigned_transition $alarm_slew [get_pins u_sensor/droop_alarm]
+puts $figures "alarm_slew $alarm_slew"
+close $figures
+report_checks -from [get_pins u_sensor/droop_alarm] -to [get_ports droop_alarm_o] -path_delay max \
+    -format full -digits 1 > $reports/${corner}_alarm.rpt
