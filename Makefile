@@ -148,6 +148,13 @@ fourstate:
 scanshift:
 	tests/scanshift/run.sh $(SCAN_DB)
 
+# Proofs on the RTL of what no bench run can show: the seam unit's closing search and
+# fold, the length of the datapath reset, and two lost resets that never reach a port.
+PROOF_OUT ?= build/proofs
+.PHONY: proofs
+proofs:
+	tests/proofs/run.sh --out $(PROOF_OUT)
+
 # TARGETS
 # The targets that sign-off does not measure, on the final database or else the
 # latest stage that exists

@@ -44,13 +44,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=labeler",
       "+test=capacity",
       "+test=seam",
       "+test=closure",
+      "+test=latency",
       "+test=tracker",
       "+test=soft_reset",
       "+test=reset",

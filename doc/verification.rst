@@ -21,9 +21,9 @@ overflow count, the handshakes and the row-blanking bound of
 Bench runs
 ----------
 
-The figures are from ``signoff run signoff/afs.toml --only
-lock,design,bench,mutants`` at commit cf6e6d4.
-All eleven runs pass.
+The figures are from ``signoff run signoff/afs.toml --only bench,coverage -j 2``
+on the RTL of commit e7f7863 with the bench described here. All twelve runs
+pass, and together they cover 99.8% of the lines and 99.0% of the branches.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,9 @@ All eleven runs pass.
    * - ``seam``
      - Seam dashes with a subject below row 128, groups over two to four
        stripes, a part closing while its group stays open (second-review
-       case 2), ordered closing of several groups.
+       case 2), ordered closing of several groups, and two unions in a row
+       whose second drop side is renamed by the first, once by merges and
+       once by seam joins. A copy of the RTL without that forwarding fails.
      - 93,504
      - 1,218
      - 59
@@ -65,6 +67,14 @@ All eleven runs pass.
      - 24,584 (40 rows)
      - 620
      - 312
+   * - ``latency``
+     - The slowest end of a frame: all 256 labels closing in 128 two-part
+       groups across seams 0 and 2, joins in the last row, six valid slots
+       with two matches each. At 513 rows, so that the region a slot takes
+       as its second best reaches row 512.
+     - 279,008 (513 rows)
+     - 544
+     - 573
    * - ``tracker``
      - Two subjects touching for one frame, ageing, depth gate, two slots
        competing for one region.
@@ -101,33 +111,121 @@ All eleven runs pass.
      - 287
 
 The workload frame takes 587,456 cycles against the 590,000 of the
-specification, and the worst AF latency over all runs is 312 cycles against
-400. The closure map is the slow case: its rows take up to 620 cycles, which
-would be about 670,000 cycles for a full frame of it. The specification holds
-only the workload to the frame budget.
+specification. The worst AF latency is 573 cycles, in the latency run, against
+400, so the RTL misses that bound (``plan.rst``, Throughput and latency). The
+other runs stay within 312. The closure map is the slow case for throughput: its
+rows take up to 620 cycles, which would be about 670,000 cycles for a full frame
+of it. The specification holds only the workload to the frame budget.
+
+The bench checks the row-blanking bound on the first beat of the next row, which
+must be taken by the later of its offer and the bound. It does not watch
+``pd_ready_o`` alone, because the input port may stay open for one cycle after
+a row ends while its skid buffer holds a beat.
+
+The twelve runs take 28.7 s of processor time in that sign-off run, of which the
+latency run takes 4.1 s. Built with the same options and run one after another,
+they took 31.2 s beside the machine's usual load (a load average of 9 on 15
+cores) and 30.5 s with four more bench simulations running at the same time.
+``design.json`` gives the bench 60 s, about twice these figures, because the
+processor time of a run grows when other jobs share its cores. No check fails on
+the time. The bench check reports ``rtl_simulation_s`` and adds a note above
+40 s. The mutant check stops a mutated run after 10 s plus five times the time
+of the same run without a mutant, measured in the same job, and counts a run
+that it stops as caught. The bench's watchdog counts cycles.
 
 Mutants
 -------
 
-The sign-off mutant check caught 28 of 30 mutants over all modules and 17 of
-20 in control logic, at commit e264540. The survivors are:
+The sign-off mutant check caught 29 of 30 mutants over all modules and
+17 of 20 in control logic, in ``signoff run signoff/afs.toml --only
+mutants -j 2`` on the RTL of commit e7f7863. With the bench before the latency
+run, the same draw caught 28 of 30 and 17 of 20. The latency run now catches the
+first survivor below. For the other four we found no case at the ports, and
+``make proofs`` shows why. Sign-off still counts them as survivors, because its
+own proofs on the whole design give up after about a minute.
 
-* ``afs_slot.sv:157``, bit 111 of the second-best record stuck at 0. It is
-  bit 9 of that region's ``y_max``, so only a frame of at least 513 rows can
-  show it. A case that does was built and caught the mutant, but it took the
-  bench past its 40 s budget, so it is not in the bench.
-* ``afs_seam.sv:255``, the "above the last part drained" test of the group
-  search stuck at 1. We found no reachable state in which it matters, by
-  reasoning only; no proof was made.
-* ``afs_seam.sv:474``, the rename condition of the fold output to stripe 2.
-  A k-induction proof on the seam unit alone showed that the drain tag always
-  blocks the fold in that cycle. The proof was run in a scratch folder and is
-  not part of the repository.
-* ``afs_stats.sv:230`` and ``afs_rowbuf.sv:77``, lost resets of
-  ``update_valid`` and ``bitmap_capture``. Their sources are cleared by the
-  first reset edge, so they differ only in the second reset cycle. 310 resets
-  at every column and through blanking folds did not make either visible at
-  the ports, since a legal reset lasts at least 3 cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Answer
+   * - ``afs_slot.sv:157``, bit 111 of slot 1's second-best record stuck at
+       0, which is bit 9 of its ``y_max``
+     - Caught by the ``latency`` run. Slot 0 takes the best region of slot 1,
+       so slot 1 takes its second best, which reaches row 512, and slot 1 is
+       the AF area.
+   * - ``afs_seam.sv:255``, the floor test of the group search stuck at 1
+       in SEEK
+     - Unreachable (proof ``seam``). In SEEK no part at or under the floor is
+       still to be drained as a group member, so the test never drops a
+       candidate.
+   * - ``afs_seam.sv:474``, ``!rename`` stuck at 1 in ``fold_valid`` of
+       stripe 2
+     - Unreachable (proof ``seam``). In the rename cycle a drain of the group
+       is still in ``tag_drain``, which blocks the fold.
+   * - ``afs_stats.sv:230``, lost reset of ``update_valid`` in lane 1
+     - No port shows it under the reset rules (proof ``stats``). The copy
+       without the reset behaves as the RTL when every datapath reset lasts at
+       least 3 cycles (proof ``top``) and the labeler and the seam unit request
+       nothing from its second cycle on (proofs ``labeler`` and ``seam``). With
+       resets of 2 cycles the copy writes other data into its register file.
+   * - ``afs_rowbuf.sv:77``, lost reset of ``bitmap_capture`` in lane 0
+     - No port shows it (proof ``rowbuf``). The copy captures one more
+       half-block of valid bits in the second reset cycle, and the labeler
+       reads those bits only in the top row, where it ignores them.
+
+``make proofs`` runs five proofs with SymbiYosys on the RTL. Each fails unless
+it is proved, so a failed assertion, an undecided induction, an error or a
+time-out (900 s each) fails the target. Register files and clock-gate cells are
+cut out. In ``stats`` and ``rowbuf`` the copy without the reset reads the same
+register-file data as the RTL, which holds because both copies are proved to
+read and write the same words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Proof
+     - What it shows
+     - Seen to fail on
+   * - ``seam``
+     - On ``afs_seam`` alone with free inputs, by induction over 3 cycles:
+       the floor invariant of the group search, the drain in flight in the
+       rename cycle, and no drain, fold or free from the second reset cycle
+       on.
+     - a copy whose MEMBER step keeps the drained group in ``remaining``
+       (step 6 from reset), a copy that does not tag the drain issued in SEEK
+       (step 4)
+   * - ``labeler``
+     - ``afs_labeler`` asks nothing of its statistics unit and row buffer from
+       the second reset cycle on, and its clock runs in reset.
+     - a copy without the reset of ``s4_valid`` (step 1)
+   * - ``top``
+     - On ``afs_top`` with every unit but the register unit and the region
+       list cut out, by property-directed reachability: with ``rst_n`` low for
+       at least 3 cycles and any register traffic, every datapath reset lasts
+       at least 3 cycles.
+     - ``rst_n`` pulses of 2 cycles allowed (step 11)
+   * - ``stats``
+     - ``afs_stats`` against its copy without the reset of ``update_valid``,
+       by property-directed reachability: the same register-file accesses and
+       the same outputs, except the busy flags in the second and later cycles
+       of a reset, which only the labeler's clock gate and the seam unit's
+       closing steps read.
+     - resets of 2 cycles allowed (step 4), a copy without the reset of
+       ``result_valid`` (step 1)
+   * - ``rowbuf``
+     - ``afs_rowbuf`` against its copy without the reset of
+       ``bitmap_capture``, both started in the same state: the same label and
+       disparity outputs, the same valid bit for every lookup below the top
+       row, the same register-file accesses.
+     - the valid bit compared in the top row too (step 4)
+
+The ``rowbuf`` proof assumes the order of the labeler's lookups (every column
+from column 0 after each reset, the top row first) instead of deriving it from
+the input unit, and it clocks the row buffer in every cycle where the labeler's
+clock gate would skip idle cycles.
 
 Checks of our own
 -----------------
@@ -181,9 +279,6 @@ Not yet run, or weak
   (``make targets`` with its SPEF, ``make scanshift``, ``make fourstate``,
   ``make check``). ``make targets`` was seen to fail on the final database
   with each of its planted faults.
-* The seam unit forwards a group id that the previous union renames in the
-  same cycle. No bench run reaches that case: a copy with the forwarding
-  removed still passed.
 * The soft-reset case of the second review is cut at row 96 of 1080, not at
   row 500, to keep the run short.
 * The four-state check simulates Yosys's copy of the RTL, where an unknown
@@ -197,4 +292,14 @@ Not yet run, or weak
 * The scan check does not test that no chain ends on a synchronizer's first
   stage. The stitch script keeps that rule, and the crossings check of
   sign-off judges it on the final netlist.
-* The bench takes 26 to 36 s of its 40 s, depending on the machine's load.
+* The RTL misses two bounds of the specification on maps with many groups
+  across the seams: the AF latency (573 cycles against 400 in the latency run)
+  and the row-blanking bound (526 cycles against 288 in
+  ``tests/cases/seam_pairs.txt``). That case is not a bench run, since a
+  failing run stops the mutant check. It runs by hand with the program that
+  the bench check builds, given ``+test=seam_pairs``.
+* The figures of the bench runs are from the RTL of commit e7f7863. With the
+  port registers of ``afs_input``, ``afs_regs`` and ``afs_tracker``, the reset
+  run fails because ``pd_ready_o``, ``af_valid_o`` and ``af_result_o`` are not
+  yet at their reset values two edges after ``rst_n`` falls, and the latency
+  run gives 574 cycles.

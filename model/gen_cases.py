@@ -543,6 +543,26 @@ def wide_bands():
     return spec
 
 
+def renamed_drop_map():
+    # Two unions in a row where the second one's drop side is in the group that
+    # the first one renames in that cycle. Rows 1-2: losers l1 (stripe 0, column
+    # 479) and l2 (stripe 1, columns 0-5) are joined at seam 0, and row 2 merges
+    # l1 into r1 and l2 into r2. Rows 4-5: b spans stripe 1 and reaches d of
+    # stripe 2, and row 5 joins a to b at seam 0 and then c to d at seam 1.
+    spec = MapSpec()
+    spec.paint(x_of(0, 479), 1, x_of(0, 479), 1, 0, 30)
+    spec.paint(x_of(1, 0), 1, x_of(1, 5), 1, 0, 30)
+    spec.paint(x_of(0, 470), 2, x_of(0, 479), 2, 0, 30)
+    spec.paint(x_of(1, 0), 2, x_of(1, 3), 2, 10, 30)
+    spec.paint(x_of(1, 4), 2, x_of(1, 4), 2, 5, 30)
+
+    spec.paint(x_of(1, 0), 4, x_of(1, 479), 4, 0, 30)
+    spec.paint(x_of(2, 0), 4, x_of(2, 0), 5, 7, 30)
+    spec.paint(x_of(0, 479), 5, x_of(1, 0), 5, 0, 30)
+    spec.paint(x_of(1, 479), 5, x_of(1, 479), 5, 14, 30)
+    return spec
+
+
 def gen_seam():
     s = Script()
     s.watchdog(900_000)
@@ -575,6 +595,9 @@ def gen_seam():
     assert any(r.x_min == 479 and r.x_max == 1440 and r.y_min == 11 and r.y_max == 14 for r in result.regions)
     configure(s, map_height=32)
     run(wide_bands(), gap=50)
+    configure(s, map_height=8)
+    result = run(renamed_drop_map())
+    assert len(result.regions) == 2
     s.status_reads()
     return s
 
@@ -643,6 +666,95 @@ def gen_closure():
     result = run(merging_last_row(12), measure=MEASURE_LATENCY)
     assert max(result.row_merges) == 128
     s.status_reads()
+    return s
+
+
+# WORST AF LATENCY
+
+def seam_pairs(spec, height, left, d0):
+    # Pair k is an L in stripe left, along row k from column 2k to the seam and
+    # down column 2k to the last row, mirrored in the stripe to its right. The
+    # pairs are joined at the seam in row k and hold all 64 labels a side.
+    right = left + 1
+    for k in range(64):
+        d = d0 + 9 * k
+        spec.paint(x_of(left, 2 * k), k, x_of(left, 479), k, d, 30)
+        spec.paint(x_of(left, 2 * k), k, x_of(left, 2 * k), height - 1, d, 30)
+        spec.paint(x_of(right, 0), k, x_of(right, 478 - 2 * k), k, d, 30)
+        spec.paint(x_of(right, 478 - 2 * k), k, x_of(right, 478 - 2 * k), height - 1, d, 30)
+    return spec
+
+
+def latency_map(height):
+    # Every label of the frame closes at its end as one part of a two-part
+    # group. The last pair of each seam also runs down both seam columns, so
+    # the last row joins at seams 0 and 2.
+    spec = MapSpec()
+    for left, d0 in ((0, -300), (2, -290)):
+        seam_pairs(spec, height, left, d0)
+        spec.paint(x_of(left, 479), 63, x_of(left + 1, 0), height - 1, d0 + 9 * 63, 30)
+    return spec
+
+
+def slot_frames():
+    # Slots A (columns 310-900) and B (100-300) both match pairs 1 and 2 of
+    # the latency map, and A has the higher score. B is seen in every frame, so
+    # it has the most hits. Four more slots sit over the pairs of seam 2.
+    d1 = -300 + 9
+    a = MapSpec().paint(310, 0, 900, 7, d1 + 3, 30)
+    b = MapSpec().paint(100, 0, 300, 7, d1 + 5, 30)
+    frames = [MapSpec(a.layers + b.layers)]
+    for k in (0, 2):
+        spec = MapSpec(b.layers)
+        for j in (k, k + 1):
+            spec.paint(1000 + 200 * j, 0, 1150 + 200 * j, 7, -290 + 9 * j + 4, 30)
+        frames.append(spec)
+    return frames
+
+
+def gen_latency():
+    s = Script()
+    s.watchdog(600_000)
+    s.af_mode(1)
+    configure(s, map_height=8, depth_tol=12)
+    for spec in slot_frames():
+        index = s.add_map(spec)
+        s.frame(index)
+        s.auto()
+        s.list_check()
+    assert all(slot.valid for slot in s.model.tracker.slots)
+
+    # Slot A takes pair 1, so slot B takes its second best, pair 2, which
+    # reaches row 512. B is the AF area.
+    configure(s, map_height=513)
+    index = s.add_map(latency_map(513))
+    result = s.frame(index)
+    s.auto()
+    s.read(m.ADDR_LIST_INFO, mask=0xFF0003FF)
+    s.list_check()
+    slots = s.model.tracker.slots
+    assert result.row_closing[-1] == 256 and len(result.records) == 128
+    assert slots[0].x_min == 2 and slots[1].x_min == 4 and slots[1].y_max == 512
+    assert result.picked == 1
+    s.status_reads()
+    return s
+
+
+def gen_seam_pairs():
+    # Not among the bench's runs: the RTL misses the blanking bound of row 66,
+    # in which all the pairs close.
+    s = Script()
+    s.watchdog(300_000)
+    s.af_mode(1)
+    configure(s, map_height=70, min_size=8)
+    spec = MapSpec()
+    for left, d0 in ((0, -300), (2, -290)):
+        seam_pairs(spec, 66, left, d0)
+    index = s.add_map(spec)
+    result = s.frame(index)
+    assert result.row_closing[66] == 256
+    s.auto()
+    s.list_check()
     return s
 
 
@@ -1006,6 +1118,8 @@ GENERATORS = {
     'capacity': gen_capacity,
     'seam': gen_seam,
     'closure': gen_closure,
+    'latency': gen_latency,
+    'seam_pairs': gen_seam_pairs,
     'tracker': gen_tracker,
     'soft_reset': gen_soft_reset,
     'reset': gen_reset,

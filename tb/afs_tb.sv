@@ -129,10 +129,6 @@ module afs_tb;
   bit     alarm_check = 1'b0;
   int     reset_low_edges = 0;
   int     reset_events = 0;
-  bit     blank_watch = 1'b0;
-  longint blank_start = 0;
-  int     blank_limit = 0;
-  int     blank_row = 0;
   longint af_taken_cycle = -1;
   longint first_offer_cycle = 0;
   bit     first_offer_checked = 1'b0;
@@ -233,10 +229,14 @@ module afs_tb;
         int     resets_at_start;
         longint first_cycle;
         longint row_start;
+        longint row_end;
+        longint offer_cycle;
+        int     blank_limit;
         bit     fire;
         j = job_next;
         rows = job_rows[j];
         resets_at_start = reset_events;
+        blank_limit = -1;
         for (int row = 0; row < rows; row++) begin
           render_row(job_map[j], row);
           for (int column = 0; column < COLUMNS; column++) begin
@@ -263,12 +263,20 @@ module afs_tb;
               first_offer_cycle = cycle;
               first_offer_checked = 1'b0;
             end
+            offer_cycle = cycle;
             forever begin
               fire = pd_ready_o;
               if (!fire && column > 0 && reset_events == resets_at_start)
                 fail($sformatf("pd_ready_o low inside row %0d at column %0d", row, column));
               if (fire) begin
                 last_progress = cycle;
+                // The blanking bound is judged when the next row's first beat is taken,
+                // because pd_ready_o may be high for a cycle after a row ends before the
+                // row's blanking work is done.
+                if (column == 0 && blank_limit >= 0 && reset_events == resets_at_start
+                    && cycle > (offer_cycle > row_end + blank_limit ? offer_cycle : row_end + blank_limit))
+                  fail($sformatf("row %0d taken %0d cycles after row %0d ended, bound %0d",
+                                 row, cycle - row_end, row - 1, blank_limit));
                 if (column == 0) begin
                   if (row == 0)
                     first_cycle = cycle;
@@ -277,11 +285,9 @@ module afs_tb;
                   row_start = cycle;
                   driver_row = row;
                 end
-                if (column == COLUMNS - 1 && row_limit.exists(j * 2048 + row) && reset_events == resets_at_start) begin
-                  blank_watch = 1'b1;
-                  blank_start = cycle;
-                  blank_limit = row_limit[j * 2048 + row];
-                  blank_row = row;
+                if (column == COLUMNS - 1) begin
+                  row_end = cycle;
+                  blank_limit = row_limit.exists(j * 2048 + row) ? row_limit[j * 2048 + row] : -1;
                 end
                 if (row == rows - 1 && column == COLUMNS - 1) begin
                   last_beat_job = j;
@@ -379,14 +385,6 @@ module afs_tb;
     if (pd_valid_i && pd_ready_o && driver_first_beat && af_valid_o)
       fail("first beat of a frame accepted while an AF result is pending");
 
-    if (blank_watch && cycle > blank_start) begin
-      if (pd_ready_o || cycle - blank_start > blank_limit) begin
-        if (!pd_ready_o)
-          fail($sformatf("pd_ready_o still low %0d cycles after row %0d, bound %0d",
-                         cycle - blank_start, blank_row, blank_limit));
-        blank_watch = 1'b0;
-      end
-    end
     if (driver_first_beat && pd_valid_i && !pd_ready_o && !first_offer_checked && af_taken_cycle >= first_offer_cycle
         && cycle > af_taken_cycle + 4 && rst_n && !soft_active) begin
       fail("pd_ready_o still low 5 cycles after the AF handshake");
@@ -590,7 +588,6 @@ module afs_tb;
     #(period_ns * (0.1 + 0.3 * real'($urandom_range(1000)) / 1000.0));
     rst_n = 1'b0;
     reset_events++;
-    blank_watch = 1'b0;
     repeat (cycles) @(negedge clk);
     #(period_ns * (0.1 + 0.3 * real'($urandom_range(1000)) / 1000.0));
     rst_n = 1'b1;
@@ -610,7 +607,6 @@ module afs_tb;
   task automatic pulse_soft_reset(int cycles);
     logic [31:0] value;
     reset_events++;
-    blank_watch = 1'b0;
     reg_write(ADDR_CONTROL, 32'd1);
     soft_active = 1'b1;
     repeat (cycles) @(negedge clk);
