@@ -7,9 +7,12 @@ east edge. Firmware reads the frame's region list and the sensor codes through a
 request/acknowledge port on the north edge. Everything runs on ``clk``. The only
 parameter seen at the ports is ``NUM_SLOTS`` (target slots, 8).
 
-Every input except ``rst_n`` is sampled at the rising edge of ``clk``, and every
-output except ``droop_alarm_o`` comes from a register or from registers gated by
-the reset. A cycle below means one period of ``clk``.
+Every input except ``rst_n`` is sampled at the rising edge of ``clk`` by a port
+register that takes the pin with no logic in front of it, and every output
+except ``droop_alarm_o`` comes straight from a register. ``af_ready_i`` also
+clears the ``af_valid_o`` register through one gate, because ``af_valid_o`` must
+fall in the cycle after the handshake. A cycle below means one period of
+``clk``.
 
 Ports
 -----
@@ -155,15 +158,23 @@ Flow control
 
 Inside a row the block never stalls. ``pd_ready_o`` is low only in these cases:
 
-* while the reset of ``rst_n`` is active or CONTROL.SOFT_RESET is 1
-* in the first cycle after either reset ends
-* after the last beat of each row, until the row's blanking work is done
+* during either reset, from the cycle after it starts (see Resets)
+* in the first three cycles after either reset ends
+* from the second cycle after the last beat of each row, until the row's
+  blanking work is done
 * before the first beat of a frame, until the previous frame's AF result has been
   accepted and the region-list banks have swapped.
 
+``pd_ready_o`` is set before the beat of its cycle has reached the input unit,
+so it is still high in the cycle after the last beat of a row or frame. A beat
+accepted in that cycle waits in a one-beat skid buffer until the row's blanking
+work is done, or until the next frame may start, and ``pd_ready_o`` stays low
+until the beat has gone on. No beat is lost or taken twice. Because of the
+correlator's row gap, no beat is offered in that cycle in normal operation.
+
 The correlator leaves at least 64 cycles between rows, so a row's blanking work
 costs throughput only when it takes longer than that. After the cycle in which a
-row's last beat is accepted, ``pd_ready_o`` is high again within
+row's last beat is accepted, ``pd_ready_o`` falls and is high again within
 
    32 + 2 L + C cycles,
 
@@ -174,10 +185,10 @@ row, which is covered by the AF latency below. The testbench checks it on every
 row. A full 1920 x 1080 frame must take at most 590,000 cycles from its first to
 its last accepted beat on the workload map.
 
-After the AF handshake of frame n the first beat of frame n + 1 can be accepted
-from the cycle after the handshake, and ``pd_ready_o`` is high no later than 4
-cycles after it. No beat of frame n + 1 is accepted in the handshake cycle or
-before it.
+After the AF handshake of frame n, ``pd_ready_o`` is high no later than 4 cycles
+after the handshake cycle (3 in this design). No beat of frame n + 1 is accepted
+in the handshake cycle or before it, except one offered in the cycle right after
+frame n's last beat, which the skid buffer holds until then.
 
 Labeling
 --------
@@ -302,9 +313,9 @@ Region list
 
 The region list has two banks of 512 records. The block writes the regions of
 the current frame into one bank while firmware reads the other, and the banks
-swap at the end of the cycle in which the frame's AF result is accepted. The
-records of a frame are in arrival order, which is not specified, so the
-testbench compares a list as a set. Regions beyond the 512th of a frame are
+swap at the end of the cycle after the one in which the frame's AF result is
+accepted. The records of a frame are in arrival order, which is not specified,
+so the testbench compares a list as a set. Regions beyond the 512th of a frame are
 scored by the tracker but not listed, and they set STATUS.LIST_OVERFLOW. After
 ``rst_n`` the readable bank is bank 0 and holds no record.
 
@@ -420,9 +431,9 @@ start, and ``reg_rdata_o`` holds the read data in that cycle. The requester keep
 cycle after, unless it starts another request there.
 
 A write takes effect in its acknowledge cycle, and from that cycle on the block
-uses the new value. A read returns the state of the cycle after its start. Writes to
-read-only or unmapped addresses are acknowledged and ignored, and reads of
-unmapped addresses return 0. Bits not listed read as 0 and are ignored on write.
+uses the new value. A read returns the state of the second cycle after its
+start. Writes to read-only or unmapped addresses are acknowledged and ignored,
+and reads of unmapped addresses return 0. Bits not listed read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +519,10 @@ unmapped addresses return 0. Bits not listed read as 0 and are ignored on write.
      - Record r, word w at 0x2000 + 4 r + w
 
 MAP_HEIGHT, CONF_MIN, JOIN_TOL, DEPTH_TOL, MIN_SIZE and MAX_AGE are latched for
-each frame in the cycle in which its first beat is accepted. A write whose
-acknowledge comes in or before that cycle applies to the frame, and a later one
-applies from the next frame.
+each frame in the cycle after the one in which its first beat is accepted (later
+if that beat waited in the skid buffer). A write whose acknowledge comes in or
+before the latching cycle applies to the frame, and a later one applies from the
+next frame.
 
 Sensor
 ------
@@ -535,8 +547,18 @@ the write that sets it to the cycle before the acknowledge of the write that
 clears it. It resets the input, the labelers, the seam unit, the divider, the
 tracker's slots and the writing side of the region list. It keeps the registers,
 the sensor codes, the readable bank, and an AF result that is already offered,
-together with the list of that frame waiting for the swap. The datapath enters and
-leaves either reset one cycle after the ports.
+together with the list of that frame waiting for the swap.
+
+The registers that drive the ports take a reset at its first edge, so the ports
+change from the cycle after the reset starts. For ``rst_n`` that is the third
+rising edge after it falls. The soft reset closes only ``pd_ready_o``, from the
+cycle after the acknowledge that sets SOFT_RESET. A transfer in the first cycle
+of a reset still completes, and the logic behind each port takes the reset only
+once that transfer has reached it, so no port accepts a transfer while the logic
+behind it is in reset. The register unit, the region list and the sensor capture
+take the reset of ``rst_n`` one cycle later than the ports. The input unit takes
+either reset two cycles later, and the rest of the datapath three cycles later.
+Each of them also leaves the reset that many cycles after it ends.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1
@@ -547,19 +569,20 @@ leaves either reset one cycle after the ports.
      - During the soft reset
      - After either reset
    * - ``pd_ready_o``
-     - Low
-     - Low
-     - Low in the first cycle after, then high unless an AF result is pending.
+     - Low from the cycle after the reset starts
+     - Low from the cycle after the acknowledge that sets it
+     - Low in the first three cycles after, then high unless an AF result is pending.
        Beats are accepted and discarded until one carries ``pd_frame_start_i``,
        which becomes row 0, column 0 of a new frame. Discarded beats are not
        checked against the flags.
    * - ``af_valid_o``, ``af_result_o``
-     - Low, and the result is 0
+     - Low, and the result is 0, from the cycle after the reset starts
      - Unchanged. A pending result stays offered until accepted.
      - No result for the frame that the reset cut, and none for a frame whose
        result was not yet offered. The next result is frame 0.
    * - ``reg_ack_o``, ``reg_rdata_o``
-     - Low and 0. A pending request is dropped without an acknowledge.
+     - Low and 0 from the cycle after the reset starts. A pending request is
+       dropped without an acknowledge.
      - Normal operation
      - A request may start in the first cycle after ``rst_n``. A request held
        through ``rst_n`` starts again in that cycle, with the address then
@@ -591,13 +614,13 @@ Where requests meet
        after the clear. The count of a frame is complete once its AF result is
        offered.
    * - A region-list read or a LIST_INFO read meets a bank swap
-     - Both follow the bank readable in the cycle after the request starts. A
-       request that starts in the cycle before the AF handshake reads the old
-       bank, and one that starts in the handshake cycle or later reads the new
-       one. Firmware that reads LIST_INFO before and after a list can tell
+     - Both follow the bank readable in the second cycle after the request
+       starts. A request that starts in the cycle before the AF handshake reads
+       the old bank, and one that starts in the handshake cycle or later reads
+       the new one. Firmware that reads LIST_INFO before and after a list can tell
        whether the list changed on the way.
    * - FRAME_COUNT is read while a result is accepted
-     - It counts the result from the cycle after the handshake.
+     - A read that starts in the handshake cycle or later counts the result.
    * - ``af_ready_i`` is held low across the end of a frame
      - The result stays offered and the next frame's first beat waits. The
        readable bank keeps the previous frame's list until the handshake. No
@@ -618,7 +641,7 @@ Where requests meet
        readable bank is unchanged.
    * - A request or a beat comes in the first cycle after a reset ends
      - A register request starts in that cycle and is acknowledged normally,
-       showing reset values after ``rst_n``. A beat is accepted from the second
+       showing reset values after ``rst_n``. A beat is accepted from the fourth
        cycle, by the flow-control rules.
    * - A register request is pending when ``rst_n`` falls
      - It is dropped with no acknowledge. A write may or may not have taken

@@ -48,8 +48,9 @@ Units
      - Function
    * - Input
      - ``u_input``, ``afs_input``
-     - Handshake on ``pd_*``, column and row counters, flag checks against the
-       programmed height, frame configuration latch, frame gating
+     - Port registers, skid buffer and handshake on ``pd_*``, column and row
+       counters, flag checks against the programmed height, frame
+       configuration latch, frame gating
    * - Labeler x4
      - ``u_lane0`` to ``u_lane3``, ``afs_labeler``
      - Classify, label decision, equivalence table, free list, loser release,
@@ -370,22 +371,52 @@ A full frame with the minimum blanking is
 from its first to its last accepted beat, against 590,000. That leaves 2,544
 cycles a frame for rows whose blanking work runs past 64 cycles.
 
-The blanking work of row y is about 20 + max(R, L) + C cycles. Here L is the
-number of merges of the row over the four stripes (the seam unit's union events),
-R is the largest number of fold reads in one stripe (its losers plus their
-receiving roots, at most 64) and C is the number of closing labels over the four
-stripes. The 20 cycles are the pipeline tail (10), phase B (2), the drain and fold
-tails (6) and phase D with row_done (2). A row therefore costs nothing beyond
-the 64 blanking cycles while max(R, L) + C stays within 44. The bound that the
-testbench checks, 32 + 2 L + C, covers R with 2 L and leaves 12 cycles for
-implementation. The workload map has a handful of subjects and far fewer merges
-and closings per row. A closure-heavy map (the second review's case 1 repeated
-over the frame) closes 256 labels every other row and runs about 276 cycles of
-blanking on those rows, about 702,000 cycles a frame. The closure run reports
-this beside the workload's figure.
+The blanking work of row y is about 21 + max(R, L) + C + 2 G cycles. Here L is
+the number of merges of the row over the four stripes (the seam unit's union
+events), R is the largest number of fold reads in one stripe (its losers plus
+their receiving roots, at most 64), C is the number of closing labels over the
+four stripes and G is the number of groups with more than one closing part. The
+21 cycles are the pipeline tail (11, of which 1 is the port register), phase B
+(2), the drain and fold tails (6) and phase D with row_done (2). The seam unit
+drains a part that is alone in its group in one cycle and a group of n closing
+parts in n + 2: one cycle finds its first part, one loads its group id, one
+drains each further part and one finds that none is left. A row therefore costs
+nothing beyond the 64 blanking cycles while max(R, L) + C + 2 G stays within 43.
+The bound that the testbench checks, 32 + 2 L + C, covers R with 2 L and leaves
+11 cycles for implementation, but it has no term for G. A row that closes 128
+groups of two parts, one on each side of a seam, takes 526 cycles against its
+bound of 288 at commit e7f7863 and 527 with the port registers
+(``tests/cases/seam_pairs.txt``, kept out of the bench runs because it fails),
+so the RTL misses the bound on such rows. The workload map has a handful of
+subjects and far fewer merges and closings per row. A closure-heavy map (the
+second review's case 1 repeated over the frame) closes 256 labels every other
+row and runs about 276 cycles of blanking on those rows, about 702,000 cycles a
+frame. The closure run reports this beside the workload's figure.
 
-The AF result is due at most 400 cycles after the frame's last beat. The worst
-case is itemized below.
+The AF result is due at most 400 cycles after the frame's last beat. The
+slowest frame ends with every label of the four stripes open, each as one part
+of a two-part group across a seam: 64 pairs across seam 0 and 64 across seam 2.
+At the end of the frame every root closes, so phase C drains 256 parts at two
+cycles each. No frame ends more slowly, for these reasons:
+
+* Two cycles a part is the slowest rate of phase C, and only groups of two reach
+  it. A lone part takes one cycle and a group of n parts takes n + 2.
+* A stripe has 64 labels, so at most 256 parts can close.
+* A merge in the last row takes nothing off phase C without adding as much to
+  phase A. A loser whose group crosses a seam takes two cycles of the seam
+  unit's union steps and no cycle of phase C, and the labelers' fold reads run
+  beside the union steps. A trial frame with one such merge in the last row
+  took 1 cycle longer than without it.
+* A join in the last row between two parts of one group adds its phase B cycles
+  and changes no group, so the latency run joins the last pair of seams 0 and 2
+  in the last row. A join between two groups makes one group of four parts,
+  which drains 2 cycles faster than two pairs.
+* The divider, the scoring and the tracker's frame-end sequence take the same
+  time whatever the number of regions and of valid slots.
+
+The steps of that frame are below, from the bench's latency run with the port
+registers (``af_latency_cycles`` 574, and 573 at commit e7f7863 without them).
+The split was read from the seam unit's phase in a simulation of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -393,45 +424,49 @@ case is itemized below.
 
    * - Step
      - Cycles
-   * - Pipeline tail of the last row
-     - 10
-   * - Last-row merge folds and seam joins (phases A and B)
-     - 70
-   * - Closing drains, up to 256 regions at one a cycle (phase C)
-     - 256
-   * - Divider and scoring
-     - 20
-   * - Slot assignment, update and AF pick
-     - 16
-   * - Output register
-     - 2
+   * - Pipeline tail of the last row, with the port register
+     - 11
+   * - Seam joins of the last row (phase B)
+     - 6
+   * - Closing drains, 128 two-part groups at 4 cycles each (phase C)
+     - 514
+   * - Free and frame end (phase D)
+     - 4
+   * - Divider, scoring, slot assignment, update, AF pick and output register
+     - 39
    * - Total
-     - 374
+     - 574
 
-This leaves 26 cycles against the bound. The split between phases A and C is an
-envelope. A stripe's losers and its closing roots share its 64 labels, so phases
-A and C together take at most 288 cycles (one stripe with 32 losers folded into
-32 roots and 64 closing roots in each other stripe), not 326. The testbench
-builds the largest case and reports ``af_latency_cycles``.
+The frame takes 174 cycles more than the specification allows, so the RTL misses
+the AF latency bound. Phase C at one cycle a part, which holds for lone parts
+only, would give about 375 cycles, and the closure run's 256 lone regions at the
+end of a frame take 313. The latency run builds the case above at 513 rows, with
+all six slots valid and each holding a best and a second region, and it reports
+``af_latency_cycles``.
 
 Resets
 ------
 
 ``rst_n`` enters ``u_reset_sync`` (``afs_sync``, two stages), and the
 synchronized reset is synchronous everywhere, so every flop is a plain DFF that
-scan can replace. The soft reset is CONTROL bit 0. Together they form
-datapath_reset, which clears the input, the labelers, the seam unit, the
-divider, the tracker's slots and the writing side of the region list. The soft
-reset leaves the registers, the sensor capture, the readable bank and an AF
-result that is already offered, together with the completed list of that frame,
-which still swaps in at its handshake.
+scan can replace. The soft reset is CONTROL bit 0. Together they form the
+input reset, which clears the input and, as datapath_reset, the labelers, the
+seam unit, the divider, the tracker's slots and the writing side of the region
+list. The soft reset leaves the registers, the sensor capture, the readable
+bank and an AF result that is already offered, together with the completed list
+of that frame, which still swaps in at its handshake.
 
 After either reset the input discards beats until one carries
 ``pd_frame_start_i``, and no result is made for the frame that the reset cut.
-This is the fix for the second review's case 4. ``pd_ready_o``, ``reg_ack_o``
-and ``af_valid_o`` are gated by the synchronized reset, so no port takes a
-transfer while the logic behind it is in reset. ``interface.rst`` lists what
-each port does during and after each reset.
+This is the fix for the second review's case 4. The registers that drive
+``pd_ready_o``, ``reg_ack_o`` and ``af_valid_o`` are cleared at the first edge
+of a reset (for the soft reset, ``pd_ready_o`` alone). The logic behind each
+port takes the reset only after the transfer of the port's last open cycle has
+reached it, so no port takes a transfer while the logic behind it is in reset.
+The register unit and the region list take ``rst_n`` one cycle after the ports,
+the input two cycles after (its port registers add one), and datapath_reset
+three cycles after. ``interface.rst`` lists what each port does during and
+after each reset.
 
 Each clock gate's enable is its unit's functional enable OR the synchronized
 reset OR the soft reset, so that a synchronous reset reaches the gated flops
@@ -923,3 +958,5 @@ Port budgets, from the outside delays of the requirements, leave inside the
 block 1111 - 30 - 440 = 641 ps on the west port, 1111 - 30 - 610 = 471 ps on the
 east port and 1111 - 30 - 550 = 531 ps on the north port. Every port is
 registered next to its pins, so these budgets hold one flop and the wire.
+``af_ready_i`` also passes one gate into the ``af_valid_o`` register, which
+must fall in the cycle after the handshake.

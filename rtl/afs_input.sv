@@ -1,9 +1,10 @@
-// West port of the PD map: handshake, beat position and frame gating.
+// West port of the PD map: port registers, handshake, beat position and frame gating.
 module afs_input
   import afs_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst,
+  input  logic                  port_reset,     // closes pd_ready_o at the next edge
+  input  logic                  rst,            // port_reset two cycles later
 
   // PD MAP PORT
   input  logic                  pd_valid_i,
@@ -36,7 +37,29 @@ module afs_input
   localparam logic [COLUMN_W-1:0] LAST_COLUMN = COLUMN_W'(COLUMNS - 1);
   localparam logic [ROW_W-1:0] FULL_HEIGHT = ROW_W'(MAX_ROWS);
 
-  logic                ready;
+  // PORT REGISTERS
+  logic                pd_valid_port;
+  logic [63:0]         pd_cell_port;
+  logic                pd_row_start_port;
+  logic                pd_row_end_port;
+  logic                pd_frame_start_port;
+  logic                pd_frame_end_port;
+  logic                pd_ready_port;
+  logic                pd_ready_last;  // pd_ready_o of the cycle before
+
+  always_ff @(posedge clk) begin
+    pd_valid_port <= pd_valid_i;
+    pd_cell_port <= pd_cell_i;
+    pd_row_start_port <= pd_row_start_i;
+    pd_row_end_port <= pd_row_end_i;
+    pd_frame_start_port <= pd_frame_start_i;
+    pd_frame_end_port <= pd_frame_end_i;
+    pd_ready_last <= pd_ready_port;
+  end
+
+  assign pd_ready_o = pd_ready_port;
+
+  logic                ready;          // a beat can be taken in this cycle
   logic                discarding;     // after reset, until a beat with frame start
   logic [COLUMN_W-1:0] column;         // position of the next beat
   logic [ROW_W-1:0]    row;
@@ -44,6 +67,21 @@ module afs_input
   logic                row_wait;       // row ended, blanking work not done
   logic                frame_pending;  // frame ended, AF result not taken
   logic                result_taken;   // af_taken of the cycle before
+
+  logic                arrival;
+  logic                skid_valid;
+  logic [63:0]         skid_cells;
+  logic                skid_row_start;
+  logic                skid_row_end;
+  logic                skid_frame_start;
+  logic                skid_frame_end;
+  logic                skid_next;
+  logic                offer_valid;
+  logic [63:0]         offer_cells;
+  logic                offer_row_start;
+  logic                offer_row_end;
+  logic                offer_frame_start;
+  logic                offer_frame_end;
 
   logic                accept;
   logic                take;
@@ -65,21 +103,47 @@ module afs_input
   logic                row_wait_take;
   logic                frame_pending_take;
   logic                ready_take;
+  logic                ready_next;
+
+  // SKID BUFFER
+  // pd_ready_o is set before the beat of the cycle reaches this unit, so it stays high for one
+  // cycle after the beat that ends a row or a frame. A beat taken in that cycle waits here, and
+  // pd_ready_o stays low until it has gone on.
+  assign arrival = pd_valid_port & pd_ready_last;
+  assign offer_valid = skid_valid | arrival;
+  assign offer_cells = skid_valid ? skid_cells : pd_cell_port;
+  assign offer_row_start = skid_valid ? skid_row_start : pd_row_start_port;
+  assign offer_row_end = skid_valid ? skid_row_end : pd_row_end_port;
+  assign offer_frame_start = skid_valid ? skid_frame_start : pd_frame_start_port;
+  assign offer_frame_end = skid_valid ? skid_frame_end : pd_frame_end_port;
+  assign skid_next = offer_valid & ~ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+    end
+    skid_cells <= offer_cells;
+    skid_row_start <= offer_row_start;
+    skid_row_end <= offer_row_end;
+    skid_frame_start <= offer_frame_start;
+    skid_frame_end <= offer_frame_end;
+  end
 
   // ACCEPT AND CLASSIFY
-  assign pd_ready_o = ready & ~rst;
-  assign accept = pd_valid_i & pd_ready_o;
-  assign take = accept & (~discarding | pd_frame_start_i);
+  assign accept = offer_valid & ready;
+  assign take = accept & (~discarding | offer_frame_start);
 
   assign first_column = column == '0;
   assign last_column = column == LAST_COLUMN;
   assign frame_first = first_column & (row == '0);
   assign frame_last = last_column & (row == last_row);
 
-  assign flag_mismatch = (pd_row_start_i != first_column)
-                       | (pd_row_end_i != last_column)
-                       | (pd_frame_start_i != frame_first)
-                       | (pd_frame_end_i != frame_last);
+  assign flag_mismatch = (offer_row_start != first_column)
+                       | (offer_row_end != last_column)
+                       | (offer_frame_start != frame_first)
+                       | (offer_frame_end != frame_last);
 
   // Heights of 0 or above 1080 run as full frames.
   assign height = (register_config.map_height == '0 || register_config.map_height > FULL_HEIGHT)
@@ -130,9 +194,8 @@ module afs_input
   end
 
   // READY
-  // Ready is decided a cycle ahead from the position counters, so a beat that is accepted
-  // is never held and no second buffer entry is needed. Take arrives late from pd_valid_i,
-  // so both outcomes are formed from flops and take only selects one.
+  // Ready is decided a cycle ahead from the position counters. Both outcomes are formed from
+  // flops and take only selects one.
   assign row_wait_idle = row_wait & ~row_done;
   assign frame_pending_idle = frame_pending & ~result_taken;
   assign ready_idle = ~row_wait_idle & ~(frame_first & (frame_pending_idle | ~frame_ready));
@@ -143,9 +206,10 @@ module afs_input
 
   assign row_wait_next = take ? row_wait_take : row_wait_idle;
   assign frame_pending_next = take ? frame_pending_take : frame_pending_idle;
+  assign ready_next = take ? ready_take : ready_idle;
 
-  // The handshake is used a cycle late. frame_ready rises only in the cycle after it, when
-  // the banks have swapped, so the next frame's first beat is not delayed.
+  // af_taken is used a cycle late. frame_ready rises only in the cycle after it, when the banks
+  // have swapped, so the next frame's first beat is not delayed.
   always_ff @(posedge clk) begin
     if (rst) begin
       row_wait <= 1'b0;
@@ -156,7 +220,17 @@ module afs_input
       row_wait <= row_wait_next;
       frame_pending <= frame_pending_next;
       result_taken <= af_taken;
-      ready <= take ? ready_take : ready_idle;
+      ready <= ready_next;
+    end
+  end
+
+  // The port closes one cycle before this unit enters reset, so that the beat of its last open
+  // cycle is still taken, and it opens only once this unit has left reset.
+  always_ff @(posedge clk) begin
+    if (port_reset || rst) begin
+      pd_ready_port <= 1'b0;
+    end else begin
+      pd_ready_port <= ready_next & ~skid_next;
     end
   end
 
@@ -173,7 +247,7 @@ module afs_input
 
   always_ff @(posedge clk) begin
     if (take) begin
-      beat_cells <= pd_cell_i;
+      beat_cells <= offer_cells;
       beat_column <= column;
       beat_row <= row;
       beat_row_first <= first_column;

@@ -3,7 +3,8 @@ module afs_regs
   import afs_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        port_reset,     // closes reg_ack_o at the next edge
+  input  logic        rst,            // port_reset a cycle later
 
   // REGISTER PORT
   input  logic        reg_req_i,
@@ -60,8 +61,6 @@ module afs_regs
   logic        list_read;
   logic        write_enable;
   logic [31:0] read_value;
-  logic        ack;
-  logic [31:0] rdata;
 
   logic [2:0]  status;
   logic [2:0]  status_set;
@@ -70,26 +69,47 @@ module afs_regs
   logic [2:0]  overflow_cells;
   logic [16:0] overflow_sum;
   logic [31:0] frame_count;
-  logic [31:0] frame_count_ahead;    // frame_count + 1
+
+  // PORT REGISTERS
+  logic               reg_req_port;
+  logic               reg_write_port;
+  logic [13:0]        reg_addr_port;
+  logic [COUNT_W-1:0] reg_wdata_port;
+  logic               reg_ack_port;
+  logic [31:0]        reg_rdata_port;
+  logic               reg_ack_last;   // reg_ack_o of the cycle before
+
+  always_ff @(posedge clk) begin
+    reg_req_port <= reg_req_i;
+    reg_write_port <= reg_write_i;
+    reg_addr_port <= reg_addr_i;
+    reg_wdata_port <= reg_wdata_i[COUNT_W-1:0];
+    reg_ack_last <= reg_ack_port;
+  end
+
+  assign reg_ack_o = reg_ack_port;
+  assign reg_rdata_o = reg_rdata_port;
 
   // REQUEST CAPTURE
-  assign start = reg_req_i & ~busy;
+  // reg_req_i is still high in the acknowledge cycle, and the port register shows it in the
+  // next one, so the cycle after an acknowledge starts no request.
+  assign start = reg_req_port & ~busy & ~reg_ack_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       issue <= 1'b0;
     end else begin
-      busy <= start | (busy & ~ack);
+      busy <= start | (busy & ~reg_ack_port);
       issue <= start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      request_write <= reg_write_i;
-      request_address <= reg_addr_i;
-      request_data <= reg_wdata_i[COUNT_W-1:0];
+      request_write <= reg_write_port;
+      request_address <= reg_addr_port;
+      request_data <= reg_wdata_port;
     end
   end
 
@@ -103,24 +123,20 @@ module afs_regs
 
   // ACKNOWLEDGE
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack <= 1'b0;
-      rdata <= '0;
+    if (port_reset) begin
+      reg_ack_port <= 1'b0;
+      reg_rdata_port <= '0;
     end else begin
-      ack <= (issue & ~list_read) | list_ack;
+      reg_ack_port <= (issue & ~list_read) | list_ack;
       if (issue && !request_write && !list_window) begin
-        rdata <= read_value;
+        reg_rdata_port <= read_value;
       end else if (list_ack) begin
-        rdata <= list_rdata;
+        reg_rdata_port <= list_rdata;
       end else begin
-        rdata <= '0;
+        reg_rdata_port <= '0;
       end
     end
   end
-
-  // The flops clear one edge after reset rises, so the outputs are gated for that cycle.
-  assign reg_ack_o = ack & ~rst;
-  assign reg_rdata_o = rst ? '0 : rdata;
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
@@ -177,18 +193,11 @@ module afs_regs
   end
 
   // FRAME COUNT
-  // af_taken arrives late from af_ready_i, so it only selects a count prepared in a register.
-  // That register has no enable because synthesis would otherwise make af_taken the carry-in,
-  // and it may lag the count by a cycle because af_valid_o is low after every handshake.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_count <= '0;
-      frame_count_ahead <= 32'd1;
-    end else begin
-      if (af_taken) begin
-        frame_count <= frame_count_ahead;
-      end
-      frame_count_ahead <= frame_count + 1'b1;
+    end else if (af_taken) begin
+      frame_count <= frame_count + 1'b1;
     end
   end
 

@@ -42,6 +42,8 @@ module afs_top
   logic soft_reset;
   logic input_reset;
   logic rst_delayed;
+  logic input_reset_delayed;
+  logic input_unit_reset;
   logic datapath_reset;
 
   // INPUT TO LANES
@@ -130,19 +132,23 @@ module afs_top
   assign rst = ~rst_sync_n;
   assign input_reset = rst | soft_reset;
 
-  // DATAPATH RESET
-  // The ports, the registers, the input and the AF output register take the synchronized
-  // reset directly. Everything else takes these copies a cycle later, which keeps the port
-  // gating off the large reset tree. Only the synchronizer's last stage may fan out.
+  // DELAYED RESETS
+  // The port registers close the ports at the first edge of a reset. Each unit behind a port
+  // takes the reset once the transfer of the port's last open cycle has reached it, which is
+  // a cycle later for the registers and the region list, two for the input and three for the
+  // datapath. Only the synchronizer's last stage may fan out.
   always_ff @(posedge clk) begin
     rst_delayed <= rst;
-    datapath_reset <= input_reset;
+    input_reset_delayed <= input_reset;
+    input_unit_reset <= input_reset_delayed;
+    datapath_reset <= input_unit_reset;
   end
 
   // INPUT
   afs_input u_input (
     .clk              (clk),
-    .rst              (input_reset),
+    .port_reset       (input_reset),
+    .rst              (input_unit_reset),
     .pd_valid_i       (pd_valid_i),
     .pd_ready_o       (pd_ready_o),
     .pd_cell_i        (pd_cell_i),
@@ -438,13 +444,14 @@ module afs_top
   );
 
   // REGISTERS
-  // The labelers run one cycle into the soft reset, so their overflow pulses are masked
-  // while the delayed reset is active. The count then matches a reset taken at once.
+  // The labelers take the reset a cycle after the input, so their overflow pulses are masked
+  // while datapath_reset is active. The count then matches a reset taken at once.
   assign overflow_counted = overflow_pulse & ~{STRIPES{datapath_reset}};
 
   afs_regs u_regs (
     .clk                 (clk),
-    .rst                 (rst),
+    .port_reset          (rst),
+    .rst                 (rst_delayed),
     .reg_req_i           (reg_req_i),
     .reg_write_i         (reg_write_i),
     .reg_addr_i          (reg_addr_i),

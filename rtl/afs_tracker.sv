@@ -8,7 +8,7 @@ module afs_tracker
   input  logic               clk,
   input  logic               rst,
   input  logic               soft_reset,
-  input  logic               datapath_reset,   // rst | soft_reset, one cycle later
+  input  logic               datapath_reset,   // rst | soft_reset, three cycles later
   input  logic               scan_en,
   input  config_t            frame_config,
 
@@ -235,17 +235,19 @@ module afs_tracker
   logic [7:0]            frame_count;
   logic                  output_free;
   logic                  result_load;
-  logic                  af_valid;
-  logic [95:0]           af_result;
+  logic                  af_valid_port;
+  logic [95:0]           af_result_port;
+  logic                  af_ready_port;
+  logic                  af_valid_last;    // af_valid_o of the cycle before
   logic                  scan_better;
   logic [INDEX_W-1:0]    slot_select;
 
   assign slot_select = INDEX_W'(step_index);
 
-  // A new result waits for af_valid to drop rather than for the handshake, which keeps
+  // A new result waits for af_valid_o to drop rather than for the handshake, which keeps
   // af_ready_i out of the next-state logic. No cycle is lost because the next frame cannot
   // start while a result is pending.
-  assign output_free = !af_valid;
+  assign output_free = !af_valid_port;
   assign scan_better = slot_valid[slot_select] && (slot_age[slot_select] == 4'd0) && (!pick_found || {slot_hits[slot_select], slot_track[slot_select].count} > {pick_hits, pick_count});
 
   always_comb begin
@@ -329,10 +331,11 @@ module afs_tracker
   // AF RESULT
 
   // The AF result survives the soft reset and is cleared by rst alone. Frame numbers restart
-  // after either reset.
+  // after either reset. datapath_reset starts three cycles after rst, so it also blocks the
+  // load, or a three-cycle rst would free the AF registers before the sequencer has cleared.
   logic [95:0] result_word;
 
-  assign result_load = step == OUTPUT && output_free && !soft_reset;
+  assign result_load = step == OUTPUT && output_free && !soft_reset && !datapath_reset;
 
   always_comb begin
     result_word = '0;
@@ -353,23 +356,30 @@ module afs_tracker
   end
 
   // The valid flop runs on the free-running clock because the handshake must clear it while
-  // the tracker's clock is gated.
+  // the tracker's clock is gated. It is the one port register with a gate behind its input
+  // (af_ready_i), because valid must fall in the cycle after the handshake.
   always_ff @(posedge clk) begin
     if (rst) begin
-      af_valid <= 1'b0;
+      af_valid_port <= 1'b0;
     end else if (result_load) begin
-      af_valid <= 1'b1;
+      af_valid_port <= 1'b1;
     end else if (af_ready_i) begin
-      af_valid <= 1'b0;
+      af_valid_port <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      af_result <= '0;
+      af_result_port <= '0;
     end else if (result_load) begin
-      af_result <= result_word;
+      af_result_port <= result_word;
     end
+  end
+
+  // The rest of the block sees the handshake a cycle late, through these registers.
+  always_ff @(posedge clk) begin
+    af_ready_port <= af_ready_i;
+    af_valid_last <= af_valid_port;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -380,11 +390,10 @@ module afs_tracker
     end
   end
 
-  // Held at 0 in every cycle of rst, including the first, before the registers have cleared.
-  assign af_valid_o = af_valid && !rst;
-  assign af_result_o = rst ? '0 : af_result;
-  assign af_taken = af_valid_o && af_ready_i;
-  assign frame_number = af_result[95:88];
+  assign af_valid_o = af_valid_port;
+  assign af_result_o = af_result_port;
+  assign af_taken = af_ready_port && af_valid_last;
+  assign frame_number = af_result_port[95:88];
 
   // ACTIVITY
 

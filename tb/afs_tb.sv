@@ -362,8 +362,9 @@ module afs_tb;
     else
       reset_low_edges <= 0;
 
-    // The synchronized reset is active from the second edge after rst_n falls.
-    if (!rst_n && reset_low_edges >= 2) begin
+    // The port registers take the synchronized reset at the third edge after
+    // rst_n falls, so the ports are closed from the fourth.
+    if (!rst_n && reset_low_edges >= 3) begin
       if (pd_ready_o)
         fail("pd_ready_o high during rst_n");
       if (af_valid_o)
