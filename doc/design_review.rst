@@ -173,3 +173,113 @@ the row-buffer use (8,160 of 8,192 bits), the AF latency (about 374 of 400
 cycles), the label loop, the port budgets and the alarm path, and found them
 closing. It could not judge the IR budget from the plan alone, and the plan now
 gives an estimate that the power-grid run will replace.
+
+Floorplan revision
+------------------
+
+The first pass (r12, r13) showed that the interior register-file columns
+forced detours, so the plan's floorplan was changed to put every memory
+against the north or the south edge. One reader, given the requirements and
+the revised plan, reviewed it (findings 14 to 18). Then the floorplan as we
+designed it (the plan's section Floorplan with its channels, grid and feed
+points) was reviewed by one reader who had no part in it and had only the
+requirements and that section (findings F1 to F6). Both reviews were by
+reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 14
+     - Two free tracks lie between reserved ones, so an M7 strap can only be
+       0.032 um wide with one column of V7 cuts. One such strap carrying
+       ``VDDS`` was estimated at 0.83% of VDD before the lower vias.
+     - Checked
+     - Not a fault of the revision. The M7 straps are minimum-width pairs in
+       parallel, one pair every 1.344 um, and their vias enter the drop.
+     - ``ir`` of the whole sign-off run on the new floorplan (planned)
+   * - 15
+     - The interior was taken as 26,300 um2 of cells, which counts the
+       macros. Lanes 1 and 2 each take part in two seams.
+     - Not a fault
+     - Standard cells are about 16,300 um2 (r13), so the interior is about
+       45 to 50% full. Lanes 1 and 2 take the groups nearest the seam unit.
+     - r15: 644 nets detoured by over 100 um, against 2,000 in r12
+   * - 16
+     - At 11 um a channel's M3 and M5 give 535 tracks, about 400 after the
+       global router's 0.25 derating, against about 420 pins of a
+       register-file pair.
+     - Minor
+     - Channels of 14.04 um (register files) and 18.036 um (region list),
+       derived in the plan with the derating and the straps.
+     - r15: no overflow on any layer after global route
+   * - 17
+     - 289.0 x 181.4 um is not a whole number of sites and rows.
+     - Minor
+     - Stated as 289.008 x 181.440 um, 5,352 sites by 672 rows.
+     - r15, ``make check`` (utilization, sensor site)
+   * - 18
+     - Hold buffers were planned for every channel's wires, but only macro
+       inputs take them: about 290 a pair, 2,900 in all.
+     - Minor
+     - The plan's sentence corrected.
+     - Hold buffers by class in the run records (``make clockreport``)
+   * - F1
+     - The feed model's M8 lines, every 21.6 um from 10.8 um, left the top
+       19.4 um of the core fed from one end, where the register files (up to
+       7.1 uW/um2, three times a region-list SRAM) stand. With one
+       minimum-width M7 strap every 2.688 um that strip alone drops at least
+       18 mV against 12.6 mV for the whole stack.
+     - High
+     - The model's lines stand over every third pair of M6 straps (16.2 um),
+       in the phase nearest both edges (0.5 and 2.7 um), and the M7 pairs are
+       every 1.344 um. A scratch estimate on the r15 placement gave 1.35%, in
+       the middle of the block.
+     - ``ir`` of the whole sign-off run (planned)
+   * - F2
+     - ``VDDS`` (0.635 mA) was taken to run 8 um down a minimum-width M7 strap
+       to pins on the sensor's north side, 42 mV, and its feed point sat
+       0.2 um from the model's VSS line.
+     - High
+     - The case's premise does not hold: the ``VDDS`` pin is an M5 strip over
+       the sensor's whole height, joined by three M6 stripes. The point is at
+       the middle stripe, 2.6 um from the nearest model line. Scratch
+       estimate 1.22% (1.59% at the strap's north end).
+     - ``ir`` and ``lvs`` of the whole sign-off run (planned)
+   * - F3
+     - The 52% of the outline includes the hold buffers and the tree and
+       repair growth, so at placement the design is at 48.1%.
+     - Medium
+     - Stated: 52% is the outline's figure at RTL freeze, and ``make check``
+       holds the placed design to 47 to 57%.
+     - r15, ``make check``: 48.0% at placement
+   * - F4
+     - The IR budget totalled 12.5 mV of 12.6 mV with logic and clock at an
+       estimated 20 mW. The clock pins alone take about 10 mW.
+     - Medium
+     - The budget is now taken from the measured power of the workload run
+       (148 mW in r13, nearly three times the estimate) and the grid was
+       sized with it.
+     - ``power`` and ``ir`` of the whole sign-off run (planned)
+   * - F5
+     - The plan said the M6 to M7 vias stand 0.34 um apart as the V6 spacing
+       needs; along a strap they stand 0.08 um apart.
+     - Minor
+     - Text corrected: three cuts at 0.08 um on each 0.288 um M6 crossing,
+       as ``-cut_pitch {0.34 0.08}`` sets.
+     - ``drc`` of the whole sign-off run (planned)
+   * - F6
+     - The die width is not a whole number of M7 track triples, so a block
+       placed mirrored about its y axis would put straps on the top's
+       reserved tracks.
+     - Minor
+     - The outline is fixed by the limits. The integration note states that
+       the block is placed unmirrored in x with its origin on the top's
+       triple grid.
+     - doc/integration.rst
+

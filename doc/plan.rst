@@ -748,6 +748,9 @@ outline follows the measured area and not the estimate above.
 
 The core is 289.008 x 181.440 um (1.59:1, snapped to the site and row grid)
 and the die 292.464 x 185.760 um, 54,328 um2, with the long side east-west.
+The 52% counts the hold buffers and the growth from the tree and repair that
+are still to come, so the placed design fills about 48% of the core (r15),
+and ``make check`` holds it to 47 to 57%.
 
 Floorplan
 ---------
@@ -897,14 +900,19 @@ minimum-width M7 strap and one via. In r13 the mean drop over every supply
 pin was 30% of VDD, not only at the worst memory, which points at the feed
 and the M7 straps rather than at one macro.
 
-VDDS has one point on its only M7 strap over the sensor, 0.8 um from the
-strap's north end, next to the sensor's pins and clear of the VDD and VSS
-lines.
+VDDS has one point, the middle of its only M7 strap over the sensor, where
+the middle of the three VDDS M6 stripes crosses it. The sensor's VDDS pin is
+an M5 strip over the sensor's whole height, and the stripes join it every
+5.4 um. The point lies 2.6 um from the nearest VDD line of the model. In the
+scratch estimate the drop on VDDS was 1.22% with the point there and 1.59%
+with it at the strap's north end.
 
-The IR limit is 2% on VDD, VSS and VDDS, which is this block's share, since
-the top's drop adds to it. Sign-off judges the drop at the typical corner
-(0.7 V), so the limit is 14 mV, with the power of the workload run on the
-final netlist. In r13 that power was 148 mW (34.4 mW of it in the memories
+The specification's IR limit is 2% on VDD, VSS and VDDS for the whole path
+from the top's supply to a cell, and the drops of the levels add. Sign-off
+measures the block's own drop from the feed points, at the typical corner
+(0.7 V, so 2% is 14 mV) with the power of the workload run on the final
+netlist. That drop must stay within 2%, and whatever it leaves of the 2% is
+the share of the top's grid, which the integration note states. In r13 that power was 148 mW (34.4 mW of it in the memories
 at the requirements' figures), about 211 mA, nearly three times the 54 mW of
 the first estimate.
 
