@@ -44,10 +44,12 @@ place_INPUTS := flow/post_global_place.tcl flow/place_ports.tcl flow/scan_stitch
 place_SECTIONS := PLACEMENT
 legalize_INPUTS := flow/post_resize.tcl
 legalize_SECTIONS := PLACEMENT
-cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
+cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
+eco_INPUTS := flow/eco.tcl
+eco_SECTIONS := ROUTING
 
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -137,6 +139,15 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree at SS on a database from the tree on (the latest stage unless
+# CLOCK_DB is set): insertion delay, skew, gated branches and hold buffers by
+# what they feed. It fails if a section cannot be computed.
+CLOCK_DB ?= $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb)) $(RESULTS)/4_cts.odb)
+.PHONY: clockreport
+clockreport:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(basename $(notdir $(CLOCK_DB))) \
+	  CLOCK_DB=$(abspath $(CLOCK_DB))
 
 # VERIFICATION
 # Reset behaviour from unknown register state on the RTL, and a shift through

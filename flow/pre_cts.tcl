@@ -1,3 +1,19 @@
+# CLOCK WIRES
+# The tree builder sizes its segments, and repair times the tree, with the
+# clock wire estimate in force. It must be M5's from flow/layer_rc.tcl, not the
+# platform's 51 ohm/um.
+proc check_clock_wires {} {
+    set layer [[ord::get_db_tech] findLayer M5]
+    foreach scene [sta::scenes] {
+        set expected [est::layer_resistance $layer $scene]
+        if {abs([est::wire_clk_resistance $scene] - $expected) > 1e-3 * $expected} {
+            utl::error FLW 2 "clock wires are not estimated on M5 at $scene"
+        }
+    }
+    puts "clock wires at [format %.1f [expr {[est::wire_clk_resistance [lindex [sta::scenes] 0]] * 1e-6}]] ohm/um"
+}
+check_clock_wires
+
 # MEMORY CLOCK PINS
 # The tree builder puts the memories on a macro tree of their own, which
 # clocked them 370 ps before the registers (r05) and made hold repair at their
