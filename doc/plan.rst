@@ -285,13 +285,17 @@ B. Seam joins. For s = 0 to 2 the seam unit tests the join rule between column
    their roots after the row's merges. A join unions the two groups.
 
 C. Closing. A root that no cell of the row took is closing, and at the end of
-   the frame every root is closing. The seam unit drains the closing parts group
-   by group over one stream at one part a cycle (drain data returns two cycles
-   after the request). When the group still has an open member in any stripe,
-   each closing part is folded into the lowest-numbered open member, stripe
-   first and then label, through that member's labeler. Otherwise the closing
-   parts are added in the seam accumulator and leave as one region after the
-   last of them.
+   the frame every root is closing. The seam unit drains the closing parts
+   over one stream at one part a cycle (drain data returns two cycles after
+   the request). Parts that are alone in their group go first, each as its own
+   region. The groups follow in the order of their lowest closing part, and a
+   group's first part is requested in the cycle after the last part of the
+   group before, so C closing parts take C cycles of drains however they are
+   grouped. The closing parts of a group are added in the seam accumulator.
+   When the group still has an open member in any stripe, the sum is folded
+   into the lowest-numbered open member, stripe first and then label, through
+   that member's labeler. Otherwise the sum leaves as one region after the last
+   part.
 
 D. Free. When every drain and fold of the row is done and no fold is in a
    labeler's pipeline, the seam unit sends free_valid with each stripe's closing
@@ -314,6 +318,26 @@ in phase A or as a part folded into an open member in phase C, every entry equal
 to that label's own id is renamed to the receiving label's group, so no live
 label keeps the id of a freed label. The same 256 comparators serve the renames
 and the phase C lookups (which labels share a group, which of them are open).
+
+In phase C the group search runs three cycles ahead of the drains, with one
+priority search, one map read or one compare in each stage:
+
+#. The lowest closing part that is not alone, not yet claimed by a found group
+   and not already in the search is taken as the head.
+#. The head's group id is read from the map.
+#. The map is compared with that id. The group's unclaimed closing members and
+   its open members are stored as two 256-bit masks, and the closing members
+   are claimed.
+
+A head is picked before the groups ahead of it have been compared, so it can
+belong to a group that is already found. Its compare then finds no unclaimed
+member and it is dropped. The drains take the stored group in the cycle of the
+previous group's last request, and the receiving member of a fold is picked
+from the open mask at that point. A group that folds holds the next group back
+until the fold is taken, because the fold carries the accumulator. This costs
+at least six cycles a fold, since the last part's data is summed four cycles
+after its request. The rename of the open members borrows the compare for one
+cycle, and the head and key stages are flushed and pick their parts again.
 
 A region with no seam link passes straight through, since its entry is already
 in global coordinates. The stream to the divider carries at most one region a
@@ -371,52 +395,45 @@ A full frame with the minimum blanking is
 from its first to its last accepted beat, against 590,000. That leaves 2,544
 cycles a frame for rows whose blanking work runs past 64 cycles.
 
-The blanking work of row y is about 21 + max(R, L) + C + 2 G cycles. Here L is
-the number of merges of the row over the four stripes (the seam unit's union
+The blanking work of row y is about 21 + max(R, L) + C cycles. Here L is the
+number of merges of the row over the four stripes (the seam unit's union
 events), R is the largest number of fold reads in one stripe (its losers plus
-their receiving roots, at most 64), C is the number of closing labels over the
-four stripes and G is the number of groups with more than one closing part. The
-21 cycles are the pipeline tail (11, of which 1 is the port register), phase B
-(2), the drain and fold tails (6) and phase D with row_done (2). The seam unit
-drains a part that is alone in its group in one cycle and a group of n closing
-parts in n + 2: one cycle finds its first part, one loads its group id, one
-drains each further part and one finds that none is left. A row therefore costs
-nothing beyond the 64 blanking cycles while max(R, L) + C + 2 G stays within 43.
-The bound that the testbench checks, 32 + 2 L + C, covers R with 2 L and leaves
-11 cycles for implementation, but it has no term for G. A row that closes 128
-groups of two parts, one on each side of a seam, takes 526 cycles against its
-bound of 288 at commit e7f7863 and 527 with the port registers
-(``tests/cases/seam_pairs.txt``, kept out of the bench runs because it fails),
-so the RTL misses the bound on such rows. The workload map has a handful of
+their receiving roots, at most 64) and C is the number of closing labels over
+the four stripes. The 21 cycles are the pipeline tail (11, of which 1 is the
+port register), phase B (2), the drain and fold tails (6) and phase D with
+row_done (2). A row therefore costs nothing beyond the 64 blanking cycles while
+max(R, L) + C stays within 43. The bound that the testbench checks, 32 + 2 L +
+C, covers R with 2 L and leaves 11 cycles for implementation. Each group that
+folds into an open member adds at least six cycles (see Seam unit), so the 11
+cycles cover one such group in a row. The seam-pairs case
+(``tests/cases/seam_pairs.txt``, run by hand and not among the bench's runs)
+closes 128 two-part groups in row 66. Its blanking there was 526 cycles against
+its bound of 288 while each group cost two cycles more than its parts, and is
+274 cycles with the pipelined group search. The workload map has a handful of
 subjects and far fewer merges and closings per row. A closure-heavy map (the
 second review's case 1 repeated over the frame) closes 256 labels every other
 row and runs about 276 cycles of blanking on those rows, about 702,000 cycles a
 frame. The closure run reports this beside the workload's figure.
 
 The AF result is due at most 400 cycles after the frame's last beat. The
-slowest frame ends with every label of the four stripes open, each as one part
-of a two-part group across a seam: 64 pairs across seam 0 and 64 across seam 2.
-At the end of the frame every root closes, so phase C drains 256 parts at two
-cycles each. No frame ends more slowly, for these reasons:
+slowest frame ends with every label of the four stripes open and closing at
+the end of the frame, each as one part of a two-part group across a seam (64
+pairs across seam 0 and 64 across seam 2), with every slot holding a best and a
+second region. No frame ends more slowly, for these reasons:
 
-* Two cycles a part is the slowest rate of phase C, and only groups of two reach
-  it. A lone part takes one cycle and a group of n parts takes n + 2.
-* A stripe has 64 labels, so at most 256 parts can close.
+* Phase C drains one part a cycle whatever the grouping, after four cycles that
+  start the group search, and a stripe has 64 labels, so at most 256 parts can
+  close.
+* At the end of the frame every part closes, so no group folds.
 * A merge in the last row takes nothing off phase C without adding as much to
   phase A. A loser whose group crosses a seam takes two cycles of the seam
   unit's union steps and no cycle of phase C, and the labelers' fold reads run
-  beside the union steps. A trial frame with one such merge in the last row
-  took 1 cycle longer than without it.
+  beside the union steps.
 * A join in the last row between two parts of one group adds its phase B cycles
   and changes no group, so the latency run joins the last pair of seams 0 and 2
-  in the last row. A join between two groups makes one group of four parts,
-  which drains 2 cycles faster than two pairs.
+  in the last row.
 * The divider, the scoring and the tracker's frame-end sequence take the same
   time whatever the number of regions and of valid slots.
-
-The steps of that frame are below, from the bench's latency run with the port
-registers (``af_latency_cycles`` 574, and 573 at commit e7f7863 without them).
-The split was read from the seam unit's phase in a simulation of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -426,23 +443,27 @@ The split was read from the seam unit's phase in a simulation of the same run.
      - Cycles
    * - Pipeline tail of the last row, with the port register
      - 11
-   * - Seam joins of the last row (phase B)
-     - 6
-   * - Closing drains, 128 two-part groups at 4 cycles each (phase C)
-     - 514
-   * - Free and frame end (phase D)
-     - 4
-   * - Divider, scoring, slot assignment, update, AF pick and output register
-     - 39
+   * - Last-row merge folds and seam joins (phases A and B)
+     - 70
+   * - Group search start and closing drains, up to 256 parts at one a cycle
+       (phase C)
+     - 260
+   * - Divider and scoring
+     - 20
+   * - Slot assignment, update and AF pick
+     - 16
+   * - Output register
+     - 2
    * - Total
-     - 574
+     - 379
 
-The frame takes 174 cycles more than the specification allows, so the RTL misses
-the AF latency bound. Phase C at one cycle a part, which holds for lone parts
-only, would give about 375 cycles, and the closure run's 256 lone regions at the
-end of a frame take 313. The latency run builds the case above at 513 rows, with
-all six slots valid and each holding a best and a second region, and it reports
-``af_latency_cycles``.
+This leaves 21 cycles against the bound. The split between phases A and C is
+an envelope. A stripe's losers and its closing roots share its 64 labels, so
+phases A and C together take at most 292 cycles (one stripe with 32 losers
+folded into 32 roots and 64 closing roots in each other stripe), not 330. The
+bench's latency run builds the slowest frame above at 513 rows and reports
+``af_latency_cycles``: 322 cycles with the pipelined group search,
+against 574 before it, when a group of n closing parts took n + 2 cycles.
 
 Resets
 ------

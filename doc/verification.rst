@@ -22,8 +22,12 @@ Bench runs
 ----------
 
 The figures are from ``signoff run signoff/afs.toml --only bench,coverage -j 2``
-on the RTL of commit e7f7863 with the bench described here. All twelve runs
-pass, and together they cover 99.8% of the lines and 99.0% of the branches.
+on the RTL with the port registers and the pipelined group search of the seam
+unit (the commit after 2532217). All twelve runs pass, and together they cover
+99.8% of the lines and 98.3% of the branches. Five of the nine uncovered
+branches are the skid-buffer selects of ``afs_input``: no run offers a beat in
+the cycle after a row's last beat, which is the only way to fill the skid
+buffer.
 
 .. list-table::
    :header-rows: 1
@@ -39,19 +43,19 @@ pass, and together they cover 99.8% of the lines and 99.0% of the branches.
        Measures throughput, and gives the activity for power.
      - 587,456
      - 544
-     - 69
+     - 71
    * - ``labeler``
      - Merge lookup of review finding 1, unconfident runs, regions inside
        each stripe at global coordinates, random structured maps.
      - 20,365
      - 1,058
-     - 175
+     - 173
    * - ``capacity``
      - No free label, 64 open regions with merges, loser release at
        column M + 2 (second-review case 3).
      - 52,160
      - 885
-     - 309
+     - 310
    * - ``seam``
      - Seam dashes with a subject below row 128, groups over two to four
        stripes, a part closing while its group stays open (second-review
@@ -60,13 +64,13 @@ pass, and together they cover 99.8% of the lines and 99.0% of the branches.
        once by seam joins. A copy of the RTL without that forwarding fails.
      - 93,504
      - 1,218
-     - 59
+     - 61
    * - ``closure``
      - 32 dashes a row in every stripe, 256 one-cell regions closing in one
        row (second-review case 1), 256 regions closing at frame end.
-     - 24,584 (40 rows)
-     - 620
-     - 312
+     - 24,622 (40 rows)
+     - 621
+     - 313
    * - ``latency``
      - The slowest end of a frame: all 256 labels closing in 128 two-part
        groups across seams 0 and 2, joins in the last row, six valid slots
@@ -74,46 +78,45 @@ pass, and together they cover 99.8% of the lines and 99.0% of the branches.
        as its second best reaches row 512.
      - 279,008 (513 rows)
      - 544
-     - 573
+     - 322
    * - ``tracker``
      - Two subjects touching for one frame, ageing, depth gate, two slots
        competing for one region.
      - 9,728
-     - 639
-     - 61
+     - 635
+     - 62
    * - ``soft_reset``
      - Soft reset in mid-frame with the correlator going on without a frame
        start, a pending result kept through it (second-review case 4).
-     - 9,704
-     - 748
-     - 309
+     - 9,718
+     - 749
+     - 310
    * - ``reset``
      - ``rst_n`` in mid-traffic, accesses in the first cycle after it.
      - 18,023
      - 940
-     - 57
+     - 58
    * - ``registers``
      - Configuration written during a frame, reads around a bank swap, the
        result held across two frame ends while the list is read, flags that
        disagree with the counters.
      - 6,464
-     - 558
-     - 242
+     - 559
+     - 243
    * - ``sensor``
      - Sensor crossing at a random phase, SENSOR register against the codes.
      - 3,200
      - 544
-     - 59
+     - 60
    * - ``stalls``
      - Random gaps on ``pd_valid_i`` and random ``af_ready_i``.
-     - 31,979
-     - 1,228
-     - 287
+     - 31,888
+     - 1,246
+     - 288
 
 The workload frame takes 587,456 cycles against the 590,000 of the
-specification. The worst AF latency is 573 cycles, in the latency run, against
-400, so the RTL misses that bound (``plan.rst``, Throughput and latency). The
-other runs stay within 312. The closure map is the slow case for throughput: its
+specification. The worst AF latency is 322 cycles, in the latency run, against
+400 (``plan.rst``, Throughput and latency). The other runs stay within 313. The closure map is the slow case for throughput: its
 rows take up to 620 cycles, which would be about 670,000 cycles for a full frame
 of it. The specification holds only the workload to the frame budget.
 
@@ -136,13 +139,15 @@ that it stops as caught. The bench's watchdog counts cycles.
 Mutants
 -------
 
-The sign-off mutant check caught 29 of 30 mutants over all modules and
-17 of 20 in control logic, in ``signoff run signoff/afs.toml --only
-mutants -j 2`` on the RTL of commit e7f7863. With the bench before the latency
-run, the same draw caught 28 of 30 and 17 of 20. The latency run now catches the
-first survivor below. For the other four we found no case at the ports, and
-``make proofs`` shows why. Sign-off still counts them as survivors, because its
-own proofs on the whole design give up after about a minute.
+The sign-off mutant check caught 30 of 30 mutants over all modules and
+15 of 20 in control logic (limits 26 and 14), in ``signoff run
+signoff/afs.toml --only mutants -j 3`` on the RTL with the port registers and
+the pipelined group search of the seam unit. Before the group search changed,
+the same check caught 29 of 30 and 17 of 20 (commit 75a5816). For three of
+the five survivors we found no case at the ports, and ``make proofs`` or
+reasoning shows why; one is a gap of the bench. Sign-off still counts all five
+as survivors, because its own proofs on the whole design give up after about
+a minute.
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +155,18 @@ own proofs on the whole design give up after about a minute.
 
    * - Survivor
      - Answer
-   * - ``afs_slot.sv:157``, bit 111 of slot 1's second-best record stuck at
-       0, which is bit 9 of its ``y_max``
-     - Caught by the ``latency`` run. Slot 0 takes the best region of slot 1,
-       so slot 1 takes its second best, which reaches row 512, and slot 1 is
-       the AF area.
-   * - ``afs_seam.sv:255``, the floor test of the group search stuck at 1
-       in SEEK
-     - Unreachable (proof ``seam``). In SEEK no part at or under the floor is
-       still to be drained as a group member, so the test never drops a
-       candidate.
-   * - ``afs_seam.sv:474``, ``!rename`` stuck at 1 in ``fold_valid`` of
+   * - ``afs_seam.sv:551``, ``!rename`` stuck at 1 in ``fold_valid`` of
        stripe 2
-     - Unreachable (proof ``seam``). In the rename cycle a drain of the group
-       is still in ``tag_drain``, which blocks the fold.
+     - Unreachable (proof ``seam``): the seam-fold property holds the fold
+       back in the rename cycle without this term.
+   * - ``afs_seam.sv:462``, ``phase == CLOSE`` stuck at 1 in ``take``
+     - Redundant by construction, by reasoning only: ``group_valid`` is set
+       only in CLOSE, and ``take`` also needs it. No proof was made.
+   * - ``afs_seam.sv:100``, bit 67 of ``draining`` stuck at 0 in the test for
+       more than one closing part
+     - Not caught: the test pairs the parts two by two, and no bench run
+       drains labels 2 and 3 of stripe 1 (parts 66 and 67) in the same phase.
+       This is a gap of the bench, not yet closed by a case.
    * - ``afs_stats.sv:230``, lost reset of ``update_valid`` in lane 1
      - No port shows it under the reset rules (proof ``stats``). The copy
        without the reset behaves as the RTL when every datapath reset lasts at
@@ -174,6 +177,10 @@ own proofs on the whole design give up after about a minute.
      - No port shows it (proof ``rowbuf``). The copy captures one more
        half-block of valid bits in the second reset cycle, and the labeler
        reads those bits only in the top row, where it ignores them.
+
+The survivor ``afs_slot.sv:157`` of earlier runs (bit 9 of slot 1's
+second-best ``y_max``) is caught by the ``latency`` run, whose map is 513 rows
+tall.
 
 ``make proofs`` runs five proofs with SymbiYosys on the RTL. Each fails unless
 it is proved, so a failed assertion, an undecided induction, an error or a
@@ -190,13 +197,13 @@ read and write the same words.
      - What it shows
      - Seen to fail on
    * - ``seam``
-     - On ``afs_seam`` alone with free inputs, by induction over 3 cycles:
-       the floor invariant of the group search, the drain in flight in the
-       rename cycle, and no drain, fold or free from the second reset cycle
-       on.
-     - a copy whose MEMBER step keeps the drained group in ``remaining``
-       (step 6 from reset), a copy that does not tag the drain issued in SEEK
-       (step 4)
+     - On ``afs_seam`` alone with free inputs, by induction: no drain, fold
+       or free from the second reset cycle on, the seam-fold property, no
+       closing step meets a union, a rename only in CLOSE, and a stored group
+       has at least one member.
+     - a copy without ``member_found`` (induction fails, reported as
+       undecided), and on the RTL before the group search changed, a copy
+       that did not tag the drain issued in SEEK
    * - ``labeler``
      - ``afs_labeler`` asks nothing of its statistics unit and row buffer from
        the second reset cycle on, and its clock runs in reset.
@@ -292,14 +299,10 @@ Not yet run, or weak
 * The scan check does not test that no chain ends on a synchronizer's first
   stage. The stitch script keeps that rule, and the crossings check of
   sign-off judges it on the final netlist.
-* The RTL misses two bounds of the specification on maps with many groups
-  across the seams: the AF latency (573 cycles against 400 in the latency run)
-  and the row-blanking bound (526 cycles against 288 in
-  ``tests/cases/seam_pairs.txt``). That case is not a bench run, since a
-  failing run stops the mutant check. It runs by hand with the program that
-  the bench check builds, given ``+test=seam_pairs``.
-* The figures of the bench runs are from the RTL of commit e7f7863. With the
-  port registers of ``afs_input``, ``afs_regs`` and ``afs_tracker``, the reset
-  run fails because ``pd_ready_o``, ``af_valid_o`` and ``af_result_o`` are not
-  yet at their reset values two edges after ``rst_n`` falls, and the latency
-  run gives 574 cycles.
+* ``tests/cases/seam_pairs.txt`` (128 two-part groups closing in row 66, the
+  heaviest row for the blanking bound) is not a bench run. It runs by hand with
+  the program that the bench check builds, given ``+test=seam_pairs``, and takes
+  274 cycles of blanking there against its bound of 288.
+* No bench run fills the skid buffer of ``afs_input`` (a beat offered in the
+  cycle after a row's last beat), so its selects are covered only by a scratch
+  run with no row blanking, which was not kept.

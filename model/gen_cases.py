@@ -741,8 +741,8 @@ def gen_latency():
 
 
 def gen_seam_pairs():
-    # Not among the bench's runs: the RTL misses the blanking bound of row 66,
-    # in which all the pairs close.
+    # Run by hand, not among the bench's runs: every pair closes in row 66,
+    # the heaviest row for the blanking bound.
     s = Script()
     s.watchdog(300_000)
     s.af_mode(1)

@@ -52,11 +52,7 @@ module afs_seam
   typedef enum logic [3:0] {
     IDLE,
     JOIN,
-    ALONE,
-    SEEK,
-    LOAD,
-    MEMBER,
-    TARGET,
+    CLOSE,
     WAIT,
     RELEASE
   } phase_t;
@@ -91,6 +87,21 @@ module afs_seam
       end
     end
     return decoded;
+  endfunction
+
+  // More than one bit set, built as a tree of pairs beside lowest_part.
+  function automatic logic several_parts(input logic [PARTS-1:0] parts);
+    logic [PARTS-1:0] any;
+    logic [PARTS-1:0] several;
+    any = parts;
+    several = '0;
+    for (int level = 0; level < PART_W; level++) begin
+      for (int node = 0; node < (PARTS >> (level + 1)); node++) begin
+        several[node] = several[2 * node] | several[2 * node + 1] | (any[2 * node] & any[2 * node + 1]);
+        any[node] = any[2 * node] | any[2 * node + 1];
+      end
+    end
+    return several[0];
   endfunction
 
   // Sums are added as four 8-bit segments, each upper one formed for both carries, so that the
@@ -136,7 +147,6 @@ module afs_seam
 
   logic [PARTS-1:0][PART_W-1:0] group_map;
   logic [PARTS-1:0]             solo;          // the part is alone in its group
-  logic [PARTS-1:0]             remaining;     // closing parts whose group is not drained yet
 
   logic                         read_drop;     // union steps
   logic                         read_keep;
@@ -223,43 +233,100 @@ module afs_seam
   assign union_start = phase == IDLE && grant_any && !held_solo && !read_drop;
   assign join_start = phase == JOIN && !read_drop && (|join_todo);
 
-  // PART SEARCH
+  // GROUP SEARCH
 
-  logic [PARTS-1:0]             closing_parts;
   logic [PARTS-1:0]             open_parts;
   logic [PARTS-1:0]             match;
-  logic [PARTS-1:0]             search;
-  logic                         search_found;
-  logic [PART_W-1:0]            search_part;
-  logic                         any_open;
+  logic [PARTS-1:0]             members;
+  logic [PARTS-1:0]             open_members;
+  logic                         member_found;
   logic [PARTS-1:0]             read_select;
-  logic [PART_W-1:0]            drain_part;
-  logic [3:0]                   tag_drain;     // drain request, data, capture, sum
-  logic [3:0]                   tag_first;
-  logic [PART_W-1:0]            seek_floor;
-  logic                         floor_valid;
-  logic [PART_W-1:0]            floor;
+  logic [PARTS-1:0]             unclaimed;     // grouped closing parts not yet in a found group
+  logic [PARTS-1:0]             in_flight;
+  logic                         pick_found;
+  logic [PART_W-1:0]            pick_part;
+  logic                         pick;
+  logic                         head_valid;    // head part, its map entry read next
+  logic [PART_W-1:0]            head_part;
+  logic                         key_valid;     // head's group in key, compared next
+  logic [PART_W-1:0]            key_part;
+  logic                         group_valid;   // found group waiting for the drains
+  logic [PARTS-1:0]             group_members;
+  logic [PARTS-1:0]             group_open;
+  logic                         group_fold;
+  logic [PART_W-1:0]            group_key;
+  logic [PART_W-1:0]            fold_key;
+  logic                         fold_start;
+  logic                         group_advance;
+  logic                         key_advance;
+  logic                         head_advance;
+  logic                         take;
 
-  // Parts are drained in rising order, so a search only looks above the last part it drained and
-  // nothing has to be cleared from the remaining set on the way. A group is drained only once, so
-  // its members are taken from the closing mask, and they leave the remaining set together.
-  assign closing_parts = closing_mask;
+  // The search is pipelined over three cycles (head, map read, compare) and runs ahead of the
+  // drains. A head is picked before the groups in front of it have been compared, so it may
+  // belong to a group already found. Its compare then finds no unclaimed member and it is
+  // dropped.
   assign open_parts = live_mask & ~closing_mask;
 
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
-      logic above;
-      above = !floor_valid || PART_W'(part) > floor;
       match[part] = group_map[part] == key;
-      search[part] = (phase == ALONE && remaining[part] && solo[part] && above)
-                  || (phase == SEEK && remaining[part] && !solo[part] && above)
-                  || (phase == MEMBER && closing_parts[part] && match[part] && above)
-                  || (phase == TARGET && match[part] && open_parts[part]);
     end
   end
 
-  assign {search_found, search_part} = lowest_part(search);
-  assign any_open = |(match & open_parts);
+  assign members = unclaimed & match;
+  assign open_members = open_parts & match;
+  assign member_found = |members;
+
+  assign in_flight = (head_valid ? part_bit(head_part) : '0) | (key_valid ? part_bit(key_part) : '0);
+  assign {pick_found, pick_part} = lowest_part(unclaimed & ~solo & ~in_flight);
+  assign group_advance = !group_valid || take;
+  assign key_advance = !key_valid || group_advance;
+  assign head_advance = !head_valid || key_advance;
+  assign pick = phase == CLOSE && pick_found && head_advance && !fold_start;
+
+  // A fold's rename borrows the compare for one cycle, so the head and key stages are flushed
+  // and their parts are picked again.
+  always_ff @(posedge clk) begin
+    if (datapath_reset || phase != CLOSE) begin
+      head_valid <= 1'b0;
+      key_valid <= 1'b0;
+      group_valid <= 1'b0;
+    end else begin
+      if (fold_start) begin
+        head_valid <= 1'b0;
+      end else if (head_advance) begin
+        head_valid <= pick;
+      end
+      if (fold_start) begin
+        key_valid <= 1'b0;
+      end else if (key_advance) begin
+        key_valid <= head_valid;
+      end
+      if (group_advance) begin
+        group_valid <= key_valid && member_found;
+      end
+    end
+
+    if (pick) begin
+      head_part <= pick_part;
+    end
+    if (key_advance) begin
+      key_part <= head_part;
+    end
+    if (group_advance && key_valid) begin
+      group_members <= members;
+      group_open <= open_members;
+      group_fold <= |open_members;
+      group_key <= key;
+    end
+
+    if (phase != CLOSE) begin
+      unclaimed <= closing_mask;
+    end else if (key_valid && group_advance) begin
+      unclaimed <= unclaimed & ~match;
+    end
+  end
 
   // MAP READ
 
@@ -274,7 +341,7 @@ module afs_seam
     end else if (read_keep) begin
       read_index = op_keep;
     end else begin
-      read_index = drain_part;
+      read_index = head_part;
     end
     read_select = part_bit(read_index);
     read_group = '0;
@@ -284,18 +351,6 @@ module afs_seam
     read_solo = |(read_select & solo);
     read_renamed = write_valid && |(read_select & match);
   end
-
-  // CLOSING STEPS
-
-  logic seek_issue;
-  logic drain_issue;
-  logic region_end;
-
-  // Parts alone in their group are drained first, then the groups. A new group waits while the
-  // accumulator still holds the sum for the last fold.
-  assign seek_issue = (phase == ALONE && search_found) || (phase == SEEK && search_found && !fold_block && !rename);
-  assign drain_issue = seek_issue || (phase == MEMBER && search_found);
-  assign region_end = phase == MEMBER && !search_found && !any_open;
 
   // UNION PIPELINE
 
@@ -331,7 +386,9 @@ module afs_seam
     if (read_drop) begin
       key <= read_renamed ? write_group : read_group;
       drop_solo <= read_solo && !read_renamed;
-    end else if (phase == LOAD) begin
+    end else if (fold_start) begin
+      key <= fold_key;
+    end else if (phase == CLOSE && key_advance) begin
       key <= read_group;
     end
 
@@ -377,55 +434,75 @@ module afs_seam
     end
   end
 
-  // CLOSING STATE
+  // DRAINS
 
+  logic [PARTS-1:0]  draining;                 // parts of the current group still to drain
+  logic              alone;                    // draining the parts alone in their group
+  logic              first_pending;
+  logic              fold_open;                // the current group folds into an open member
+  logic              drain_found;
+  logic              drain_issue;
+  logic [PART_W-1:0] drain_next;
+  logic              drain_last;
+  logic [PART_W-1:0] drain_part;
+  logic              target_found;
+  logic [PART_W-1:0] target_next;
+  logic [3:0]        tag_drain;                // drain request, data, capture, sum
+  logic [3:0]        tag_first;
+  logic [3:0]        tag_last;
+
+  // Parts alone in their group are drained first, one region each, then the groups in the order
+  // the search finds them. The next group is taken in the cycle of the last drain of the one
+  // before, so the stream has no gap between groups. A group that folds holds the next one back
+  // until the fold is taken, because the fold carries the accumulator.
+  assign {drain_found, drain_next} = lowest_part(draining);
+  assign drain_issue = phase == CLOSE && drain_found;
+  assign drain_last = !several_parts(draining);
+  assign fold_start = drain_issue && drain_last && !alone && fold_open;
+  assign take = phase == CLOSE && group_valid && !fold_block && !rename && (!drain_issue || (drain_last && !fold_start));
+  assign {target_found, target_next} = lowest_part(group_open);
+
+  // The solo flags are taken as the last union or join of the blanking leaves them.
   always_ff @(posedge clk) begin
-    if (phase == IDLE) begin
-      remaining <= closing_mask;
-    end else if (phase == MEMBER) begin
-      remaining <= remaining & ~match;
+    if (phase != CLOSE) begin
+      draining <= closing_mask & solo & ~solo_clear;
+      alone <= 1'b1;
+      fold_open <= 1'b0;
+    end else if (take) begin
+      draining <= group_members;
+      alone <= 1'b0;
+      fold_open <= group_fold;
+    end else if (drain_issue) begin
+      draining <= draining & ~part_bit(drain_next);
     end
-
-    if (phase == IDLE || (phase == ALONE && !search_found)) begin
-      floor_valid <= 1'b0;
-    end else if (seek_issue) begin
-      floor_valid <= 1'b1;
+    if (take) begin
+      first_pending <= 1'b1;
+    end else if (drain_issue) begin
+      first_pending <= 1'b0;
     end
-    if (seek_issue) begin
-      seek_floor <= search_part;
-    end
-    if (drain_issue) begin
-      floor <= search_part;
-    end else if (phase != MEMBER || !search_found) begin
-      floor <= seek_floor;
-    end
-    if (phase == TARGET) begin
-      target <= search_part;
+    if (take && target_found) begin
+      target <= target_next;
+      fold_key <= group_key;
     end
   end
 
   // DRAIN REQUESTS
 
-  logic [3:0] tag_last;
-  logic [3:0] tag_end;
-
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
       drain_valid <= '0;
       tag_drain <= '0;
-      tag_end <= '0;
     end else begin
       for (int stripe = 0; stripe < STRIPES; stripe++) begin
-        drain_valid[stripe] <= drain_issue && search_part[PART_W-1:LABEL_W] == 2'(stripe);
+        drain_valid[stripe] <= drain_issue && drain_next[PART_W-1:LABEL_W] == 2'(stripe);
       end
       tag_drain <= {tag_drain[2:0], drain_issue};
-      tag_end <= {tag_end[2:0], region_end};
     end
     if (drain_issue) begin
-      drain_part <= search_part;
+      drain_part <= drain_next;
     end
-    tag_first <= {tag_first[2:0], phase == ALONE || phase == SEEK};
-    tag_last <= {tag_last[2:0], phase == ALONE};
+    tag_first <= {tag_first[2:0], alone || first_pending};
+    tag_last <= {tag_last[2:0], alone || (drain_last && !fold_open)};
   end
 
   always_comb begin
@@ -451,7 +528,7 @@ module afs_seam
     if (datapath_reset) begin
       region_valid <= 1'b0;
     end else begin
-      region_valid <= (tag_drain[3] && tag_last[3]) || tag_end[3];
+      region_valid <= tag_drain[3] && tag_last[3];
     end
     // Drain data is registered once it is selected, because it comes from the far side of the lanes.
     capture_data <= arrive_data;
@@ -483,11 +560,11 @@ module afs_seam
       fold_block <= 1'b0;
       fold_taken <= 1'b0;
     end else begin
-      rename <= phase == TARGET;
+      rename <= fold_start;
       fold_taken <= fold_accept;
       if (fold_accept) begin
         fold_block <= 1'b0;
-      end else if (phase == TARGET) begin
+      end else if (fold_start) begin
         fold_block <= 1'b1;
       end
     end
@@ -498,7 +575,7 @@ module afs_seam
   logic close_quiet;
 
   // The free waits until fold_busy can show the last fold, which rises the cycle after it is taken.
-  assign close_quiet = !(|tag_drain[1:0]) && !(|tag_end[1:0]) && !fold_block && !fold_taken && !(|fold_busy);
+  assign close_quiet = !(|tag_drain[1:0]) && !fold_block && !fold_taken && !(|fold_busy);
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
@@ -521,38 +598,20 @@ module afs_seam
       case (phase)
         IDLE: begin
           if (blank_start) begin
-            phase <= (|seam_join) ? JOIN : ALONE;
+            phase <= (|seam_join) ? JOIN : CLOSE;
             join_todo <= seam_join;
             last_row <= |blank_last_row;
           end
         end
         JOIN: begin
           if (!(|join_todo) && !read_drop && !read_keep) begin
-            phase <= ALONE;
+            phase <= CLOSE;
           end
         end
-        ALONE: begin
-          if (!search_found) begin
-            phase <= SEEK;
-          end
-        end
-        SEEK: begin
-          if (seek_issue) begin
-            phase <= LOAD;
-          end else if (!search_found) begin
+        CLOSE: begin
+          if (!drain_issue && !group_valid && !key_valid && !head_valid && !pick_found) begin
             phase <= WAIT;
           end
-        end
-        LOAD: begin
-          phase <= MEMBER;
-        end
-        MEMBER: begin
-          if (!search_found) begin
-            phase <= any_open ? TARGET : SEEK;
-          end
-        end
-        TARGET: begin
-          phase <= SEEK;
         end
         WAIT: begin
           if (close_quiet) begin

@@ -6,18 +6,9 @@ module afs_seam_props #(
   input logic                     reset,
   input logic                     in_idle,
   input logic                     in_join,
-  input logic                     in_seek,
-  input logic                     in_load,
-  input logic                     in_member,
-  input logic                     in_target,
-  input logic                     floor_valid,
-  input logic [PART_W-1:0]        floor,
-  input logic [PART_W-1:0]        seek_floor,
-  input logic [PART_W-1:0]        drain_part,
-  input logic [PART_W-1:0]        key,
-  input logic [PARTS-1:0]         remaining,
-  input logic [PARTS-1:0]         solo,
-  input logic [PARTS-1:0][PART_W-1:0] group_map,
+  input logic                     in_close,
+  input logic                     group_valid,
+  input logic [PARTS-1:0]         group_members,
   input logic                     read_drop,
   input logic                     read_keep,
   input logic                     write_valid,
@@ -28,19 +19,6 @@ module afs_seam_props #(
   input logic [3:0]               fold_valid,
   input logic                     free_pulse
 );
-
-  logic [PARTS-1:0] grouped;          // still to be drained as members of a group
-  logic [PARTS-1:0] below_seek;       // parts under seek_floor
-  logic [PARTS-1:0] up_to_floor;      // parts at or under floor
-
-  assign grouped = remaining & ~solo;
-
-  always_comb begin
-    for (int part = 0; part < PARTS; part++) begin
-      below_seek[part] = PART_W'(part) < seek_floor;
-      up_to_floor[part] = PART_W'(part) <= floor;
-    end
-  end
 
   // START FROM RESET
   logic first = 1'b1;
@@ -75,38 +53,22 @@ module afs_seam_props #(
   end
 
   // GROUP SEARCH
-  // Every grouped part at or under the floor has been drained, so the floor test of the
-  // search in SEEK never removes a candidate.
+  // The closing steps never meet a union, and a fold's rename lands while the unit is still in
+  // them. A group handed to the drains has at least one member.
   logic closing_steps;
 
   assign closing_steps = !in_idle && !in_join;
 
   always @* begin
     if (!first) begin
-      if (in_seek && floor_valid) begin
-        assert ((grouped & up_to_floor) == '0);
-        assert (floor == seek_floor);
-      end
       if (closing_steps) begin
         assert (!read_drop && !read_keep && !write_valid);
       end
       if (rename) begin
-        assert (in_seek);
+        assert (in_close);
       end
-      if (in_load) begin
-        assert (floor_valid && floor == seek_floor && drain_part == seek_floor);
-        assert ((grouped & below_seek) == '0);
-        assert (|tag_drain[0]);
-      end
-      if (in_member) begin
-        assert (floor_valid);
-        assert ((grouped & below_seek) == '0);
-        assert (!grouped[seek_floor] || group_map[seek_floor] == key);
-        assert (|tag_drain[1:0]);
-      end
-      if (in_target) begin
-        assert ((grouped & (below_seek | (PARTS'(1) << seek_floor))) == '0);
-        assert (|tag_drain[2:0]);
+      if (group_valid) begin
+        assert (group_members != '0);
       end
     end
   end
@@ -118,18 +80,9 @@ bind afs_seam afs_seam_props u_props (
   .reset       (datapath_reset),
   .in_idle     (phase == IDLE),
   .in_join     (phase == JOIN),
-  .in_seek     (phase == SEEK),
-  .in_load     (phase == LOAD),
-  .in_member   (phase == MEMBER),
-  .in_target   (phase == TARGET),
-  .floor_valid (floor_valid),
-  .floor       (floor),
-  .seek_floor  (seek_floor),
-  .drain_part  (drain_part),
-  .key         (key),
-  .remaining   (remaining),
-  .solo        (solo),
-  .group_map   (group_map),
+  .in_close    (phase == CLOSE),
+  .group_valid (group_valid),
+  .group_members (group_members),
   .read_drop   (read_drop),
   .read_keep   (read_keep),
   .write_valid (write_valid),
