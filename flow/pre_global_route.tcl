@@ -13,3 +13,12 @@ proc repair_design_helper {args} {
     report_checks -path_delay max -group_path_count 5 -format end
     flow_repair_design_helper {*}$args
 }
+
+# LAYER ADJUSTMENTS
+# M2 carries most pin access, and the detailed router's first pass on r16
+# left 45,388 violations, most of them end-of-line keep-out, spacing and
+# shorts on M2 and M3. Global routing leaves more room there and moves wires
+# up to M4 to M7, which it used at 31% and less.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35

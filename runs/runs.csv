@@ -15,3 +15,4 @@ r12-global-route-repair,2026-12-21,904fe5a,global route (stopped in hold repair)
 r13-first-pass-gds,2026-12-21,f858b3a,GDS (no repair after global route; detailed route stopped after 3 passes),-1433.5,-361800,-148.1,0,9248,26271
 r14-column-gap,2026-12-21,uncommitted,clock tree (global route stopped in extra iteration 28),8.6,0.0,6.0,,,
 r15-edge-floorplan,2026-12-21,uncommitted (next commit),global route with repair,5.2,0.0,6.0,0,,25978
+r16-port-registers-route,2026-12-21,75a5816 (worktree),detailed route (stopped in pass 1),0.1,0.0,,0,45388,
