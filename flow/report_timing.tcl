@@ -4,15 +4,22 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_DB)
 source $::env(LAYER_PARASITICS_FILE)
 
 # The functional mode of sign-off, with the scan enable held low. Clocks are
-# propagated from the tree stage on, and routed databases are extracted.
+# propagated from the tree stage on, and routed databases are extracted and
+# their SPEF read back for each corner.
 set stage [string index $::env(TIMING_DB) 0]
 if {$stage >= 4} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(AFS_ROOT)/constraints/afs_func.sdc
 if {$stage >= 5 && ![string match 5_1_* $::env(TIMING_DB)]} {
+    # The timer reads extracted parasitics only from SPEF, one corner at a time.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/timing_[file rootname $::env(TIMING_DB)].spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 } else {
     estimate_parasitics -placement
 }
