@@ -62,6 +62,8 @@ buffer.
        case 2), ordered closing of several groups, and two unions in a row
        whose second drop side is renamed by the first, once by merges and
        once by seam joins. A copy of the RTL without that forwarding fails.
+       A last frame closes three parts of one group in one row, parts 0, 66
+       and 67, so that two parts of stripe 1 drain in the same phase.
      - 93,504
      - 1,218
      - 61
@@ -140,14 +142,15 @@ Mutants
 -------
 
 The sign-off mutant check caught 30 of 30 mutants over all modules and
-15 of 20 in control logic (limits 26 and 14), in ``signoff run
-signoff/afs.toml --only mutants -j 3`` on the RTL with the port registers and
-the pipelined group search of the seam unit. Before the group search changed,
-the same check caught 29 of 30 and 17 of 20 (commit 75a5816). For three of
-the five survivors we found no case at the ports, and ``make proofs`` or
-reasoning shows why; one is a gap of the bench. Sign-off still counts all five
-as survivors, because its own proofs on the whole design give up after about
-a minute.
+16 of 20 in control logic (limits 26 and 14), in ``signoff run
+signoff/afs.toml --only bench,mutants -j 3`` on the RTL with the port
+registers and the pipelined group search of the seam unit, with the ``seam``
+run's last frame and the CLOSE assertion of proof ``seam`` added. Before that
+frame, the same check caught 30 of 30 and 15 of 20, and before the group search
+changed 29 of 30 and 17 of 20 (commit 75a5816). For each of the four survivors
+we found no case at the ports, and ``make proofs`` shows why. Sign-off
+still counts all four as survivors, because its own proofs on the whole design
+give up after about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +163,15 @@ a minute.
      - Unreachable (proof ``seam``): the seam-fold property holds the fold
        back in the rename cycle without this term.
    * - ``afs_seam.sv:462``, ``phase == CLOSE`` stuck at 1 in ``take``
-     - Redundant by construction, by reasoning only: ``group_valid`` is set
-       only in CLOSE, and ``take`` also needs it. No proof was made.
+     - Redundant (proof ``seam``). A found group is held only in CLOSE, and
+       ``take`` also needs ``group_valid``, so the term never decides it.
    * - ``afs_seam.sv:100``, bit 67 of ``draining`` stuck at 0 in the test for
        more than one closing part
-     - Not caught: the test pairs the parts two by two, and no bench run
-       drains labels 2 and 3 of stripe 1 (parts 66 and 67) in the same phase.
-       This is a gap of the bench, not yet closed by a case.
+     - Caught by the ``seam`` run. Its last frame closes stripe 0 label 0 and
+       stripe 1 labels 2 and 3 (parts 66 and 67) as one group in row 4, so
+       the group's drains end on that pair. A copy of the RTL with this
+       mutant, made by hand, fails the run with an extra record for the group
+       without part 67. The same copy passes the run without that frame.
    * - ``afs_stats.sv:230``, lost reset of ``update_valid`` in lane 1
      - No port shows it under the reset rules (proof ``stats``). The copy
        without the reset behaves as the RTL when every datapath reset lasts at
@@ -200,10 +205,12 @@ read and write the same words.
      - On ``afs_seam`` alone with free inputs, by induction: no drain, fold
        or free from the second reset cycle on, the seam-fold property, no
        closing step meets a union, a rename only in CLOSE, and a stored group
-       has at least one member.
+       has at least one member and is held only in CLOSE.
      - a copy without ``member_found`` (induction fails, reported as
        undecided), and on the RTL before the group search changed, a copy
-       that did not tag the drain issued in SEEK
+       that did not tag the drain issued in SEEK. A copy that leaves CLOSE
+       without waiting for ``key_valid`` fails the CLOSE assertion by
+       induction, and a bounded check of 10 cycles fails it in step 5.
    * - ``labeler``
      - ``afs_labeler`` asks nothing of its statistics unit and row buffer from
        the second reset cycle on, and its clock runs in reset.

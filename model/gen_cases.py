@@ -563,6 +563,36 @@ def renamed_drop_map():
     return spec
 
 
+def paired_labels_map(height):
+    # Stripe 1 labels 2 and 3 (parts 66 and 67) are one group only through
+    # stripe 0 label 0 at the seam, and all three close in row 4, so the
+    # group drains part 0 and then parts 66 and 67 as the last two. Their
+    # disparities differ by 10, so the two never join inside stripe 1. Bars
+    # at columns 100 and 102 hold labels 0 and 1 for the whole frame.
+    spec = MapSpec()
+    spec.paint(x_of(1, 100), 0, x_of(1, 100), height - 1, 200, 30)
+    spec.paint(x_of(1, 102), 0, x_of(1, 102), height - 1, 250, 30)
+    spec.paint(x_of(0, 479), 1, x_of(0, 479), 3, 0, 30)
+    spec.paint(x_of(1, 0), 1, x_of(1, 0), 1, -5, 30)
+    spec.paint(x_of(1, 1), 1, x_of(1, 5), 3, -5, 30)
+    spec.paint(x_of(1, 0), 3, x_of(1, 0), 3, 5, 30)
+    return spec
+
+
+def check_paired_labels(spec, height):
+    labels = {}
+
+    def probe(stripes, y, c, where):
+        if where == 'row_end':
+            for stripe in stripes:
+                labels[stripe.index, y] = stripe.labels
+
+    disp, conf = spec.render(height)
+    result = m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    assert labels[0, 3][479] == 0 and labels[1, 1][0] == 2 and labels[1, 3][0] == 3
+    assert labels[1, 3][1] == 2 and result.row_closing[4] == 3
+
+
 def gen_seam():
     s = Script()
     s.watchdog(900_000)
@@ -598,6 +628,10 @@ def gen_seam():
     configure(s, map_height=8)
     result = run(renamed_drop_map())
     assert len(result.regions) == 2
+    spec = paired_labels_map(8)
+    check_paired_labels(spec, 8)
+    result = run(spec)
+    assert any(r.x_min == 479 and r.x_max == 485 and r.y_max == 3 for r in result.regions)
     s.status_reads()
     return s
 

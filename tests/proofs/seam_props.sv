@@ -54,7 +54,8 @@ module afs_seam_props #(
 
   // GROUP SEARCH
   // The closing steps never meet a union, and a fold's rename lands while the unit is still in
-  // them. A group handed to the drains has at least one member.
+  // them. A group handed to the drains has at least one member and is held only in CLOSE, so the
+  // phase term of take is redundant.
   logic closing_steps;
 
   assign closing_steps = !in_idle && !in_join;
@@ -69,6 +70,7 @@ module afs_seam_props #(
       end
       if (group_valid) begin
         assert (group_members != '0);
+        assert (in_close);
       end
     end
   end
