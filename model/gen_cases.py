@@ -508,7 +508,9 @@ def closing_order(spec, y0):
     return spec
 
 
-def check_closing_order(spec, height):
+def row_end_labels(spec, height):
+    """Labels the map with the model; returns each stripe's labels at each
+    row end, keyed by (stripe, row), and the model's result."""
     labels = {}
 
     def probe(stripes, y, c, where):
@@ -517,7 +519,12 @@ def check_closing_order(spec, height):
                 labels[stripe.index, y] = stripe.labels
 
     disp, conf = spec.render(height)
-    m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    result = m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    return labels, result
+
+
+def check_closing_order(spec, height):
+    labels, _ = row_end_labels(spec, height)
     assert labels[0, 8][479] == 43 and labels[1, 8][479] == 27
     assert labels[0, 12][479] == 5 and labels[0, 12][122] == 17
 
@@ -580,15 +587,7 @@ def paired_labels_map(height):
 
 
 def check_paired_labels(spec, height):
-    labels = {}
-
-    def probe(stripes, y, c, where):
-        if where == 'row_end':
-            for stripe in stripes:
-                labels[stripe.index, y] = stripe.labels
-
-    disp, conf = spec.render(height)
-    result = m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    labels, result = row_end_labels(spec, height)
     assert labels[0, 3][479] == 0 and labels[1, 1][0] == 2 and labels[1, 3][0] == 3
     assert labels[1, 3][1] == 2 and result.row_closing[4] == 3
 
