@@ -48,7 +48,7 @@ cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
-eco_INPUTS := flow/eco.tcl
+eco_INPUTS := flow/eco.tcl flow/eco_common.tcl
 eco_SECTIONS := ROUTING
 
 $(SUMS)/%.sum: FORCE
@@ -108,10 +108,17 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SUMS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# FINAL
+# ECO AND FINAL
+# The ECO stage extracts the routed database and mends what still fails by
+# threshold-voltage swaps, which keep every wire (flow/eco.tcl). It stands in
+# for the flow's fill step, which has nothing to do on this kit, and writes
+# 6_1_fill.odb.
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SUMS)/eco.sum
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 # CHECKS
 check: $(RESULTS)/3_place.odb
