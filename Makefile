@@ -48,7 +48,7 @@ cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
-eco_INPUTS := flow/eco.tcl flow/eco_common.tcl
+eco_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_apply.py
 eco_SECTIONS := ROUTING
 
 $(SUMS)/%.sum: FORCE
@@ -110,13 +110,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SUMS)/route.sum
 
 # ECO AND FINAL
 # The ECO stage extracts the routed database and mends what still fails by
-# threshold-voltage swaps, which keep every wire (flow/eco.tcl). It stands in
-# for the flow's fill step, which has nothing to do on this kit, and writes
-# 6_1_fill.odb.
+# threshold-voltage swaps, which keep every wire: flow/eco.tcl chooses them,
+# flow/eco_apply.py makes them. It stands in for the flow's fill step, which
+# has nothing to do on this kit, and writes 6_1_fill.odb.
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SUMS)/eco.sum
-	rm -f $(RESULTS)/6_1_fill.odb
+	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(RESULTS)/5_route.odb \
+	  $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/6_1_fill.odb > $(LOGS)/5_5_eco_apply.log 2>&1 \
+	  || { tail -5 $(LOGS)/5_5_eco_apply.log; exit 1; }
+	tail -4 $(LOGS)/5_5_eco_apply.log
 	test -f $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
