@@ -7,12 +7,12 @@ contains twenty memory macros and the temperature and droop sensor
 places the block, routes its buses over it on the reserved M7 tracks, lands
 its M8 grid on the block's M7 straps and merges the sensor's layout.
 
-Every figure below is from the final database of the first pass, run r13,
-which is not signed off (see What is open). The views and most figures come
-from ``make views`` on that database, the keep-out and scan figures from
-``make targets`` and the chain trace of ``make scanshift``, and the static
-drop from the sign-off run of r13. Each is refreshed by running those targets
-again on the final run.
+Every figure below is from the final database of run r17 (flow of commit
+719199f), which is not signed off (see What is open). The views and most
+figures come from ``make views`` on that database (``reports/figures.txt``),
+the keep-out and scan figures from ``make targets`` and ``make scanshift``,
+and the static drop from sign-off's IR check of r17. Each is refreshed by
+running those targets again on the final run.
 
 Hand-off views
 --------------
@@ -20,7 +20,7 @@ Hand-off views
 ``make views`` writes the views of ``VIEWS_FROM`` (default
 ``build/afs/results``) into ``VIEWS_OUT`` (default ``build/views``), and takes
 the static drop from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs``). It took 8 minutes on r13 with two threads. Its
+``build/signoff/afs``). It took 12 minutes on r17 with two threads. Its
 ``README.txt`` names the source database and commit and lists a checksum of
 every file.
 
@@ -67,22 +67,25 @@ figures alone. The sensor's layout is merged at the top.
 Outline and placement
 ---------------------
 
-The die is 292.464 x 185.76 um with its origin at the south-west corner, and
-the core is 289.008 x 181.44 um from (1.728, 2.16). ``u_sensor`` is placed R0
-at (174.912, 7.16).
+The die of r17 is 296.028 x 185.76 um with its origin at the south-west
+corner, and the core is 292.572 x 181.44 um from (1.728, 2.16). ``u_sensor``
+is placed R0 at (177.12, 7.16). This outline is 3.564 um wider than the
+specification's goal of 292.464 x 185.76 um (54,330 um2 at most), because
+the floorplan script sized the core from the synthesized area; the fix holds
+the outline at the goal and changes every position below that counts from
+the east part of the block. The top should plan for 292.464 x 185.76 um.
 
 The block may be placed R0 or MX only. Its width is not a whole number of M7
-pitches, so an orientation that flips x (MY or R180) would move the reserved
-tracks off the top's grid.
-The top places the block so that x = 0.016 um of the block falls on one of
-the tracks that carry its buses.
+track triples, so an orientation that flips x (MY or R180) would move the
+reserved tracks off the top's grid. The top places the block so that
+x = 0.016 um of the block falls on one of the tracks that carry its buses.
 
 Pins
 ----
 
 Signal pins are 0.024 x 0.192 um, on M4 on the west and east edges and on M5
 on the north and south edges. Positions are pin centres along the edge from
-the block's south-west corner (r13, ``reports/figures.txt``).
+the block's south-west corner (r17, ``reports/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -95,24 +98,24 @@ the block's south-west corner (r13, ``reports/figures.txt``).
    * - West
      - M4
      - ``pd_cell_i[63:0]``
-     - y 4.140 to 167.388
+     - y 39.756 to 136.764
    * - West
      - M4
      - ``pd_valid_i``, ``pd_row_start_i``, ``pd_row_end_i``, ``pd_ready_o``,
        ``pd_frame_start_i``, ``pd_frame_end_i``
-     - y 169.740 to 181.596
+     - y 138.300 to 145.980
    * - North
      - M5
      - ``reg_ack_o``, ``reg_addr_i[13:0]``, ``reg_rdata_o[31:0]``
-     - x 147.852 to 171.180
+     - x 138.156 to 161.484
    * - North
      - M5
      - ``clk``, ``rst_n``, among the ``reg_rdata_o`` pins
-     - x 167.292, 167.772
+     - x 157.596, 158.076
    * - North
      - M5
      - ``reg_req_i``, ``reg_wdata_i[31:0]``, ``reg_write_i``
-     - x 171.660 to 187.692
+     - x 161.964 to 177.996
    * - East
      - M4
      - ``af_valid_o``, ``af_result_o[95:0]``, ``af_ready_i``
@@ -120,23 +123,27 @@ the block's south-west corner (r13, ``reports/figures.txt``).
    * - South
      - M5
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 30.636 to 117.324
+     - x 128.844 to 168.108
    * - South
      - M5
      - ``droop_alarm_o``
-     - x 192.924
+     - x 195.132
 
-``droop_alarm_o`` is 1 um east of the sensor's keep-out, so the chip's clock
-throttle is reached from the south edge without crossing the sensor.
+The ``pd_*`` pins stand on the west edge between the north and south lane
+groups, the ``reg_*`` pins on the north edge between the lane groups and the
+region-list memories, and the ``af_*`` pins on the east edge below those
+memories; no pin stands behind a macro (``make check``). ``droop_alarm_o`` is
+east of the sensor's keep-out, so the chip's clock throttle is reached from
+the south edge without crossing the sensor.
 
 M7 reservation
 --------------
 
 The top owns M7 track n whenever n % 3 == 0, with track n at
-x = 0.016 + n x 0.064 um from the block's west edge. That is 1,524 tracks,
-one every 0.192 um. The block keeps its M7 wires and straps on the other
-tracks, and in r13 ``make targets`` found no signal net (of 1,140 on M7) and
-no supply shape on a reserved track.
+x = 0.016 + n x 0.064 um from the block's west edge: 1,542 tracks on the r17
+outline, one every 0.192 um. The block keeps its M7 wires and straps on the
+other tracks, and in r17 ``make targets`` found no signal net (of 918 on M7)
+and no supply shape on a reserved track.
 
 OpenROAD's ``write_abstract_lef`` obstructs each used layer over the whole
 block. ``flow/views/abstract.py`` keeps that for M1 to M6 and replaces the M7
@@ -145,50 +152,51 @@ from the south edge to the north edge. The strips leave out the block's M7
 pins, so the top's grid can land on them. Because each strip has minimum
 width, the top's wire on a reserved track needs only the kit's minimum
 spacing (0.032 um) to it, not the wide-metal rule. The writer stops if any M7
-shape of the layout lies off a free track, and in r13 all 9,554 lay on one.
+shape of the layout lies off a free track.
 
 ``flow/views/check_lef.py`` reads the written LEF and fails on any M7 shape,
 pin or obstruction, within spacing of a reserved wire and on any shape on V7,
-M8, V8 or M9. ``make views`` runs it. On r13 it passed: none of the 1,524
-reserved tracks is blocked by the 3,276 M7 shapes, the nearest shape is 0.032
+M8, V8 or M9. ``make views`` runs it. On r17 it passed: none of the 1,542
+reserved tracks is blocked by the 3,989 M7 shapes, the nearest shape is 0.032
 um from a reserved wire's edge, and nothing lies above M7. With ``--plant m7``
 or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
 
 Power
 -----
 
-.. list-table:: Supply pins, r13
+.. list-table:: Supply pins, r17
    :header-rows: 1
    :widths: 12 88
 
    * - Net
      - Block pins
    * - VDD
-     - 54 M7 straps at x = 3.728 + k x 5.376 um, y 2.151 to 183.609, 0.032 um
-       wide. The three over the sensor (x 175.744, 181.12 and 186.496) break
-       between y 7.128 and 23.192.
+     - 217 M7 straps at x = 3.728 + k x 1.344 um (to 294.032), y 2.151 to
+       183.609, 0.032 um wide, on free tracks only
    * - VSS
-     - 54 M7 straps 0.064 um east of the VDD straps, broken over the sensor
-       in the same way
+     - 217 M7 straps 0.064 um east of the VDD straps
    * - VDDS
-     - One M7 strap at x = 175.824 um, y 10.716 to 21.804
+     - One M7 strap at x = 178.064 um, y 10.716 to 21.804
 
 * The top's M8 grid lands on the VDD and VSS straps, with a V7 via at every
-  crossing of an M8 line and a strap of its net. Sign-off of r13 modeled that
-  grid with 18 feed points on each net, on six straps at each of y = 40, 90
-  and 140 um. The next floorplan puts a pair of straps every 2.688 um, and its
-  model of the top's grid is derived in the plan, section Feed points.
-* ``VDDS`` is fed at one point, (175.824, 16.0) on its M7 strap, and goes down
-  a via stack to the sensor's ``VDDS`` pin on M5. The top must feed it from the
-  chip's dedicated sensor supply and never join it to VDD. VSS is shared.
+  crossing of an M8 line and a strap of its net. Sign-off models that grid
+  as the plan derives it (section Feed points): horizontal M8 lines for VDD
+  and VSS over every third pair of the block's M6 straps, 16.2 um apart, the
+  VDD lines at y = 2.673 + k x 16.2 um and the VSS lines 0.384 um above
+  them, each with a via to every M7 strap of its net that it crosses (2,595
+  points a net). The top's grid should give at least that: a line every
+  16.2 um or closer, landing on every strap it crosses.
+* ``VDDS`` is fed at one point, (178.064, 16.26) on its M7 strap, and goes down
+  M6 to the sensor's ``VDDS`` pin on M5. The top must feed it from the chip's
+  dedicated sensor supply and never join it to VDD. VSS is shared.
 
 The static drop limit is 2% of the supply on each net. The block's drop and
 the top's grid drop add at the cells, so the block's own drop leaves the rest
 to the top. Sign-off computes the block's drop at TT (0.7 V) from the
-workload's power and the specification's macro powers, fed at the points
-above.
+workload's power (151.8 mW in r17) and the specification's macro powers, fed
+at the points above.
 
-.. list-table:: Static drop, sign-off of r13
+.. list-table:: Static drop, sign-off IR check of r17
    :header-rows: 1
    :widths: 20 40 40
 
@@ -196,28 +204,23 @@ above.
      - Block's own drop
      - Left to the top's grid
    * - VDD
-     - 279.6%
-     - none
+     - 1.02% (7.2 mV), at a statistics memory of lane 3
+     - 0.98%
    * - VSS
-     - 239.2%
-     - none
+     - 1.00% (7.0 mV), at the sensor
+     - 1.00%
    * - VDDS
      - 0.46% (3.2 mV)
      - 1.54%
-
-The VDD and VSS figures of r13 are not physical, a drop larger than the
-supply, and their cause is not traced. The plan points at the feed model and
-the sparse M7 straps, which the next floorplan changes, so these figures will
-change.
 
 Alarm path and sensor keep-out
 ------------------------------
 
 The alarm runs from the sensor's ``droop_alarm`` pin through one buffer to
 ``droop_alarm_o``, with no register. The keep-out is the sensor with its 5 um
-halo (x 169.912 to 191.912, y 2.16 to 28.16).
+halo.
 
-.. list-table:: Sensor figures, r13 final database and SPEF
+.. list-table:: Sensor figures, r17 final database and SPEF
    :header-rows: 1
    :widths: 50 25 25
 
@@ -225,29 +228,32 @@ halo (x 169.912 to 191.912, y 2.16 to 28.16).
      - Result
      - Limit
    * - Alarm path at SS, one ``BUFx2_ASAP7_75t_L``
-     - 41.3 ps
+     - 41.4 ps
      - 150 ps
+   * - Alarm path at TT
+     - 29.2 ps
+     -
    * - Alarm path at FF
-     - 21.9 ps
+     - 22.0 ps
      -
    * - Cells in the keep-out
      - 0
      - 0
    * - Nearest cell to the sensor
-     - 5.00 um
+     - 5.01 um
      - 5 um
    * - M1 to M4 signal wires in the keep-out
      - 0
      - 0
    * - Nearest M1 to M4 signal wire to the sensor
-     - 5.08 um
+     - 5.04 um
      - 5 um
 
 The alarm figures are the latest arrival under the functional constraints,
 with their 5% derate. The sensor's Liberty gives the pin no drive, so its
-output slew into about 6 fF is assigned (35 ps at SS, 21 ps at FF). The
-models carry no arc to ``droop_alarm_o``, so the top adds these figures to its
-own path from the port to the throttle.
+output slew is assigned (35 ps at SS, 21 ps at FF). The models carry no arc
+to ``droop_alarm_o``, so the top adds these figures to its own path from the
+port to the throttle.
 
 Clocks and port budgets
 -----------------------
@@ -257,7 +263,7 @@ Clocks and port budgets
 top balances its tree against the block's insertion delay from the ``clk``
 pin to the registers, measured without a driver on ``clk``.
 
-.. list-table:: Insertion delay from ``clk``, r13 (ps)
+.. list-table:: Insertion delay from ``clk``, r17 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -267,25 +273,27 @@ pin to the registers, measured without a driver on ``clk``.
      - Model maximum
      - Spread
    * - SS
-     - 325.6
-     - 268.9
-     - 556.6
-     - 329.0
+     - 291.0
+     - 255.6
+     - 352.9
+     - 127.7
    * - TT
-     - 246.4
-     - 201.5
-     - 445.5
-     - 276.3
+     - 230.5
+     - 202.0
+     - 281.0
+     - 103.2
    * - FF
-     - 200.9
-     - 162.7
-     - 383.7
-     - 248.3
+     - 198.0
+     - 172.9
+     - 242.2
+     - 90.1
 
 The minimum and maximum are the models' clock tree paths, which include the
-memories' clock pins; the maximum is a register file's ``rclk``. The port
-budgets count from the mean. Sign-off of r13 read 70.8 ps of skew at SS among
-the port registers, against the specification's 55.6 ps.
+memories' clock pins. The port budgets count from the mean. Measured with the
+functional constraints' driver on ``clk`` and their derates, ``make
+clockreport`` reads a mean of 326.3 ps at SS with 89.0 ps of skew among the
+registers, and sign-off of r17 read 37.0 ps of skew at SS among the 251 port
+registers, against the specification's 55.6 ps.
 
 .. list-table:: Port budgets (ps), from the mean clock arrival at the registers
    :header-rows: 1
@@ -336,7 +344,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r13 (ps)
+.. list-table:: Models against the block, r17 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -346,69 +354,85 @@ pin, and clock to output is read at 10 fF.
      - Bare block
      - Block as constrained
    * - SS
-     - setup at ``pd_frame_start_i``
-     - 285.4
-     - 285.5
-     - 312.4
+     - setup at ``pd_cell_i[14]``
+     - -93.5
+     - -93.5
+     - -50.3
    * - SS
-     - ``clk`` to ``af_valid_o``
-     - 674.4
-     - 675.9
-     - 767.5
+     - ``clk`` to ``af_valid_o``, latest
+     - 608.6
+     - 619.0
+     - 665.3
+   * - SS
+     - ``clk`` to ``af_valid_o``, earliest
+     - none
+     - 589.3
+     - 571.0
    * - SS
      - hold at ``reg_addr_i[1]``
-     - 238.2
-     - 238.2
-     - 323.4
+     - 176.3
+     - 176.3
+     - 219.5
    * - TT
-     - setup at ``pd_frame_start_i``
-     - 231.7
-     - 231.8
-     - 269.9
+     - setup at ``pd_cell_i[14]``
+     - -104.3
+     - -104.3
+     - -63.8
    * - TT
-     - ``clk`` to ``af_valid_o``
-     - 514.1
-     - 515.4
-     - 573.9
+     - ``clk`` to ``af_valid_o``, latest
+     - 468.6
+     - 478.7
+     - 512.8
    * - TT
+     - ``clk`` to ``af_valid_o``, earliest
+     - none
+     - 460.7
+     - 445.1
+   * - TT
+     - hold at ``reg_addr_i[0]``
+     - 153.0
+     - 153.1
+     - 186.3
+   * - FF
+     - setup at ``pd_cell_i[59]``
+     - -107.9
+     - -108.0
+     - -69.1
+   * - FF
+     - ``clk`` to ``af_valid_o``, latest
+     - 391.8
+     - 401.9
+     - 429.3
+   * - FF
+     - ``clk`` to ``af_valid_o``, earliest
+     - none
+     - 387.7
+     - 373.8
+   * - FF
      - hold at ``reg_addr_i[1]``
-     - 185.7
-     - 185.7
-     - 240.7
-   * - FF
-     - setup at ``pd_frame_start_i``
-     - 204.3
-     - 204.3
-     - 247.7
-   * - FF
-     - ``clk`` to ``af_valid_o``
-     - 417.5
-     - 418.8
-     - 459.5
-   * - FF
-     - hold at ``reg_addr_i[1]``
-     - 156.7
-     - 156.7
-     - 195.9
+     - 145.1
+     - 145.1
+     - 172.8
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
-with the worst hold. The models equal the bare block within 0.1 ps for setup
-and hold and within 1.5 ps for clock to output, which is read between two of
-the table's loads. The block as constrained reads 27 to 43 ps more
-setup, 42 to 93 ps more clock to output and 39 to 85 ps more hold. The
-difference is the 5% derates, the uncertainty (30 ps for setup, 8 ps for hold)
-and the ``BUFx2`` on ``clk``, which alone adds about 50 ps at SS to every clock
-path.
+with the worst hold (``reports/figures.txt``). The models equal the bare block
+within 0.1 ps for setup and hold. For clock to output the model reads about
+10 ps less than the bare block at 10 fF at every corner in r17 (1.5 ps in
+r13); we have not traced why, so the top should add 10 ps to the models'
+clock to output for setup. The block as constrained reads 39 to 43 ps more
+setup, 27 to 46 ps more clock to output and 28 to 43 ps more hold, from the 5%
+derates, the uncertainty (30 ps for setup, 8 ps for hold) and the ``BUFx2``
+on ``clk``.
 
 A model has one clock to output for each arc, that of the latest path. The
-earliest path to ``af_valid_o`` at FF takes 309.2 ps on the bare block against
-the model's 417.5 ps, so hold at the top on ``af_valid_o`` reads 108 ps better
+earliest path to ``af_valid_o`` takes 589.3, 460.7 and 387.7 ps on the bare
+block at SS, TT and FF, 14 to 30 ps less than the latest, and 4 to 19 ps less
+than the model, so hold at the top on ``af_valid_o`` reads up to 19 ps better
 with the model than it is. Other outputs may be alike.
 
-Both omissions matter. With the clock driver left in, every arc moves by that
-driver's delay. With the outputs' loads left in, the clock to output tables
-start at the constraints' 10 fF, and the model read 5 to 9 ps slow at that
-load in r13.
+With the clock driver left in, every arc would move by that driver's delay,
+and with the outputs' loads left in, the clock to output tables would start
+at the constraints' 10 fF; the models are written without either.
 
 The models leave out a few pins: ``scan_en``, which is held by case analysis
 in functional mode, ``droop_alarm_o``, the constant ``af_result_o[85]`` and the
@@ -417,25 +441,26 @@ unread ``reg_wdata_i[31:21]``.
 Scan
 ----
 
-Flops are ``SDFHx1`` with only a QN output, stitched by location into eight
-chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
+Flops are ``SDFHx1`` with only a QN output, stitched by location and clock
+leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
 100 MHz with ``scan_en`` high.
 
-.. list-table:: Scan chains, r13 (chain trace of ``make scanshift``)
+.. list-table:: Scan chains, r17 (chain trace of ``make scanshift``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Chains
      - Flops each
      - ``scan_out`` against the bit shifted in
-   * - 0, 2, 5
-     - 2,083
+   * - 0
+     - 2,199
      - inverted
-   * - 1, 3, 4, 6, 7
-     - 2,084
+   * - 1 to 7
+     - 2,200
      - equal
 
-The chains hold all 16,669 flops.
+The chains hold all 17,599 flops and were stitched again leaf by leaf after
+the clock tree, and every ``scan_in`` and ``scan_out`` has a buffer at its pin.
 
 Resets at the ports
 -------------------
@@ -458,16 +483,16 @@ specified in FUXIAN-AFS ports and registers, section Resets. In short:
 What is open
 ------------
 
-* r13 is a first pass to GDS and is not signed off: setup misses by up to
-  1.43 ns at SS, hold by up to 153 ps, and routing, DRC and LVS are not clean
-  (``signoff/pending``). The views are built from it so that the top can start,
-  and every figure here will change with the final run.
+* r17 is not signed off: 76 pins at SS (53 at FF) exceed the 320 ps slew
+  limit by up to 28 ps, and the outline is 3.564 um wider than the goal
+  (``signoff/pending``). The views are built from it so that the top can
+  start, and the figures here will change with the final run, the pin and
+  strap positions east of the middle among them.
 * There is no model of the shift mode. The functional models carry the
   ``scan_in`` and ``scan_out`` arcs, but none for ``scan_en``.
-* The models hold only the latest clock to output, which hides hold at the
-  top (see Timing models).
+* The models hold only the latest clock to output, which hides up to 19 ps of
+  hold at the top on ``af_valid_o``, and read about 10 ps less clock to output than the block
+  (see Timing models).
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
-* The static drop on VDD and VSS is not understood yet (see Power).
-* The scan outputs have no port buffer yet.
 * The kit has no metal-fill rules, so the block holds filler cells only.

@@ -947,6 +947,13 @@ memory straps, the feed lines over the M6 straps and M7 pairs every
 in the logic in the middle of the block, and no memory was among the worst.
 The grid takes 1.344 um.
 
+On the routed block of run r17, with the feed points that ``make
+feedpoints`` wrote from its floorplan (the VDDS point at x = 178.064 um, the
+middle of its strap in this grid), sign-off's IR check measured 1.02% on VDD
+(at a statistics memory of lane 3), 1.00% on VSS and 0.46% on VDDS, at
+151.8 mW. The block's own drop then leaves about 1% of the 2% to the top's
+grid.
+
 Timing budgets at SS
 --------------------
 

@@ -24,7 +24,10 @@ Bench runs
 The figures are from ``signoff run signoff/afs.toml --only bench,coverage -j 2``
 on the RTL with the port registers and the pipelined group search of the seam
 unit (the commit after 2532217). All twelve runs pass, and together they cover
-99.8% of the lines and 98.3% of the branches. Five of the nine uncovered
+99.8% of the lines and 98.3% of the branches. The whole sign-off run of r17,
+with the ``seam`` run's added frame, gave the same: 12 of 12 runs pass on the
+RTL, 24 of 24 on the synthesized and final netlists from four starts each,
+and 99.841% of lines and 98.282% of branches. Five of the nine uncovered
 branches are the skid-buffer selects of ``afs_input``: no run offers a beat in
 the cycle after a row's last beat, which is the only way to fill the skid
 buffer.
@@ -127,7 +130,8 @@ must be taken by the later of its offer and the bound. It does not watch
 ``pd_ready_o`` alone, because the input port may stay open for one cycle after
 a row ends while its skid buffer holds a beat.
 
-The twelve runs take 28.7 s of processor time in that sign-off run, of which the
+In the whole sign-off run of r17 the bench check noted 45 s for the twelve
+runs, beside the other checks of that run (eight cores). The twelve runs take 28.7 s of processor time in the bench-only run, of which the
 latency run takes 4.1 s. Built with the same options and run one after another,
 they took 31.2 s beside the machine's usual load (a load average of 9 on 15
 cores) and 30.5 s with four more bench simulations running at the same time.
@@ -277,21 +281,24 @@ Checks of our own
      - The stripe labeler alone against a flood fill, with gaps, exhaustion
        and seam folds.
      - a labeler without the upper-label correction
+   * - ECO swaps (``flow/eco_apply.py``)
+     - Makes the ECO stage's threshold-voltage swaps only between flavours
+       of one cell with the same outline and pins, and fails if a swap
+       removes a wire or a signal net is left without wires.
+     - ``tests/cases/eco_bad_swap.txt`` (``INVx1`` to ``INVx2``)
 
 Not yet run, or weak
 --------------------
 
-* Gate-level simulation and equivalence were judged once, in the whole
-  sign-off run on the first pass (run r13): all 11 bench runs pass on the
-  synthesized and on the final netlist from four starts each; the final
-  netlist is proved equal to the synthesized one (``equiv``) and matches the
-  RTL (``rtl``: by proof, and over random cycles where the proof is
-  incomplete), both only with ``scan_en`` at 0; shifting is covered by
-  ``make scanshift`` alone. Coverage
-  runs in CI: 99.8% of lines and 99.0% of branches (commit b06d94b).
-* The own checks ran on the final database of the first pass and pass there
-  (``make targets`` with its SPEF, ``make scanshift``, ``make fourstate``,
-  ``make check``). ``make targets`` was seen to fail on the final database
+* Gate-level simulation and equivalence were judged in the whole sign-off
+  runs of the first pass (r13) and of r17. In r17 all 12 bench runs pass on
+  the synthesized and on the final netlist from four starts each; the final
+  netlist is proved equal to the synthesized one (``equiv``) and to the RTL
+  (``rtl``), both only with ``scan_en`` at 0; shifting is covered by ``make
+  scanshift`` alone.
+* The own checks ran on the final database of r17 and pass there (``make
+  targets`` with its SPEF, ``make scanshift``, ``make fourstate``, ``make
+  check``), in ``make signoff``. ``make targets`` was seen to fail on the final database
   with each of its planted faults.
 * The soft-reset case of the second review is cut at row 96 of 1080, not at
   row 500, to keep the run short.
@@ -301,8 +308,9 @@ Not yet run, or weak
 * No lockup element is inserted where a chain passes from one gated clock
   branch to another or to the free branch. Every chain stays on the rising
   edge of ``clk``, and hold on those shift paths is left to hold buffers:
-  3,102 of the 7,462 hold buffers of r10 lead to scan inputs (runs/r13). The
-  number of chain links that cross branches has not been counted.
+  3,102 of the 7,462 hold buffers of r10 led to scan inputs (runs/r13), and
+  77 of the 1,333 of r17, whose chains follow the clock leaves. The number of
+  chain links that cross branches has not been counted.
 * The scan check does not test that no chain ends on a synchronizer's first
   stage. The stitch script keeps that rule, and the crossings check of
   sign-off judges it on the final netlist.
@@ -313,3 +321,13 @@ Not yet run, or weak
 * No bench run fills the skid buffer of ``afs_input`` (a beat offered in the
   cycle after a row's last beat), so its selects are covered only by a scratch
   run with no row blanking, which was not kept.
+* The ECO stage can only swap threshold-voltage flavours, since the detailed
+  router on this block takes about 44 GB and rerouted the whole block when
+  asked to route the nets of an ECO (runs/r17). A miss that needs a buffer or
+  a larger cell is left to the next run of the flow.
+* The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
+  port's net (r17); the ECO stage renames it, but the cause in the hook is
+  not fixed.
+* The solver's own log of the IR check printed 11.08% on VSS at lane 0's
+  statistics memories in r17, where the check reports 1.00% at the sensor.
+  This has not been traced (runs/r17).
