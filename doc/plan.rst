@@ -769,6 +769,13 @@ outline follows the measured area and not the estimate above.
 
 The core is 289.008 x 181.440 um (1.59:1, snapped to the site and row grid)
 and the die 292.464 x 185.760 um, 54,328 um2, with the long side east-west.
+This outline was derived at RTL freeze and is the specification's goal (at
+most 54,330 um2), so ``flow/floorplan.py`` holds it fixed and only reports
+the core that the current netlist's estimate would give. Until that change
+the script sized the core from each synthesis: run r17's netlist, with the
+port registers and the seam's pipelined group search, gave a die of
+296.028 x 185.760 um. On the fixed outline that netlist placed at 49.2% of
+the core (``make place``, checked by ``make check``).
 The 52% counts the hold buffers and the growth from the tree and repair that
 are still to come, so the placed design fills about 48% of the core (r15),
 and ``make check`` holds it to 47 to 57%.

@@ -26,6 +26,11 @@ VT = "L"                             # flops and buffers take the first threshol
 MARGIN_X = 1.728
 MARGIN_Y = 2.16
 
+# The outline derived at RTL freeze: die 292.464 x 185.760 um (54,328 um2),
+# core 289.008 x 181.440 um, whole sites, rows and M7 track triples.
+CORE_WIDTH = 289.008
+CORE_HEIGHT = 181.440
+
 # Growth from the synthesized netlist to the routed one. Hold buffers at the
 # macro inputs are planned at about 3,000, and the tree and timing repair add
 # 8 to 24% of cell area on this kit, so 12% is taken.
@@ -161,8 +166,13 @@ def main():
         tap_area = taps * netlist.area(tap)
         core_area = (cell_area + scan_area + hold_area + repair_area + tap_area + macro_area) / UTILIZATION
     final_cells = cell_area + scan_area + hold_area + repair_area + tap_area
-    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    height = snap(core_area / width, 4.32)   # whole rows, and the top edge on the M4 grid
+    # The outline is the one derived at RTL freeze, which the specification
+    # holds as a goal (die at most 54,330 um2): it does not follow later RTL.
+    # The estimate above only reports the utilization that it gives.
+    sized_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    print(f"core sized by the estimate: {sized_width:.3f} x "
+          f"{snap(core_area / sized_width, 4.32):.3f} um; the outline is fixed")
+    width, height = CORE_WIDTH, CORE_HEIGHT
     core_x0, core_y0 = MARGIN_X, MARGIN_Y
     core_x1, core_y1 = core_x0 + width, core_y0 + height
     die_x1, die_y1 = core_x1 + MARGIN_X, core_y1 + MARGIN_Y
