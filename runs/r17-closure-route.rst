@@ -234,3 +234,19 @@ not explain: the solver's own log for VSS in that run printed a worst drop of
 check reports 7.03 mV at the sensor. Counted in the final database, the VDD
 and VSS straps, vias and feed points in that corner are alike. It is listed as
 a weakness to trace, not as a miss.
+
+Whole sign-off run with the new feed points
+-------------------------------------------
+
+``signoff run signoff/afs.toml --record -j 8`` on the same database, with the
+feed points written again (commit 3e87282), in 30 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN afs (not signed off): 26 passed; open: electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir           3 of 3 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Every other check gave the figures above. Its figures are the recorded ones
+in ``runs/signoff.csv``.

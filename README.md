@@ -8,73 +8,82 @@ per frame. It is one flat ASAP7 block, `afs_top`, at 900 MHz (1111 ps at SS),
 with twenty SRAM macros and the temperature and droop sensor `td_sensor` as a
 black box.
 
-![Final layout of the first pass (run r13)](runs/layout.png)
+![Final layout of run r17](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the review of the plan and of the
+floorplan is [doc/design_review.rst](doc/design_review.rst), and what the top
+needs to place the block is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit bc84cd4. The
-first pass has gone through every stage to GDS (run r13, commits b46058a and
-f858b3a) and the whole sign-off run has been made on it (`signoff run
-signoff/afs.toml --record`, commit 8ec5291): **SIGNOFF OPEN**, 21 checks
-passed and slack, electrical, clocks, routing, DRC, LVS and IR failed, each of
-them a row in `signoff/pending` with its figure. The first whole run, on
-f858b3a, also failed structure on two reserved port bits, which are now listed
-with their reasons.
+The design is **not signed off**. Run r17 took the RTL of commit ace7be3
+(port registers on every port, the seam unit's pipelined group search) through
+the edge floorplan, the rebuilt clock tree, timing repair after global
+routing, a detailed route without an iteration cap (0 violations) and the ECO
+stage, to GDS, with the flow of commit 719199f. The whole sign-off run on it
+(`signoff run signoff/afs.toml --record -j 8`, with the feed points of this
+floorplan from commit 3e87282) gave **SIGNOFF OPEN: 26 passed; open:
+electrical, goals**. Timing, clocks, routing, DRC, LVS and IR, the misses of
+the first pass, pass. `make signoff` on the same database (before the feed
+points were written again, so its IR check could not run) also passed our
+own checks: `make check`, `make targets`, `make scanshift` and `make
+fourstate`. What is open:
 
-This pass skips timing repair after global routing and stops the detailed
-router after three passes, so that it reaches GDS; it is not a candidate for
-sign-off. Its misses have one main cause, found at global route (run r12):
-wires between the two lane channels go round the south ends of the
-register-file columns, which the macros' M1 to M4 blockage leaves only M6 to
-cross. The router's remaining violations crowd the same place
-([runs/congestion.png](runs/congestion.png)). The next floorplan is to open the
-columns for those wires (a first trial, run r14, was stopped before it could be
-judged).
+* **electrical**: 76 pins over the 320 ps slew limit at SS (worst 347.8 ps),
+  13 at TT, 53 at FF, loads of a few long nets. Mending them needs a buffer
+  and the detailed router, which on this block takes 44 GB and in an ECO
+  rerouted the whole block ([runs/r17](runs/r17-closure-route.rst)).
+* **goals**: the die of r17 is 296.028 x 185.760 um (54,990 um2) against the
+  outline goal of 54,330 um2, because the floorplan script sized the core
+  from the synthesized area, which grew with the port registers and the
+  seam's pipeline. Commit 1884981 holds the outline at 292.464 x 185.760 um;
+  on it r17's netlist places at 49.2% and reaches global route with no
+  overflow and setup -181.8 ps before repair (r18, against -200.1 ps in
+  r17). The full flow has not run on it yet.
+* The clock tree's register skew is 89.0 ps against the plan's 50 ps (the
+  free branch's own spread); sign-off's clock checks pass.
+
+Each open item is a row of `signoff/pending` with its figure and cause.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench on the RTL | every run passes | 11 of 11 pass | whole sign-off run, 8ec5291 |
-| bench on the synthesized and final netlists | every run passes from four starts | 22 of 22 pass | whole sign-off run, 8ec5291 |
-| frame cycles, full map | at most 590,000 | 587,456 | `test=workload`, whole sign-off run, 8ec5291 |
-| AF latency after the last cell | at most 400 cycles | 312 worst, 69 on the workload | sign-off goals, 8ec5291 |
-| coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off coverage, b06d94b |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | whole sign-off run, 8ec5291 |
-| final netlist against the synthesized one and the RTL | proved (`equiv`); proof or random cycles (`rtl`) | both pass, only with scan_en = 0 | whole sign-off run, 8ec5291 |
-| crossings | every crossing listed and of its scheme | 5 of 5 on the final netlist | whole sign-off run, 8ec5291 |
-| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 109,476 cells; sign-off's size check passes | whole sign-off run, 8ec5291 |
-| utilization at RTL freeze | 52% | core sized for 51.8%; 50.1% of the core in the final database | r13, `make targets` |
-| setup at SS, TT, FF with OCV | not negative | **-1,433.5, -804.8, -491.8 ps** | whole sign-off run, 8ec5291 |
-| hold at SS, TT, FF | not negative | **-148.1, -148.4, -153.1 ps** | whole sign-off run, 8ec5291 |
-| slew, capacitance | within Liberty's and the SDC's limits | **3,893 slew and 44 capacitance misses at SS**; 5 scan outputs without a port buffer | whole sign-off run, 8ec5291 |
-| clock slew, port skew | 60 ps; 55.6 ps | **214.4 ps on 5 pins; 70.8 ps on 1 port register** | whole sign-off run, 8ec5291 |
-| SLVT share | at most 28% of cells | 9.6% | r13, `make targets` |
-| alarm path, sensor pin to port | at most 150 ps at SS | 41.3 ps, final SPEF | r13, `make targets` |
-| sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest wire 5.08 um from the sensor | r13, `make targets` |
-| M7 reservation | every third M7 track free | 0 of 1,140 signal nets and no supply shape on a reserved track | r13, `make targets` |
-| VDDS | its own net, LVS-clean, drop within 2% | own net, pin and shapes; 0.46% drop; LVS has 486 shorts elsewhere | whole sign-off run and `make targets`, 8ec5291 |
-| static IR drop, VDD and VSS | within 2% | **279.6% and 239.2%** at one register file, not yet traced | whole sign-off run, 8ec5291 |
-| routing, DRC, LVS | clean | **9,248 router violations; 239 DRC markers in 8 rule classes; 486 shorts** | r13, whole sign-off run, 8ec5291 |
-| scan chains | eight balanced chains shift through | 8 chains of 2,083 and 2,084 flops shift through the final netlist | r13, `make scanshift` |
-| control outputs after reset | none unknown | none unknown | r13, `make fourstate` |
+| bench on the RTL | every run passes | 12 of 12 pass | whole sign-off run, r17 |
+| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | whole sign-off run, r17 |
+| frame cycles, full map | at most 590,000 | 587,456 | `test=workload`, whole sign-off run, r17 |
+| AF latency after the last cell | at most 400 cycles | 322 in the worst case (`test=latency`, doc/plan.rst, section Throughput and latency), 71 on the workload | sign-off goals, r17 |
+| coverage | 90% of lines and branches | 99.8% and 98.3% | whole sign-off run, r17 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors are answered by `make proofs` | whole sign-off run, r17 |
+| final netlist against the synthesized one and the RTL | proved | both proved, only with scan_en = 0 | whole sign-off run, r17 |
+| crossings | every crossing listed and of its scheme | 5 of 5 | whole sign-off run, r17 |
+| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 104,650 cells, buffers and ties aside (113,390 with them) | whole sign-off run, r17 |
+| outline | die at most 54,330 um2 | **54,990 um2 (296.028 x 185.760 um)** | whole sign-off run, r17 |
+| utilization at RTL freeze | 52% | 49.9% of the core in the final database | r17, `make targets` |
+| setup at SS, TT, FF with OCV | not negative | +0.08, +212.4, +273.1 ps | whole sign-off run, r17 |
+| hold at SS, TT, FF | not negative | +18.4, +9.3, +1.2 ps | whole sign-off run, r17 |
+| slew, capacitance | within Liberty's and the SDC's limits | **76 slew misses at SS, 13 at TT, 53 at FF**; no capacitance miss | whole sign-off run, r17 |
+| clock slew, port skew | 60 ps; 55.6 ps | 57.2 ps at TT; 37.0 ps at SS | whole sign-off run, r17 |
+| clock tree (plan) | register skew 50 ps, insertion near 300 ps | **89.0 ps** register skew, 326.3 ps mean insertion at SS; 1,333 hold buffers | r17, `make clockreport` |
+| SLVT share | at most 28% of cells | 11.0% | r17, `make targets` |
+| alarm path, sensor pin to port | at most 150 ps at SS | 41.4 ps, final SPEF | r17, `make targets` |
+| sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest wire 5.04 um from the sensor | r17, `make targets` |
+| M7 reservation | every third M7 track free | 0 of 918 signal nets and no supply shape on a reserved track | r17, `make targets` |
+| VDDS | its own net, LVS-clean, drop within 2% | own net, pin and shapes; LVS clean; 0.46% drop | whole sign-off run and `make targets`, r17 |
+| static IR drop, VDD and VSS | within 2% | 1.02% and 1.00% at TT, which leaves the top about 1% | whole sign-off run, r17 |
+| routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; DRC clean in 114 of 570 windows; LVS clean | whole sign-off run, r17 |
+| scan chains | eight balanced chains shift through | 8 chains of 2,199 and 2,200 flops shift through the final netlist (4,464 shift cycles) | r17, `make scanshift` |
+| control outputs after reset | none unknown | none unknown in 6,039 cycles of three resets | `make fourstate`, in the whole sign-off run of r17 |
 
-Still open, besides the misses above: timing repair and a clean detailed
-route on a floorplan that opens the register-file columns; the cause of the
-IR drop at `u_lane0.u_stats.u_ram_b`; port buffers on the scan outputs; the
-hand-off views (LEF abstract, Liberty for each corner, netlist, SPEF, SDC),
-which the Makefile does not build yet; and metal fill, for which the kit has
-no rules (filler cells are placed). `make signoff` rebuilds the design from a
-clean checkout to GDS and runs the command and our own checks (`make check`,
-`make targets`, `make scanshift`, `make fourstate`).
-
-Open items with their figures stand in `signoff/pending`. The block is flat,
-so flat timing across a hierarchy does not apply. What the bench and our own
-checks cover, and what they leave out, is in
-[doc/verification.rst](doc/verification.rst); the runs are in
-[runs/runs.csv](runs/runs.csv) with a record of each.
+All r17 figures come from the flow of commit 719199f (the run's database;
+its record is [runs/r17-closure-route.rst](runs/r17-closure-route.rst)), and
+the sign-off run's recorded figures are in `runs/signoff.csv`. The
+kit has no metal-fill rules, so the block holds filler cells only. `make
+signoff` rebuilds the design from a clean checkout to GDS and runs the command
+and our own checks (`make check`, `make targets`, `make scanshift`, `make
+fourstate`). What the bench and our own checks cover, and what they leave out,
+is in [doc/verification.rst](doc/verification.rst); the runs are in
+[runs/runs.csv](runs/runs.csv) with a record of each. The hand-off views are
+built by `make views` (doc/integration.rst, section Hand-off views).
 
 ## Tools
 
@@ -90,12 +99,15 @@ CI runs `bash .ci/run`, which installs what it uses and then runs:
 
 ```
 signoff run signoff/afs.toml --only lock,design,bench,coverage,mutants -j 4
+make proofs
 make place
 signoff run signoff/afs.toml --early build/afs/results/3_place.odb
 openroad -no_init -exit -python flow/check_floorplan.py build/afs/results/3_place.odb flow/config.mk
 ```
 
-The flow's own checks stop `make place` on an unconstrained endpoint, a
+`make proofs` runs the SymbiYosys proofs of what no bench run shows
+(doc/verification.rst, section Mutants). The flow's own checks stop `make
+place` on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 The last line holds the placed design and the flow settings to the floorplan
 and scan targets. `.ci/run` prints `N passed, N failed` and fails on any step.
