@@ -202,7 +202,8 @@ reading only.
      - Checked
      - Not a fault of the revision. The M7 straps are minimum-width pairs in
        parallel, one pair every 1.344 um, and their vias enter the drop.
-     - ``ir`` of the whole sign-off run on the new floorplan (planned)
+     - ``ir`` of r17's whole sign-off run on the new floorplan: 1.02% on
+       VDD, 0.46% on VDDS
    * - 15
      - The interior was taken as 26,300 um2 of cells, which counts the
        macros. Lanes 1 and 2 each take part in two seams.
@@ -217,18 +218,22 @@ reading only.
      - Minor
      - Channels of 14.04 um (register files) and 18.036 um (region list),
        derived in the plan with the derating and the straps.
-     - r15: no overflow on any layer after global route
+     - r15 and r17: no overflow on any layer after global route; r17
+       routed to 0 violations
    * - 17
      - 289.0 x 181.4 um is not a whole number of sites and rows.
      - Minor
-     - Stated as 289.008 x 181.440 um, 5,352 sites by 672 rows.
-     - r15, ``make check`` (utilization, sensor site)
+     - Stated as 289.008 x 181.440 um, 5,352 sites by 672 rows. r17's core
+       grew to 292.572 um with its netlist; the floorplan script now holds
+       the outline fixed.
+     - r15, ``make check`` (utilization, sensor site); r18, 49.2% on the
+       fixed outline
    * - 18
      - Hold buffers were planned for every channel's wires, but only macro
        inputs take them: about 290 a pair, 2,900 in all.
      - Minor
      - The plan's sentence corrected.
-     - Hold buffers by class in the run records (``make clockreport``)
+     - r17, ``make clockreport``: 96 hold buffers at macro inputs of 1,333
    * - F1
      - The feed model's M8 lines, every 21.6 um from 10.8 um, left the top
        19.4 um of the core fed from one end, where the register files (up to
@@ -240,7 +245,7 @@ reading only.
        in the phase nearest both edges (0.5 and 2.7 um), and the M7 pairs are
        every 1.344 um. A scratch estimate on the r15 placement gave 1.35%, in
        the middle of the block.
-     - ``ir`` of the whole sign-off run (planned)
+     - ``ir`` of r17's whole sign-off run: 1.02% on VDD, 1.00% on VSS
    * - F2
      - ``VDDS`` (0.635 mA) was taken to run 8 um down a minimum-width M7 strap
        to pins on the sensor's north side, 42 mV, and its feed point sat
@@ -250,7 +255,8 @@ reading only.
        the sensor's whole height, joined by three M6 stripes. The point is at
        the middle stripe, 2.6 um from the nearest model line. Scratch
        estimate 1.22% (1.59% at the strap's north end).
-     - ``ir`` and ``lvs`` of the whole sign-off run (planned)
+     - r17's whole sign-off run: ``ir`` 0.46% on VDDS, the point at the
+       middle of the strap of this grid (178.064, 16.26); ``lvs`` clean
    * - F3
      - The 52% of the outline includes the hold buffers and the tree and
        repair growth, so at placement the design is at 48.1%.
@@ -265,14 +271,14 @@ reading only.
      - The budget is now taken from the measured power of the workload run
        (148 mW in r13, nearly three times the estimate) and the grid was
        sized with it.
-     - ``power`` and ``ir`` of the whole sign-off run (planned)
+     - r17's whole sign-off run: ``power`` 151.8 mW, ``ir`` within 2%
    * - F5
      - The plan said the M6 to M7 vias stand 0.34 um apart as the V6 spacing
        needs; along a strap they stand 0.08 um apart.
      - Minor
      - Text corrected: three cuts at 0.08 um on each 0.288 um M6 crossing,
        as ``-cut_pitch {0.34 0.08}`` sets.
-     - ``drc`` of the whole sign-off run (planned)
+     - ``drc`` of r17's whole sign-off run: clean
    * - F6
      - The die width is not a whole number of M7 track triples, so a block
        placed mirrored about its y axis would put straps on the top's
