@@ -27,6 +27,12 @@ What the tool printed
    M6        883428   252249     28.55%        0
    M7        575580    55541      9.65%        0
    overflow 0 after 10 extra iterations (r17: 9)
+   [INFO RSZ-0032] Inserted 976 hold buffers.              (clock tree; r17: 980)
+   [INFO RSZ-0038] Inserted 168 buffers in 107 nets.       (slew, global route)
+   repair_timing ... final WNS 0.826                       (its own estimate)
+   [INFO RSZ-0032] Inserted 156 hold buffers.              (global route; r17: 353)
+   [INFO FLW-0009] Clock core_clk slack -28.956            (after the incremental route; r17: -107.023)
+   global route stage 16 min 37 s
 
 Against r17 on the same measures
 --------------------------------
@@ -51,10 +57,11 @@ Against r17 on the same measures
      - 10
 
 The narrower core costs about one point of usage on M2 to M4 and nothing in
-timing before repair, so the fixed outline goes on to the full flow.
+timing: after repair and the incremental route the clock's slack is -29.0 ps
+against r17's -107.0 ps, which r17's ECO closed from -102 ps after the
+detailed route. The fixed outline goes on to the full flow.
 
 Not run
 -------
 
-The repair after global route was still running when this record was
-written; no detailed route, ECO or whole sign-off check ran on this floorplan.
+No detailed route, ECO or whole sign-off check ran on this floorplan.

@@ -17,4 +17,4 @@ r14-column-gap,2026-12-21,uncommitted,clock tree (global route stopped in extra 
 r15-edge-floorplan,2026-12-21,uncommitted (next commit),global route with repair,5.2,0.0,6.0,0,,25978
 r16-port-registers-route,2026-12-21,75a5816 (worktree),detailed route (stopped in pass 1),0.1,0.0,,0,45388,
 r17-closure-route,2026-12-22,719199f,GDS after the ECO stage (whole sign-off run),0.08,0.0,1.2,0,0,16526
-r18-fixed-outline-groute,2026-12-22,1884981 (worktree),global route (before repair),-181.8,-20324.9,-10.5,0,,
+r18-fixed-outline-groute,2026-12-22,1884981 (worktree),global route with repair,-29.0,,,0,,

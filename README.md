@@ -39,8 +39,8 @@ fourstate`. What is open:
   from the synthesized area, which grew with the port registers and the
   seam's pipeline. Commit 1884981 holds the outline at 292.464 x 185.760 um;
   on it r17's netlist places at 49.2% and reaches global route with no
-  overflow and setup -181.8 ps before repair (r18, against -200.1 ps in
-  r17). The full flow has not run on it yet.
+  overflow, setup -181.8 ps before repair and -29.0 ps after it (r18,
+  against -200.1 and -107.0 ps in r17). The full flow has not run on it yet.
 * The clock tree's register skew is 89.0 ps against the plan's 50 ps (the
   free branch's own spread); sign-off's clock checks pass.
 
