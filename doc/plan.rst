@@ -553,6 +553,19 @@ so the capture falls between 6.67 ns and 10.0 ns, inside the 6.2 ns to 15 ns
 window. The codes are a qualified crossing and need no synchronizer of their
 own.
 
+The clock tree as built (run r17, ``make clockreport`` at SS on the final
+database): the flow's tree with clock wires estimated on M5, an SLVT root
+buffer and tree, the memories' clock pins taken off the macro tree and hung
+on the register tree, long nets driven by ``BUFx16f``, and padding buffers
+that balance the five gated branches against the free one. It has 1,823 tree
+buffers, 326 ps of mean insertion at the registers and 89 ps of register
+skew, almost all of it the free branch's own spread (86 ps); the gated
+branches spread 22 to 43 ps, and the memories' clock pins arrive 9 to 34 ps
+before the register mean. The plan's 50 ps of register skew is not met. The
+scan chains are stitched again leaf by leaf after the tree, and 1,333 hold
+buffers remain in the final database, 96 of them at macro inputs and 77 at
+scan inputs.
+
 Test
 ----
 
