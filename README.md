@@ -90,8 +90,8 @@ built by `make views` (doc/integration.rst, section Hand-off views).
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The flow uses OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator and Icarus Verilog. Python 3 runs the model and the floorplan
-generator.
+Verilator and Icarus Verilog; `make proofs` uses SymbiYosys with Yices.
+Python 3 runs the model and the floorplan generator.
 
 ## Test command
 
@@ -120,8 +120,9 @@ and scan targets. `.ci/run` prints `N passed, N failed` and fails on any step.
 | `tb/` | top-level bench, its package and the models of the memories and the sensor |
 | `model/` | reference model and the case generator |
 | `tests/cases/` | generated bench scripts, expected results and bad inputs of our own checks |
+| `tests/proofs/`, `tests/scanshift/`, `tests/fourstate/`, `tests/unit/` | proofs of `make proofs`, the scan-shift and four-state benches, the labeler's unit bench |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | flow settings, floorplan generator and the Tcl hooks of each stage |
+| `flow/` | flow settings, floorplan generator, the Tcl hooks of each stage, the ECO stage and `flow/views/` (hand-off views) |
 | `views/` | LEF, Liberty and model of `td_sensor` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | runs table and records |
