@@ -48,7 +48,7 @@ cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
-eco_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_apply.py
+eco_INPUTS := flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
 eco_SECTIONS := ROUTING
 
 $(SUMS)/%.sum: FORCE

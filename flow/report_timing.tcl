@@ -12,14 +12,8 @@ if {$stage >= 4} {
 }
 read_sdc $::env(AFS_ROOT)/constraints/afs_func.sdc
 if {$stage >= 5 && ![string match 5_1_* $::env(TIMING_DB)]} {
-    # The timer reads extracted parasitics only from SPEF, one corner at a time.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/timing_[file rootname $::env(TIMING_DB)].spef
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    source $::env(AFS_ROOT)/flow/extract_spef.tcl
+    extract_and_read $::env(RESULTS_DIR)/timing_[file rootname $::env(TIMING_DB)].spef
 } else {
     estimate_parasitics -placement
 }
