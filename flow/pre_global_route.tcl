@@ -11,6 +11,11 @@ proc repair_design_helper {args} {
     puts $report "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
     close $report
     report_checks -path_delay max -group_path_count 5 -format end
+
+    # Slew is repaired to 80% of the limit here. Extraction of the routed
+    # block read slews 7 to 17% above these global-route estimates on the
+    # long nets that still broke the 320 ps limit at sign-off (r17).
+    set ::env(SLEW_MARGIN) 20
     flow_repair_design_helper {*}$args
 }
 
@@ -22,3 +27,11 @@ proc repair_design_helper {args} {
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.35
+
+# CLOCK LAYERS
+# Above the tree's leaves, clock nets are kept to M5 to M7. On M4 to M6 the
+# trunk nets in the west half of the core were routed at twice their half
+# perimeter around the derated M4, 13 to 17 ps a level, and the registers there
+# arrived up to 80 ps after those in the east (r17: 89.0 ps of skew, 44 ps at
+# the tree stage).
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
