@@ -138,10 +138,12 @@ early: $(RESULTS)/3_place.odb
 
 # The whole sign-off on the final database, then the project's own checks of
 # what the command does not measure. Every step runs; the target fails if any
-# of them failed.
+# of them failed. SIGNOFF_FLAGS=--record writes the run's main figures into
+# runs/signoff.csv after a change that moves them.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run signoff/afs.toml --out build/signoff/afs -j $(NUM_CORES) || status=1; \
+	signoff run signoff/afs.toml --out build/signoff/afs -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DB=$(RESULTS)/6_final.odb TARGETS_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory scanshift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
