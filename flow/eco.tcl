@@ -58,6 +58,26 @@ proc swap_to_fastest {inst_name} {
     return 1
 }
 
+proc slower_twin {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour] || $flavour eq "R"} {
+        return ""
+    }
+    set twin ${stem}[dict get {SL L L R} $flavour]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+# The worst setup slack of every path through any pin of an instance
+proc setup_slack_through {inst_name} {
+    set worst inf
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
+        foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [get_property $path slack]])}]
+        }
+    }
+    return $worst
+}
+
 # Each instance's location, orientation and outline, to check that the ECO
 # moved, added and removed nothing.
 proc placement_of {block} {
@@ -134,6 +154,35 @@ if {$failing} {
         }
     }
     puts "eco: $swapped slew drivers swapped to their fastest twin, $unfound pins not found"
+
+    # HOLD
+    # A hold miss takes a slower twin for one cell of its path that has setup
+    # slack to spare, launching register included. After routing, the gated
+    # branches' clocks at FF arrived up to 33 ps after the launching
+    # registers' on paths that had kept only the 6 ps margin of the repair
+    # after global routing (run r19).
+    set hold_swaps 0
+    for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
+        set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+        set touched {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set inst_name [get_full_name [get_cells -of_objects $pin]]
+                if {$inst_name in $touched} continue
+                set twin [slower_twin [get_property [get_cells $inst_name] ref_name]]
+                if {$twin eq ""} continue
+                if {[setup_slack_through $inst_name] < 100.0} continue
+                replace_cell $inst_name $twin
+                lappend touched $inst_name
+                incr hold_swaps
+                break
+            }
+        }
+        if {$touched eq {}} break
+    }
+    puts "eco: $hold_swaps cells on hold misses swapped to a slower twin"
 
     check_same_placement $block $before
     report_state after
