@@ -68,9 +68,9 @@ proc slower_twin {master_name} {
 }
 
 # The worst setup slack of every path through any pin of an instance
-proc setup_slack_through {inst_name} {
+proc setup_slack_through {inst} {
     set worst inf
-    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
+    foreach pin [get_pins -quiet -of_objects $inst] {
         foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
             set worst [expr {min($worst, [sta::time_sta_ui [get_property $path slack]])}]
         }
@@ -161,21 +161,32 @@ if {$failing} {
     # branches' clocks at FF arrived up to 33 ps after the launching
     # registers' on paths that had kept only the 6 ps margin of the repair
     # after global routing (run r19).
+    # The paths' cells are read out first: a path found by the timer is
+    # not valid after the next search or any swap.
+    # Paths are mended to 2 ps, which leaves a margin for the sign-off
+    # timer's own reading of the same database.
+    set hold_target 2.0
     set hold_swaps 0
-    for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
-        set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-        set touched {}
-        foreach path $paths {
+    for {set round 0} {$round < 4 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target} {incr round} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
+            set cells {}
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} continue
-                set inst_name [get_full_name [get_cells -of_objects $pin]]
-                if {$inst_name in $touched} continue
-                set twin [slower_twin [get_property [get_cells $inst_name] ref_name]]
-                if {$twin eq ""} continue
-                if {[setup_slack_through $inst_name] < 100.0} continue
-                replace_cell $inst_name $twin
-                lappend touched $inst_name
+                if {[get_property $pin direction] eq "output"} {
+                    lappend cells [get_cells -of_objects $pin]
+                }
+            }
+            lappend candidates $cells
+        }
+        set touched {}
+        foreach cells $candidates {
+            foreach inst $cells {
+                if {$inst in $touched} break
+                set twin [slower_twin [get_property $inst ref_name]]
+                if {$twin eq "" || [setup_slack_through $inst] < 100.0} continue
+                replace_cell $inst $twin
+                lappend touched $inst
                 incr hold_swaps
                 break
             }
