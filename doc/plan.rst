@@ -893,6 +893,18 @@ run north-south, so M6 is the only layer that crosses a macro east-west. No
 wide bus has to: the lanes, seam and tracker all meet in the interior on M2
 to M7.
 
+The clock nets above the tree's leaves are routed on M5 to M7, and the leaves
+on M2 to M7. With the trunks allowed down to M4, the global router's
+derating of M4 (0.35) sent the trunk nets of the west half round it at about
+twice their half perimeter, 13 to 17 ps a level slower than the tree builder
+had estimated, while the east trunks were routed straight (r17).
+
+The repair after global routing aims at 80% of the 320 ps slew limit and
+splits nets of more than 64 loads. Extraction of the routed block reads 7 to
+17% more slew than the global-route estimate on long nets (r17), and a net of
+99 loads routed on M2 and M3 at 3.5 times its half perimeter read 380 ps
+after passing that repair (r19).
+
 The top reserves every third M7 track across the block for the ISP's buses.
 We keep those tracks free of our wires and straps, which leaves two of every
 three M7 tracks. A gap between two reserved tracks fits only minimum-width
