@@ -16,11 +16,6 @@ proc repair_design_helper {args} {
     # block read slews 7 to 17% above these global-route estimates on the
     # long nets that still broke the 320 ps limit at sign-off (r17).
     set ::env(SLEW_MARGIN) 20
-
-    # Nets of more than 64 loads are split. Routed on M2 and M3 at three and
-    # a half times their half perimeter, such a net (99 loads) read 380 ps of
-    # slew at sign-off extraction after passing this repair (r19).
-    set_max_fanout 64 [current_design]
     flow_repair_design_helper {*}$args
 }
 
