@@ -553,18 +553,20 @@ so the capture falls between 6.67 ns and 10.0 ns, inside the 6.2 ns to 15 ns
 window. The codes are a qualified crossing and need no synchronizer of their
 own.
 
-The clock tree as built (run r17, ``make clockreport`` at SS on the final
+The clock tree as built (run r19, ``make clockreport`` at SS on the final
 database): the flow's tree with clock wires estimated on M5, an SLVT root
 buffer and tree, the memories' clock pins taken off the macro tree and hung
-on the register tree, long nets driven by ``BUFx16f``, and padding buffers
-that balance the five gated branches against the free one. It has 1,823 tree
-buffers, 326 ps of mean insertion at the registers and 89 ps of register
-skew, almost all of it the free branch's own spread (86 ps); the gated
-branches spread 22 to 43 ps, and the memories' clock pins arrive 9 to 34 ps
-before the register mean. The plan's 50 ps of register skew is not met. The
-scan chains are stitched again leaf by leaf after the tree, and 1,333 hold
-buffers remain in the final database, 96 of them at macro inputs and 77 at
-scan inputs.
+on the register tree, long nets driven by ``BUFx16f``, padding buffers that
+balance the five gated branches against the free one, and the trunk nets
+routed on M5 to M7. It has 1,825 tree buffers, 324 ps of mean insertion at
+the registers and 77 ps of register skew. The free branch spreads 68 ps, and
+the gated branches' means lie 24 ps before to 11 ps after the free one's.
+The memories' clock pins arrive up to 30 ps before the register mean. The
+plan's 50 ps of register skew is not met. With placement parasitics at the
+tree stage r17's tree read 44 ps, so most of the rest comes from routing.
+The scan chains are stitched again leaf by leaf after the tree, and 1,208
+hold buffers remain in the final database, 94 of them at macro inputs and 43
+at scan inputs.
 
 Test
 ----
@@ -979,12 +981,12 @@ memory straps, the feed lines over the M6 straps and M7 pairs every
 in the logic in the middle of the block, and no memory was among the worst.
 The grid takes 1.344 um.
 
-On the routed block of run r17, with the feed points that ``make
-feedpoints`` wrote from its floorplan (the VDDS point at x = 178.064 um, the
-middle of its strap in this grid), sign-off's IR check measured 1.02% on VDD
-(at a statistics memory of lane 3), 1.00% on VSS and 0.46% on VDDS, at
-151.8 mW. The block's own drop then leaves about 1% of the 2% to the top's
-grid.
+On the routed block of run r19, on the outline of the goal and with the feed
+points that ``make feedpoints`` wrote from its floorplan (the VDDS point at
+x = 175.824 um, the middle of its strap in this grid), sign-off's IR check
+measured 1.01% on VDD (at a statistics memory of lane 3), 1.03% on VSS and
+0.46% on VDDS, at 152.1 mW. The block's own drop then leaves about 1% of the
+2% to the top's grid.
 
 Timing budgets at SS
 --------------------

@@ -130,8 +130,9 @@ must be taken by the later of its offer and the bound. It does not watch
 ``pd_ready_o`` alone, because the input port may stay open for one cycle after
 a row ends while its skid buffer holds a beat.
 
-In the whole sign-off run of r17 the bench check noted 45 s for the twelve
-runs, beside the other checks of that run (eight cores). The twelve runs take 28.7 s of processor time in the bench-only run, of which the
+In the whole sign-off runs of r17 and r19 the bench check noted 45 s and
+50 s for the twelve runs, beside the other checks of those runs (eight
+cores). The twelve runs take 28.7 s of processor time in the bench-only run, of which the
 latency run takes 4.1 s. Built with the same options and run one after another,
 they took 31.2 s beside the machine's usual load (a load average of 9 on 15
 cores) and 30.5 s with four more bench simulations running at the same time.
@@ -291,15 +292,16 @@ Not yet run, or weak
 --------------------
 
 * Gate-level simulation and equivalence were judged in the whole sign-off
-  runs of the first pass (r13) and of r17. In r17 all 12 bench runs pass on
-  the synthesized and on the final netlist from four starts each; the final
-  netlist is proved equal to the synthesized one (``equiv``) and to the RTL
-  (``rtl``), both only with ``scan_en`` at 0; shifting is covered by ``make
-  scanshift`` alone.
-* The own checks ran on the final database of r17 and pass there (``make
+  runs of the first pass (r13), of r17 and of r19. In r19 all 12 bench runs
+  pass on the synthesized and on the final netlist from four starts each;
+  the final netlist is proved equal to the synthesized one (``equiv``) and to
+  the RTL (``rtl``), both only with ``scan_en`` at 0; shifting is covered by
+  ``make scanshift`` alone.
+* The own checks ran on the final database of r19 and pass there (``make
   targets`` with its SPEF, ``make scanshift``, ``make fourstate``, ``make
-  check``), in ``make signoff``. ``make targets`` was seen to fail on the final database
-  with each of its planted faults.
+  check``), one by one rather than in ``make signoff`` (runs/r19). ``make
+  targets`` was seen to fail on the final database with each of its planted
+  faults.
 * The soft-reset case of the second review is cut at row 96 of 1080, not at
   row 500, to keep the run short.
 * The four-state check simulates Yosys's copy of the RTL, where an unknown
@@ -324,10 +326,13 @@ Not yet run, or weak
 * The ECO stage can only swap threshold-voltage flavours, since the detailed
   router on this block takes about 44 GB and rerouted the whole block when
   asked to route the nets of an ECO (runs/r17). A miss that needs a buffer or
-  a larger cell is left to the next run of the flow.
+  a larger cell is left to the next run of the flow. r19's one slew miss (a
+  99-load net) is such a miss. The hold step mends to 2 ps in its own
+  timing, and sign-off read +0.7 ps on r19, so the step's target is not a
+  margin.
 * The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
-  port's net (r17); the ECO stage renames it, but the cause in the hook is
+  port's net (r17, r19); the ECO stage renames it, but the cause in the hook is
   not fixed.
 * The solver's own log of the IR check printed 11.08% on VSS at lane 0's
-  statistics memories in r17, where the check reports 1.00% at the sensor.
-  This has not been traced (runs/r17).
+  statistics memories in r17, where the check reported 1.00% at the sensor.
+  It was not traced. In r19 the logs and the check agree (runs/r19).

@@ -93,9 +93,52 @@ apart, SLVT 11.0%, utilization 50.7% of the 289.01 x 181.44 um core. ``make
 views`` built every view and its abstract check passed (0 of 1,524 reserved
 tracks blocked).
 
+Whole sign-off run
+------------------
+
+After r20 (runs/r20-clean-checkout-fanout.rst) the split of high-fanout nets
+was taken back, and r19's final database, with the ECO stage of commit
+142ba40, went to the whole sign-off run, ``signoff run signoff/afs.toml
+--record -j 8`` (about 40 minutes, beside a CI dry run), with the feed points
+of this floorplan (commit 53ae5c9):
+
+.. code-block:: text
+
+   SIGNOFF OPEN afs (not signed off): 27 passed; open: electrical
+   setup/func/SS   +1.1 ps     u_seam.key[4] to u_seam.group_map[1827]
+   setup/func/TT   +197.5 ps   af_ready_i to u_tracker.af_valid_o
+   setup/func/FF   +259.3 ps
+   hold/func/SS    +25.4 ps    u_lane3.u_rowbuf.valid_buffer[49] to valid_buffer[57]/SI
+   hold/func/TT    +11.1 ps    scan_in[4] to u_divide.stage_x_max[9]/SI
+   hold/func/FF    +0.7 ps     scan_in[4] to u_divide.stage_x_max[9]/SI
+   output setup/SS +86.4 ps; output hold/FF +34.6 ps
+   clock slew      45.6 ps at TT (limit 60); port skew 32.7 ps at SS (limit 55.6), 0 of 251 port registers over
+   slew            34 pins over at SS (worst 354.6 ps against 320), 34 at TT, 40 at FF, all on net13571; the same in shift
+   routing         0 violations, 0 opens, 0 shorts, nothing above M7
+   DRC             clean in 114 of 570 windows (50,669 markers in 15 rules that stock blocks break too)
+   LVS             0 shorts, 0 of 117,493 nets open
+   IR              VDD 1.01% at u_lane3.u_stats.u_ram_a, VSS 1.03% at u_sensor, VDDS 0.46%
+   power           152.1 mW (workload, TT)
+   goals           die 54,328 um2 (at most 54,330), frame 587,456 cycles, latency 322 cycles
+   equiv, rtl      all outputs and registers proved, with scan_en = 0
+   mutants         30 of 30, 16 of 20; coverage 99.841% of lines, 98.282% of branches
+
+The outline goal passes, and the only open check is the slew of the one net.
+The ECO stage read hold +2.2 ps after its swaps; sign-off reads +0.7 ps at
+FF on a scan input path, so the ECO's 2 ps target is not a margin to count
+on. The solvers' own logs of the IR check give the same worst drops as the
+check, so the 11.08% that a solver log of r17 printed for VSS (runs/r17) does
+not recur in r19.
+
+The own checks on the same database, run one by one: ``make check`` 34
+passed, 0 failed; ``make targets`` all passed (as above); ``make scanshift``
+PASS, eight chains of 2,199 and 2,200 flops, 4,464 shift cycles; ``make
+fourstate`` PASS, 6,039 cycles.
+
 Not run
 -------
 
-No sign-off run was made on r19. The 40 slew misses stay in its database;
-the splitting of high-fanout nets and the ECO's hold step go into the next
-run from a clean checkout, which is the release candidate.
+``make signoff`` did not run as one target on r19: its build's record of the
+global-route inputs had been rewritten by a start of ``make final`` with the
+hook of commit dc5b38d, which was stopped, so make would have routed again.
+The command and each own check were run by hand on the final database.

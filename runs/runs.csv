@@ -19,3 +19,4 @@ r16-port-registers-route,2026-12-21,75a5816 (worktree),detailed route (stopped i
 r17-closure-route,2026-12-22,719199f,GDS after the ECO stage (whole sign-off run),0.08,0.0,1.2,0,0,16526
 r18-fixed-outline-groute,2026-12-22,1884981 (worktree),global route with repair,-29.0,,,0,,
 r19-fixed-outline-route,2026-12-22,2596a35 (ECO of 142ba40),GDS after the ECO stage (no sign-off run; 40 slew misses),1.1,0.0,2.2,0,0,16618
+r20-clean-checkout-fanout,2026-12-22,dc5b38d (ECO of 142ba40; clean clone),GDS after the ECO stage (523 slew misses; no sign-off run),1.5,0.0,2.2,0,0,
