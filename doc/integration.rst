@@ -7,12 +7,14 @@ contains twenty memory macros and the temperature and droop sensor
 places the block, routes its buses over it on the reserved M7 tracks, lands
 its M8 grid on the block's M7 straps and merges the sensor's layout.
 
-Every figure below is from the final database of run r17 (flow of commit
-719199f), which is not signed off (see What is open). The views and most
-figures come from ``make views`` on that database (``reports/figures.txt``),
-the keep-out and scan figures from ``make targets`` and ``make scanshift``,
-and the static drop from sign-off's IR check of r17. Each is refreshed by
-running those targets again on the final run.
+The figures below are from the final database of run r19 (flow of commit
+2596a35, ECO stage of commit 142ba40), which is not signed off (see What is
+open). The views and most figures come from ``make views`` on that database
+(``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
+with its SPEF, the clock skew from ``make clockreport``, the scan chains from
+``make scanshift``, and the static drop, the workload power and the skew
+among the port registers from r19's whole sign-off run. Each is refreshed by
+running the same targets on a later run.
 
 Hand-off views
 --------------
@@ -20,7 +22,7 @@ Hand-off views
 ``make views`` writes the views of ``VIEWS_FROM`` (default
 ``build/afs/results``) into ``VIEWS_OUT`` (default ``build/views``), and takes
 the static drop from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs``). It took 12 minutes on r17 with two threads. Its
+``build/signoff/afs``). It took about 10 minutes on r19 with two threads. Its
 ``README.txt`` names the source database and commit and lists a checksum of
 every file.
 
@@ -67,25 +69,25 @@ figures alone. The sensor's layout is merged at the top.
 Outline and placement
 ---------------------
 
-The die of r17 is 296.028 x 185.76 um with its origin at the south-west
-corner, and the core is 292.572 x 181.44 um from (1.728, 2.16). ``u_sensor``
-is placed R0 at (177.12, 7.16). This outline is 3.564 um wider than the
-specification's goal of 292.464 x 185.76 um (54,330 um2 at most), because
-the floorplan script sized the core from the synthesized area; the fix holds
-the outline at the goal and changes every position below that counts from
-the east part of the block. The top should plan for 292.464 x 185.76 um.
+The die of r19 is 292.464 x 185.76 um (54,328 um2) with its origin at the
+south-west corner, and the core is 289.008 x 181.44 um from (1.728, 2.16).
+This is the specification's goal of 292.464 x 185.76 um (54,330 um2 at
+most). The flow now holds the outline at the goal instead of sizing the core
+from the synthesized area, so later runs keep it and the top can plan for it.
+``u_sensor`` is placed R0 at (174.912, 7.16).
 
-The block may be placed R0 or MX only. Its width is not a whole number of M7
-track triples, so an orientation that flips x (MY or R180) would move the
-reserved tracks off the top's grid. The top places the block so that
-x = 0.016 um of the block falls on one of the tracks that carry its buses.
+The block may be placed R0 or MX only. Its width is 1,523.25 M7 track
+triples (0.192 um each), not a whole number, so an orientation that flips x
+(MY or R180) would move the reserved tracks off the top's grid. The top
+places the block so that x = 0.016 um of the block falls on one of the tracks
+that carry its buses.
 
 Pins
 ----
 
 Signal pins are 0.024 x 0.192 um, on M4 on the west and east edges and on M5
 on the north and south edges. Positions are pin centres along the edge from
-the block's south-west corner (r17, ``reports/figures.txt``).
+the block's south-west corner (r19, ``reports/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +109,15 @@ the block's south-west corner (r17, ``reports/figures.txt``).
    * - North
      - M5
      - ``reg_ack_o``, ``reg_addr_i[13:0]``, ``reg_rdata_o[31:0]``
-     - x 138.156 to 161.484
+     - x 136.380 to 159.708
    * - North
      - M5
      - ``clk``, ``rst_n``, among the ``reg_rdata_o`` pins
-     - x 157.596, 158.076
+     - x 155.820, 156.300
    * - North
      - M5
      - ``reg_req_i``, ``reg_wdata_i[31:0]``, ``reg_write_i``
-     - x 161.964 to 177.996
+     - x 160.188 to 176.220
    * - East
      - M4
      - ``af_valid_o``, ``af_result_o[95:0]``, ``af_ready_i``
@@ -123,26 +125,28 @@ the block's south-west corner (r17, ``reports/figures.txt``).
    * - South
      - M5
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 128.844 to 168.108
+     - x 128.844 to 165.900
    * - South
      - M5
      - ``droop_alarm_o``
-     - x 195.132
+     - x 192.924
 
 The ``pd_*`` pins stand on the west edge between the north and south lane
 groups, the ``reg_*`` pins on the north edge between the lane groups and the
 region-list memories, and the ``af_*`` pins on the east edge below those
-memories; no pin stands behind a macro (``make check``). ``droop_alarm_o`` is
-east of the sensor's keep-out, so the chip's clock throttle is reached from
-the south edge without crossing the sensor.
+memories. In r19 no pin stands behind a macro (pin positions against the
+macro positions in ``reports/abstract.txt``). ``droop_alarm_o`` is east of
+the sensor's keep-out (1.0 um east of its edge at x = 191.912 um in r19), so
+the chip's clock throttle is reached from the south edge without crossing
+the sensor.
 
 M7 reservation
 --------------
 
 The top owns M7 track n whenever n % 3 == 0, with track n at
-x = 0.016 + n x 0.064 um from the block's west edge: 1,542 tracks on the r17
+x = 0.016 + n x 0.064 um from the block's west edge: 1,524 tracks on the r19
 outline, one every 0.192 um. The block keeps its M7 wires and straps on the
-other tracks, and in r17 ``make targets`` found no signal net (of 918 on M7)
+other tracks, and in r19 ``make targets`` found no signal net (of 870 on M7)
 and no supply shape on a reserved track.
 
 OpenROAD's ``write_abstract_lef`` obstructs each used layer over the whole
@@ -156,47 +160,47 @@ shape of the layout lies off a free track.
 
 ``flow/views/check_lef.py`` reads the written LEF and fails on any M7 shape,
 pin or obstruction, within spacing of a reserved wire and on any shape on V7,
-M8, V8 or M9. ``make views`` runs it. On r17 it passed: none of the 1,542
-reserved tracks is blocked by the 3,989 M7 shapes, the nearest shape is 0.032
+M8, V8 or M9. ``make views`` runs it. On r19 it passed: none of the 1,524
+reserved tracks is blocked by the 3,940 M7 shapes, the nearest shape is 0.032
 um from a reserved wire's edge, and nothing lies above M7. With ``--plant m7``
 or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
 
 Power
 -----
 
-.. list-table:: Supply pins, r17
+.. list-table:: Supply pins, r19
    :header-rows: 1
    :widths: 12 88
 
    * - Net
      - Block pins
    * - VDD
-     - 217 M7 straps at x = 3.728 + k x 1.344 um (to 294.032), y 2.151 to
+     - 214 M7 straps at x = 3.728 + k x 1.344 um (to 290.000), y 2.151 to
        183.609, 0.032 um wide, on free tracks only
    * - VSS
-     - 217 M7 straps 0.064 um east of the VDD straps
+     - 214 M7 straps 0.064 um east of the VDD straps
    * - VDDS
-     - One M7 strap at x = 178.064 um, y 10.716 to 21.804
+     - One M7 strap at x = 175.824 um, y 10.716 to 21.804
 
 * The top's M8 grid lands on the VDD and VSS straps, with a V7 via at every
   crossing of an M8 line and a strap of its net. Sign-off models that grid
   as the plan derives it (section Feed points): horizontal M8 lines for VDD
   and VSS over every third pair of the block's M6 straps, 16.2 um apart, the
   VDD lines at y = 2.673 + k x 16.2 um and the VSS lines 0.384 um above
-  them, each with a via to every M7 strap of its net that it crosses (2,595
-  points a net). The top's grid should give at least that: a line every
-  16.2 um or closer, landing on every strap it crosses.
-* ``VDDS`` is fed at one point, (178.064, 16.26) on its M7 strap, and goes down
-  M6 to the sensor's ``VDDS`` pin on M5. The top must feed it from the chip's
-  dedicated sensor supply and never join it to VDD. VSS is shared.
+  them, each with a via to every M7 strap of its net that it crosses (2,559
+  points a net on the r19 straps). The top's grid should give at least that:
+  a line every 16.2 um or closer, landing on every strap it crosses.
+* ``VDDS`` is fed at one point, (175.824, 16.26) on its M7 strap in r19, and
+  goes down M6 to the sensor's ``VDDS`` pin on M5. The top must feed it from
+  the chip's dedicated sensor supply and never join it to VDD. VSS is shared.
 
 The static drop limit is 2% of the supply on each net. The block's drop and
 the top's grid drop add at the cells, so the block's own drop leaves the rest
 to the top. Sign-off computes the block's drop at TT (0.7 V) from the
-workload's power (151.8 mW in r17) and the specification's macro powers, fed
+workload's power (152.1 mW in r19) and the specification's macro powers, fed
 at the points above.
 
-.. list-table:: Static drop, sign-off IR check of r17
+.. list-table:: Static drop, sign-off IR check of r19
    :header-rows: 1
    :widths: 20 40 40
 
@@ -204,11 +208,11 @@ at the points above.
      - Block's own drop
      - Left to the top's grid
    * - VDD
-     - 1.02% (7.2 mV), at a statistics memory of lane 3
-     - 0.98%
+     - 1.01% (7.1 mV), at a statistics memory of lane 3
+     - 0.99%
    * - VSS
-     - 1.00% (7.0 mV), at the sensor
-     - 1.00%
+     - 1.03% (7.2 mV), at the sensor
+     - 0.97%
    * - VDDS
      - 0.46% (3.2 mV)
      - 1.54%
@@ -220,7 +224,7 @@ The alarm runs from the sensor's ``droop_alarm`` pin through one buffer to
 ``droop_alarm_o``, with no register. The keep-out is the sensor with its 5 um
 halo.
 
-.. list-table:: Sensor figures, r17 final database and SPEF
+.. list-table:: Sensor figures, r19 final database and SPEF
    :header-rows: 1
    :widths: 50 25 25
 
@@ -228,25 +232,25 @@ halo.
      - Result
      - Limit
    * - Alarm path at SS, one ``BUFx2_ASAP7_75t_L``
-     - 41.4 ps
+     - 41.3 ps
      - 150 ps
    * - Alarm path at TT
-     - 29.2 ps
+     - 29.0 ps
      -
    * - Alarm path at FF
-     - 22.0 ps
+     - 21.9 ps
      -
    * - Cells in the keep-out
      - 0
      - 0
    * - Nearest cell to the sensor
-     - 5.01 um
+     - 5.00 um
      - 5 um
    * - M1 to M4 signal wires in the keep-out
      - 0
      - 0
    * - Nearest M1 to M4 signal wire to the sensor
-     - 5.04 um
+     - 5.08 um
      - 5 um
 
 The alarm figures are the latest arrival under the functional constraints,
@@ -263,7 +267,7 @@ Clocks and port budgets
 top balances its tree against the block's insertion delay from the ``clk``
 pin to the registers, measured without a driver on ``clk``.
 
-.. list-table:: Insertion delay from ``clk``, r17 (ps)
+.. list-table:: Insertion delay from ``clk``, r19 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -273,27 +277,30 @@ pin to the registers, measured without a driver on ``clk``.
      - Model maximum
      - Spread
    * - SS
-     - 291.0
-     - 255.6
-     - 352.9
-     - 127.7
+     - 288.8
+     - 252.4
+     - 333.2
+     - 110.1
    * - TT
-     - 230.5
-     - 202.0
-     - 281.0
-     - 103.2
+     - 228.6
+     - 200.9
+     - 272.0
+     - 94.7
    * - FF
-     - 198.0
-     - 172.9
-     - 242.2
-     - 90.1
+     - 196.1
+     - 171.7
+     - 239.2
+     - 88.1
 
 The minimum and maximum are the models' clock tree paths, which include the
 memories' clock pins. The port budgets count from the mean. Measured with the
 functional constraints' driver on ``clk`` and their derates, ``make
-clockreport`` reads a mean of 326.3 ps at SS with 89.0 ps of skew among the
-registers, and sign-off of r17 read 37.0 ps of skew at SS among the 251 port
-registers, against the specification's 55.6 ps.
+clockreport`` reads on r19 at SS (extracted) a mean of 324.3 ps over the
+17,599 register clock pins (288.1 to 365.3 ps, 77.3 ps of skew). The 36
+memory clock pins arrive at 294.8 to 324.3 ps (mean 313.7 ps, 29.6 ps of
+skew), from 29.5 ps before to 0.1 ps after the register mean. Sign-off of r19
+read 32.7 ps of skew at SS among the 251 port registers, against the
+specification's 55.6 ps.
 
 .. list-table:: Port budgets (ps), from the mean clock arrival at the registers
    :header-rows: 1
@@ -344,7 +351,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r17 (ps)
+.. list-table:: Models against the block, r19 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -354,81 +361,81 @@ pin, and clock to output is read at 10 fF.
      - Bare block
      - Block as constrained
    * - SS
-     - setup at ``pd_cell_i[14]``
-     - -93.5
-     - -93.5
-     - -50.3
+     - setup at ``pd_cell_i[43]``
+     - -120.9
+     - -120.9
+     - -79.6
    * - SS
      - ``clk`` to ``af_valid_o``, latest
-     - 608.6
-     - 619.0
-     - 665.3
+     - 588.4
+     - 594.6
+     - 639.9
    * - SS
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 589.3
-     - 571.0
+     - 564.3
+     - 547.4
    * - SS
-     - hold at ``reg_addr_i[1]``
-     - 176.3
-     - 176.3
-     - 219.5
+     - hold at ``reg_wdata_i[2]``
+     - 177.4
+     - 177.4
+     - 219.9
    * - TT
-     - setup at ``pd_cell_i[14]``
-     - -104.3
-     - -104.3
-     - -63.8
+     - setup at ``pd_cell_i[43]``
+     - -120.7
+     - -120.7
+     - -81.4
    * - TT
      - ``clk`` to ``af_valid_o``, latest
-     - 468.6
-     - 478.7
-     - 512.8
+     - 448.4
+     - 454.0
+     - 487.0
    * - TT
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 460.7
-     - 445.1
+     - 436.3
+     - 422.1
    * - TT
-     - hold at ``reg_addr_i[0]``
-     - 153.0
-     - 153.1
+     - hold at ``reg_wdata_i[2]``
+     - 153.8
+     - 153.8
      - 186.3
    * - FF
-     - setup at ``pd_cell_i[59]``
-     - -107.9
-     - -108.0
-     - -69.1
+     - setup at ``pd_cell_i[43]``
+     - -118.2
+     - -118.2
+     - -80.1
    * - FF
      - ``clk`` to ``af_valid_o``, latest
-     - 391.8
-     - 401.9
-     - 429.3
+     - 370.0
+     - 375.6
+     - 401.7
    * - FF
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 387.7
-     - 373.8
+     - 363.5
+     - 350.8
    * - FF
-     - hold at ``reg_addr_i[1]``
-     - 145.1
-     - 145.1
-     - 172.8
+     - hold at ``reg_wdata_i[2]``
+     - 143.3
+     - 143.3
+     - 170.5
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
 with the worst hold (``reports/figures.txt``). The models equal the bare block
-within 0.1 ps for setup and hold. For clock to output the model reads about
-10 ps less than the bare block at 10 fF at every corner in r17 (1.5 ps in
-r13); we have not traced why, so the top should add 10 ps to the models'
-clock to output for setup. The block as constrained reads 39 to 43 ps more
-setup, 27 to 46 ps more clock to output and 28 to 43 ps more hold, from the 5%
-derates, the uncertainty (30 ps for setup, 8 ps for hold) and the ``BUFx2``
-on ``clk``.
+within 0.1 ps for setup and hold. For clock to output the model reads 5.6 to
+6.2 ps less than the bare block at 10 fF in r19 (about 10 ps in r17, 1.5 ps
+in r13). We have not traced why, so the top should add 10 ps to the models'
+clock to output for setup, which covers every run so far. In r19 the block as
+constrained reads 38 to 41 ps more setup, 26 to 45 ps more clock to output
+and 27 to 43 ps more hold, from the 5% derates, the uncertainty (30 ps for
+setup, 8 ps for hold) and the ``BUFx2`` on ``clk``.
 
-A model has one clock to output for each arc, that of the latest path. The
-earliest path to ``af_valid_o`` takes 589.3, 460.7 and 387.7 ps on the bare
-block at SS, TT and FF, 14 to 30 ps less than the latest, and 4 to 19 ps less
-than the model, so hold at the top on ``af_valid_o`` reads up to 19 ps better
-with the model than it is. Other outputs may be alike.
+A model has one clock to output for each arc, that of the latest path. In
+r19 the earliest path to ``af_valid_o`` takes 564.3, 436.3 and 363.5 ps on
+the bare block at SS, TT and FF, 12 to 30 ps less than the latest, and 6.5
+to 24.1 ps less than the model, so hold at the top on ``af_valid_o`` reads up
+to 24 ps better with the model than it is. Other outputs may be alike.
 
 With the clock driver left in, every arc would move by that driver's delay,
 and with the outputs' loads left in, the clock to output tables would start
@@ -445,7 +452,7 @@ Flops are ``SDFHx1`` with only a QN output, stitched by location and clock
 leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
 100 MHz with ``scan_en`` high.
 
-.. list-table:: Scan chains, r17 (chain trace of ``make scanshift``)
+.. list-table:: Scan chains, r19 (chain trace of ``make scanshift``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -459,8 +466,9 @@ leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``s
      - 2,200
      - equal
 
-The chains hold all 17,599 flops and were stitched again leaf by leaf after
-the clock tree, and every ``scan_in`` and ``scan_out`` has a buffer at its pin.
+In r19 the chains hold all 17,599 flops and were stitched again leaf by leaf
+after the clock tree, and every ``scan_in`` and ``scan_out`` has a buffer at
+its pin. A shift through all of them takes 4,464 cycles.
 
 Resets at the ports
 -------------------
@@ -483,16 +491,19 @@ specified in FUXIAN-AFS ports and registers, section Resets. In short:
 What is open
 ------------
 
-* r17 is not signed off: 76 pins at SS (53 at FF) exceed the 320 ps slew
-  limit by up to 28 ps, and the outline is 3.564 um wider than the goal
-  (``signoff/pending``). The views are built from it so that the top can
-  start, and the figures here will change with the final run, the pin and
-  strap positions east of the middle among them.
+* r19 is not signed off. Sign-off found 34 pins over the 320 ps slew limit
+  at SS (354.6 ps at worst) and 40 at FF (380.7 ps), all loads of one net
+  with 99 loads. Splitting every net of more than 64 loads after global
+  routing made matters worse (r20) and was taken back. The views are built
+  from r19 so that the top can start.
+* Hold at FF is +0.7 ps on a ``scan_in`` path in r19, so the top must not
+  count on hold margin at the block's inputs beyond what its own timing of
+  the models shows.
 * There is no model of the shift mode. The functional models carry the
   ``scan_in`` and ``scan_out`` arcs, but none for ``scan_en``.
-* The models hold only the latest clock to output, which hides up to 19 ps of
-  hold at the top on ``af_valid_o``, and read about 10 ps less clock to output than the block
-  (see Timing models).
+* The models hold only the latest clock to output, which hides up to 24 ps of
+  hold at the top on ``af_valid_o`` in r19, and read 5.6 to 6.2 ps less clock
+  to output than the block (see Timing models).
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.

@@ -1,5 +1,5 @@
 r19: the fixed outline to GDS, with slew repaired to a margin and the clock trunks on M5 to M7
-===========================================================================================
+==============================================================================================
 
 r18's databases through the clock tree (RTL of commit ace7be3, the outline
 held at 292.464 x 185.760 um by commit 1884981) went on from global route with

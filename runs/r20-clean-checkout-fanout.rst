@@ -1,5 +1,5 @@
 r20: from a clean checkout, with high-fanout nets split after global routing
-===========================================================================
+============================================================================
 
 A clean clone of commit dc5b38d, with ``build/`` linked to an empty folder,
 ran ``make final NUM_CORES=8`` as the release candidate. Its global-route
