@@ -42,7 +42,7 @@ scanshift` and `make fourstate`. What is open:
   comes from routing ([runs/r19](runs/r19-fixed-outline-route.rst)).
 * Release 1.0 is not made, since it needs SIGNOFF PASS.
 
-Each open item is a row of `signoff/pending` with its figure and cause.
+The first two are rows of `signoff/pending` with their figures and causes.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
