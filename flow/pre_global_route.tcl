@@ -35,3 +35,18 @@ set_global_routing_layer_adjustment M4 0.35
 # arrived up to 80 ps after those in the east (r17: 89.0 ps of skew, 44 ps at
 # the tree stage).
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# SLEW AFTER TIMING REPAIR
+# The flow repairs slew before its timing repair and routes the changed nets
+# only afterwards. In r19, 26 pins of one 99-load net were over the limit in
+# the global-route database after repair (345 ps, extracted 355 ps at SS), so
+# slew is repaired once more on the routed estimate after the timing repair.
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+    flow_repair_timing_helper {*}$args
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    flow_repair_design_helper
+}
