@@ -901,11 +901,13 @@ derating of M4 (0.35) sent the trunk nets of the west half round it at about
 twice their half perimeter, 13 to 17 ps a level slower than the tree builder
 had estimated, while the east trunks were routed straight (r17).
 
-The repair after global routing aims at 80% of the 320 ps slew limit and
-splits nets of more than 64 loads. Extraction of the routed block reads 7 to
-17% more slew than the global-route estimate on long nets (r17), and a net of
-99 loads routed on M2 and M3 at 3.5 times its half perimeter read 380 ps
-after passing that repair (r19).
+The repair after global routing aims at 80% of the 320 ps slew limit, since
+extraction of the routed block reads 7 to 17% more slew than the
+global-route estimate on long nets (r17). It runs again after the timing
+repair, once the nets that both repairs changed are routed: in r19 a net of
+99 loads was over the limit on the estimate after the stage, and read
+355 ps at sign-off. Splitting nets of more than 64 loads behind small buffers
+made 1,007 misses (r20) and is not done.
 
 The top reserves every third M7 track across the block for the ISP's buses.
 We keep those tracks free of our wires and straps, which leaves two of every

@@ -22,8 +22,7 @@ through the outline held at the goal (292.464 x 185.760 um, commit 1884981),
 timing repair after global routing with slew repaired to 80% of the limit and
 the clock trunks on M5 to M7 (commit 2596a35), a detailed route without an
 iteration cap (0 violations) and the ECO stage of commit 142ba40, which mends
-setup and hold by threshold-voltage swaps, to GDS. The flow at the head of
-main is the flow of that run. The whole sign-off run on it
+setup and hold by threshold-voltage swaps, to GDS. The whole sign-off run on it
 (`signoff run signoff/afs.toml --record -j 8`, with the feed points of this
 floorplan) gave **SIGNOFF OPEN: 27 passed; open: electrical**. Our own
 checks pass on the same database: `make check`, `make targets`, `make
@@ -36,7 +35,12 @@ scanshift` and `make fourstate`. What is open:
   ([runs/r17](runs/r17-closure-route.rst)). Splitting every net of more than
   64 loads after global routing, tried in the run from a clean checkout
   ([runs/r20](runs/r20-clean-checkout-fanout.rst)), made 1,007 misses behind
-  small buffers and was taken back.
+  small buffers and was taken back. The net was already over the limit in
+  r19's global-route database, because the flow routes the nets that its
+  repairs change only after its timing repair. Commit 03271fa repairs slew
+  once more after that; at global route on r19's tree it left no pin over
+  256 ps on the estimate (r19: 101), but it has not yet been routed in
+  detail or signed off ([runs/r21](runs/r21-groute-second-slew-repair.rst)).
 * The clock tree's register skew is 77.3 ps against the plan's 50 ps
   (r17: 89.0 ps). Two attempts aimed at it are recorded (r17, r19); the rest
   comes from routing ([runs/r19](runs/r19-fixed-outline-route.rst)).
@@ -73,10 +77,10 @@ The first two are rows of `signoff/pending` with their figures and causes.
 | control outputs after reset | none unknown | none unknown in 6,039 cycles of three resets | `make fourstate`, r19 |
 
 All r19 figures come from one database: the flow files of commit 2596a35
-up to the detailed route and the ECO stage of commit 142ba40. The flow at the
-head of main has the same files (commit 49202db took back the one change
-tried in r20, and r20 reproduced r19's figures up to global route before
-repair from a clean checkout). The run's record is
+up to the detailed route and the ECO stage of commit 142ba40 (r20 reproduced
+r19's figures up to global route before repair from a clean checkout). The
+flow at the head of main differs from it only by the second slew repair at
+global route of commit 03271fa. The run's record is
 [runs/r19-fixed-outline-route.rst](runs/r19-fixed-outline-route.rst), the
 sign-off run's recorded figures are in `runs/signoff.csv`, the worst paths in
 `runs/worst_paths.txt` and the congestion map in `runs/congestion.png`. The
