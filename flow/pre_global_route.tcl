@@ -1,3 +1,9 @@
+# SLEW MARGIN
+# Both slew repairs of this stage aim at 80% of the limit. Extraction of the
+# routed block read slews 7 to 17% above the global-route estimates on the
+# long nets that still broke the 320 ps limit at sign-off (r17).
+set ::env(SLEW_MARGIN) 20
+
 # TIMING BEFORE REPAIR
 # Floorplans are compared on timing with global-route parasitics before any
 # repair, and the flow has no hook between routing and repair, so the report
@@ -11,11 +17,6 @@ proc repair_design_helper {args} {
     puts $report "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
     close $report
     report_checks -path_delay max -group_path_count 5 -format end
-
-    # Slew is repaired to 80% of the limit here. Extraction of the routed
-    # block read slews 7 to 17% above these global-route estimates on the
-    # long nets that still broke the 320 ps limit at sign-off (r17).
-    set ::env(SLEW_MARGIN) 20
     flow_repair_design_helper {*}$args
 }
 
