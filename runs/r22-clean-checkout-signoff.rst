@@ -9,7 +9,7 @@ one whose figures the README now gives.
 
 .. code-block:: text
 
-   synthesis to clock tree     about 25 min
+   synthesis to clock tree     18 min
    global route                18 min 5 s    overflow 0
      first slew repair         323 violations, 565 buffers in 298 nets
      second slew repair        6 violations, 8 buffers in 6 nets
