@@ -162,7 +162,39 @@ proc faster_twin {master_name} {
 # twin. Twins share outline and pins, so no wire changes. Levels are taken
 # from the leaves up, so that the smallest group is moved first, and two
 # passes let a cell go from SLVT to LVT to RVT.
+# A later clock takes hold slack from the paths into its registers and setup
+# slack from the paths out of them, and an earlier one the reverse. A cell
+# moves only where those slacks exceed the guard, which allows for one swap
+# at one end of a path; what is left to mend goes to the setup and hold swaps.
 set ::skew_passes 2
+set ::skew_guard 20.0
+
+# The worst slack at the registers' data inputs or outputs.
+proc register_slack {registers side property} {
+    set worst 1e9
+    foreach clock_pin $registers {
+        set inst [get_cells [string range $clock_pin 0 end-4]]
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            set direction [get_property $pin direction]
+            if {$side eq "in" && ($direction ne "input" || [get_property $pin lib_pin_name] eq "CLK")} continue
+            if {$side eq "out" && $direction ne "output"} continue
+            set slack [get_property $pin $property]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+proc skew_move_allowed {registers direction} {
+    if {$direction eq "slower"} {
+        set hold [register_slack $registers in slack_min]
+        set setup [register_slack $registers out slack_max]
+    } else {
+        set hold [register_slack $registers out slack_min]
+        set setup [register_slack $registers in slack_max]
+    }
+    return [expr {$hold > $::skew_guard && $setup > $::skew_guard}]
+}
 
 proc balance_register_skew {margin} {
     set cells [clock_tree_cells]
@@ -195,10 +227,14 @@ proc balance_register_skew {margin} {
                 set master [get_property [get_cells $name] ref_name]
                 if {$last < $mean - $margin} {
                     set twin [slower_twin $master]
-                    if {$twin ne ""} { lappend swaps $name $twin slower }
+                    if {$twin ne "" && [skew_move_allowed $registers slower]} {
+                        lappend swaps $name $twin slower
+                    }
                 } elseif {$first > $mean + $margin} {
                     set twin [faster_twin $master]
-                    if {$twin ne ""} { lappend swaps $name $twin faster }
+                    if {$twin ne "" && [skew_move_allowed $registers faster]} {
+                        lappend swaps $name $twin faster
+                    }
                 }
             }
             foreach {name twin direction} $swaps {
