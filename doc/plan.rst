@@ -564,6 +564,11 @@ the gated branches' means lie 24 ps before to 11 ps after the free one's.
 The memories' clock pins arrive up to 30 ps before the register mean. The
 plan's 50 ps of register skew is not met. With placement parasitics at the
 tree stage r17's tree read 44 ps, so most of the rest comes from routing.
+A third attempt (r23) gave tree cells a slower or faster threshold-voltage
+twin in the ECO stage where all their registers lay 10 ps outside the mean.
+It moved 86 cells and left the skew at 78.2 ps, because the groups that hold
+the earliest and the latest register (the free branch and lane 2's gated
+branch) span the mean, and it was taken back.
 The scan chains are stitched again leaf by leaf after the tree, and 1,208
 hold buffers remain in the final database, 94 of them at macro inputs and 43
 at scan inputs.

@@ -29,18 +29,29 @@ check`, `make targets`, `make scanshift`, `make fourstate`) passed in the same
 run. What is open:
 
 * **electrical**: 8 pins over the 320 ps slew limit at FF only (worst
-  320.9 ps, 0.9 ps over), all loads of one net, in both modes; none at SS or
-  TT. r19 had 34 at SS up to 354.6 ps on another net, which the second slew
-  repair at global route removed ([runs/r21](runs/r21-groute-second-slew-repair.rst)).
-  The ECO stage can only swap the driver's threshold voltage, and a buffer
-  needs the detailed router, which on this block takes 43 to 44 GB and
-  rerouted the whole block in an ECO ([runs/r17](runs/r17-closure-route.rst)).
-* The clock tree's register skew is 78.2 ps against the plan's 50 ps
-  (r17: 89.0 ps, r19: 77.3 ps). Two attempts aimed at it are recorded (r17,
-  r19); the rest comes from routing ([runs/r19](runs/r19-fixed-outline-route.rst)).
+  320.9 ps, 0.9 ps over), in both modes; none at SS or TT. All eight are
+  loads of one net, a placement buffer (`BUFx10`, SLVT) that drives 88
+  `AO21x1` (RVT) across the block, so the slew comes from the wire. The
+  driver, the cell before it and every load already have the threshold
+  voltage that helps, so the ECO stage's swaps cannot reach it
+  ([runs/r23](runs/r23-eco-skew-slew.rst)); the net needs a buffer, at
+  global route or in an ECO that routes the new nets.
+* The clock tree's register skew is 78.2 ps against the plan's 50 ps.
+  Three attempts are recorded: r17 (89.0 ps), r19 (77.3 ps) and r23
+  (threshold-voltage swaps on the tree in the ECO stage, no change, taken
+  back). The earliest register is in the free branch and the latest in lane
+  2's gated branch ([runs/r23](runs/r23-eco-skew-slew.rst)).
 * Release 1.0 is not made and no tag exists, since it needs SIGNOFF PASS.
 
 The first two are rows of `signoff/pending` with their figures and causes.
+
+Run r23 is `make final` from a clean checkout of 1e65bce on another machine,
+with the ECO stage of 13ae96d. The figures that both runs read with the
+same script are equal: the global-route repairs, the ECO stage's timing
+before and after its swaps, the eight slew pins and the register skew. It
+tried the third skew attempt and a wider slew repair in the ECO stage;
+neither changed a figure, and both were taken back. `make signoff` did not
+run on it, since it would not have finished in the session.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
