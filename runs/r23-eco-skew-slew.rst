@@ -98,6 +98,9 @@ is again the version of r22.
 Timing on the ECO database
 --------------------------
 
+Read on the ECO stage's database with the flow's SDC, both corners and the
+extracted wires, by a scratch script that is not part of the flow:
+
 .. code-block:: text
 
    setup at SS  +2.2 ps (u_seam.group_fold)      hold at SS  +24.2 ps
@@ -108,5 +111,11 @@ Not run
 -------
 
 * ``make signoff`` did not run: on this machine it would have ended after
-  the session. TIMING_SIGNOFF_NOTE
+  the session. Only the sign-off command's timing and electrical groups ran
+  on the final database (``signoff run signoff/afs.toml --only
+  timing,electrical``, in its own output folder). Electrical is open on the
+  same eight pins at FF (320.9 ps) in both modes; parasitics, slack and
+  corners passed, with setup +2.2, +127.9 and +133.0 ps and hold +24.2,
+  +11.9 and +2.1 ps at SS, TT and FF in both modes (r22: hold +1.9 ps at FF).
+  The rest of the timing group had not ended when this record was written.
 * ``make views``, ``make picture`` and the worst-path excerpt were not run.
