@@ -117,5 +117,7 @@ Not run
   same eight pins at FF (320.9 ps) in both modes; parasitics, slack and
   corners passed, with setup +2.2, +127.9 and +133.0 ps and hold +24.2,
   +11.9 and +2.1 ps at SS, TT and FF in both modes (r22: hold +1.9 ps at FF).
-  The rest of the timing group had not ended when this record was written.
+  Exceptions, constrained, clocks and sdc passed as well. The verdict was
+  ``SIGNOFF PARTIAL afs (not signed off): 7 passed; open: electrical``; the
+  layout, function and release checks were not run on this database.
 * ``make views``, ``make picture`` and the worst-path excerpt were not run.
