@@ -45,8 +45,9 @@ takes slack from. Two passes allow SLVT to LVT to RVT.
    skew pass 1, level 8: 26 cells swapped, arrivals 288.1 to 366.3 ps, mean 324.6, skew 78.2
    skew after: 86 cells slower, 0 faster, arrivals 288.1 to 366.3 ps, mean 324.6, skew 78.2
 
-Fifty-two leaf buffers (``BUFx12``), all in the tracker's gated branch,
-kept a slower twin in the written swaps. ``make clockreport`` on the final
+Fifty-two leaf buffers (``BUFx12``) kept a slower twin in the written
+swaps: 38 in the tracker's gated branch, 13 in the free branch and one in
+lane 0's. ``make clockreport`` on the final
 database reads the same tree as r22 at its extremes:
 
 .. code-block:: text
