@@ -287,6 +287,12 @@ Checks of our own
        of one cell with the same outline and pins, and fails if a swap
        removes a wire or a signal net is left without wires.
      - ``tests/cases/eco_bad_swap.txt`` (``INVx1`` to ``INVx2``)
+   * - ECO net split (``flow/split_choose.tcl``, ``flow/split_route.tcl``)
+     - Stops on a slew report line that it cannot read, on more than 20 nets
+       to split, on a planned load pin that no cell has, and when routing
+       leaves a violation, an antenna miss or an unrouted net.
+     - ``tests/cases/split_bad_plan.txt`` (a load pin of a cell that does
+       not exist), given as ``SPLIT_PLAN`` on r23's routed database
 
 Not yet run, or weak
 --------------------
