@@ -69,7 +69,6 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(AFS_ROOT)/flow/pre_global_route.tcl
-
 # ECO
 # A net whose slew at a load comes within this many percent of the limit at any
 # corner, after extraction of the routed block, gets a buffer for the group of
