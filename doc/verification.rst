@@ -329,13 +329,16 @@ Not yet run, or weak
 * No bench run fills the skid buffer of ``afs_input`` (a beat offered in the
   cycle after a row's last beat), so its selects are covered only by a scratch
   run with no row blanking, which was not kept.
-* The ECO stage can only swap threshold-voltage flavours, since the detailed
-  router on this block takes about 44 GB and rerouted the whole block when
-  asked to route the nets of an ECO (runs/r17). A miss that needs a buffer or
-  a larger cell is left to the next run of the flow. r19's one slew miss (a
-  99-load net) is such a miss. The hold step mends to 2 ps in its own
-  timing, and sign-off read +0.7 ps on r19, so the step's target is not a
-  margin.
+* The ECO stage mends setup and hold only by threshold-voltage swaps. Since
+  r24 it also splits nets whose slew at a load comes within 3% of the limit
+  with one buffer each, routed in a session of its own, but it adds no hold
+  buffer and resizes no cell: a miss that needs those is left to the next
+  run of the flow. The hold step mends to 2 ps in its own timing, and
+  sign-off read +0.7 ps on r19, so the step's target is not a margin.
+* The net split's detailed route keeps every existing wire, but it reads pin
+  access and checks the whole block (about an hour and 40 GB at eight
+  threads in r24), so the stage is sized for a handful of nets; it stops at
+  more than 20.
 * The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
   port's net (r17, r19); the ECO stage renames it, but the cause in the hook is
   not fixed.

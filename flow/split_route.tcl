@@ -37,7 +37,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # INSERTION
-# Fillers make room for the buffers and come back after legalization. The
+# Fillers make room for the buffers and come back after routing. The
 # global router's incremental mode tracks the nets that the insertion changes
 # and routes only those again.
 remove_fillers
@@ -85,7 +85,6 @@ foreach name $new {
         [expr {hypot($x1 - $x0, $y1 - $y0) / double($dbu)}]]
 }
 check_placement -verbose
-filler_placement $::env(FILL_CELLS)
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -131,5 +130,12 @@ if {$violations > 0} {
 if {![design_is_routed]} {
     error "split: the design has unrouted nets"
 }
+
+# Fillers come back after routing, as in the flow's own order (route, then
+# fill). With the fillers placed before routing (r24), the router's first
+# pass over the block left 146 violations, 44 of them M1 spacing, where the
+# routed database had none; that the fillers caused them is not shown.
+filler_placement $::env(FILL_CELLS)
+check_placement
 puts "split: [llength $new] buffers inserted and routed, 0 routing violations"
 orfs_write_db $out
