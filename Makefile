@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage whose checks fail loses its database, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place_gp place cts groute route final timing signoff early check clean FORCE
+.PHONY: all synth floorplan place_gp place cts groute route final split timing signoff early check clean FORCE
 all: final
 
 # STAGE INPUTS
@@ -48,9 +48,10 @@ cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl
 route_SECTIONS := ROUTING
-eco_INPUTS := flow/split_choose.tcl flow/split_route.tcl flow/eco.tcl flow/extract_spef.tcl \
-	flow/eco_apply.py
-eco_SECTIONS := ROUTING|ECO
+eco_INPUTS := flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
+eco_SECTIONS := ROUTING
+split_INPUTS := flow/split_choose.tcl flow/split_route.tcl flow/extract_spef.tcl
+split_SECTIONS := ROUTING|NET SPLIT
 
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -110,25 +111,32 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SUMS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO AND FINAL
-# The ECO stage works on the routed database in four sessions. It first splits
-# the few nets whose slew comes near the limit with a buffer, legalized with
-# every other cell locked, and routes the changed nets (flow/split_choose.tcl,
-# flow/split_route.tcl). It then extracts again and mends what still fails by
+# The ECO stage extracts the routed database and mends what still fails by
 # threshold-voltage swaps, which keep every wire: flow/eco.tcl chooses them,
 # flow/eco_apply.py makes them. It stands in for the flow's fill step, which
 # has nothing to do on this kit, and writes 6_1_fill.odb.
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SUMS)/eco.sum
-	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_4_split_plan.txt $(RESULTS)/5_4_split.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/split_choose.tcl RUN_LOG_NAME_STEM=5_4_split_choose
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/split_route.tcl RUN_LOG_NAME_STEM=5_4_split_route
+	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(RESULTS)/5_4_split.odb \
+	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(RESULTS)/5_route.odb \
 	  $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/6_1_fill.odb > $(LOGS)/5_5_eco_apply.log 2>&1 \
 	  || { tail -5 $(LOGS)/5_5_eco_apply.log; exit 1; }
 	tail -4 $(LOGS)/5_5_eco_apply.log
 	test -f $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
+
+# NET SPLIT (not part of the flow)
+# Splits the nets whose slew comes near the limit with a buffer on the routed
+# database and routes them: flow/split_choose.tcl plans, flow/split_route.tcl
+# inserts and routes, into 5_4_split.odb. Its detailed route went over the
+# whole block in each pass and kept spacing violations that the routed
+# database did not have (runs/r24), so the ECO stage does not take it.
+split: $(RESULTS)/5_4_split.odb
+$(RESULTS)/5_4_split.odb: $(RESULTS)/5_route.odb $(SUMS)/split.sum
+	rm -f $(RESULTS)/5_4_split_plan.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/split_choose.tcl RUN_LOG_NAME_STEM=5_4_split_choose
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/split_route.tcl RUN_LOG_NAME_STEM=5_4_split_route
 
 # CHECKS
 check: $(RESULTS)/3_place.odb

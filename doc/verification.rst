@@ -287,7 +287,8 @@ Checks of our own
        of one cell with the same outline and pins, and fails if a swap
        removes a wire or a signal net is left without wires.
      - ``tests/cases/eco_bad_swap.txt`` (``INVx1`` to ``INVx2``)
-   * - ECO net split (``flow/split_choose.tcl``, ``flow/split_route.tcl``)
+   * - Net split, ``make split`` (``flow/split_choose.tcl``,
+       ``flow/split_route.tcl``)
      - Stops on a slew report line that it cannot read, on more than 20 nets
        to split, on a planned load pin that no cell has, and when routing
        leaves a violation, an antenna miss or an unrouted net.
@@ -329,16 +330,15 @@ Not yet run, or weak
 * No bench run fills the skid buffer of ``afs_input`` (a beat offered in the
   cycle after a row's last beat), so its selects are covered only by a scratch
   run with no row blanking, which was not kept.
-* The ECO stage mends setup and hold only by threshold-voltage swaps. Since
-  r24 it also splits nets whose slew at a load comes within 3% of the limit
-  with one buffer each, routed in a session of its own, but it adds no hold
-  buffer and resizes no cell: a miss that needs those is left to the next
-  run of the flow. The hold step mends to 2 ps in its own timing, and
+* The ECO stage can only swap threshold-voltage flavours. A miss that needs
+  a buffer or a larger cell is left to the next run of the flow; r22's eight
+  slew misses (one 88-load net) are such a miss. ``make split`` inserts a
+  buffer for such a net on the routed database and routes it, but in r24 its
+  detailed route went over the whole block in each pass (36 and 38 minutes
+  for the first two, up to 46.3 GB at eight threads) and kept 98 M1 and M2 spacing
+  violations that the routed database did not have, so the flow does not
+  take it (runs/r24). The hold step mends to 2 ps in its own timing, and
   sign-off read +0.7 ps on r19, so the step's target is not a margin.
-* The net split's detailed route keeps every existing wire, but it reads pin
-  access and checks the whole block (about an hour and 40 GB at eight
-  threads in r24), so the stage is sized for a handful of nets; it stops at
-  more than 20.
 * The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
   port's net (r17, r19); the ECO stage renames it, but the cause in the hook is
   not fixed.

@@ -69,10 +69,11 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(AFS_ROOT)/flow/pre_global_route.tcl
-# ECO
+# NET SPLIT
 # A net whose slew at a load comes within this many percent of the limit at any
 # corner, after extraction of the routed block, gets a buffer for the group of
-# loads that holds its worst pin (flow/split_choose.tcl). At 3%, r22's route
-# gave only the net whose eight loads broke the limit at sign-off (323 ps by
-# our extraction); at 5% three single-load nets at 305 to 307 ps joined it.
+# loads that holds its worst pin (flow/split_choose.tcl; make split, which is
+# not part of the flow, runs/r24). At 3%, r22's route gave only the net whose
+# eight loads broke the limit at sign-off (323 ps by our extraction); at 5%
+# three single-load nets at 305 to 307 ps joined it.
 export SPLIT_SLEW_MARGIN = 3

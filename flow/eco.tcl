@@ -1,5 +1,4 @@
-# ECO stage on the routed database with its nets split (5_4_split.odb, from
-# flow/split_route.tcl), third session: extract, time, and choose
+# ECO stage on the routed database, first session: extract, time, and choose
 # the cells to swap for their faster threshold-voltage twins. A twin has the
 # same outline and pins, so no wire changes. The swaps are written to
 # 5_4_eco_swaps.txt, and flow/eco_apply.py makes them on the routed database in
@@ -9,7 +8,7 @@
 # detailed router on this block needs about 44 GB and rerouted the whole
 # block, which did not fit in the machine's 47 GB.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_split.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 source $::env(AFS_ROOT)/flow/extract_spef.tcl
 
 # The fanout count is left out: it crashes this build of the timer.

@@ -1,4 +1,4 @@
-# ECO stage, net splits, first session: extract the routed database, find the
+# Net split (make split), first session: extract the routed database, find the
 # nets whose slew at a load comes within SPLIT_SLEW_MARGIN percent of the limit
 # at any corner, and choose for each a buffer that takes over the group of its
 # loads that holds the worst pin. The choice goes to 5_4_split_plan.txt;

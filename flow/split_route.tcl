@@ -1,8 +1,10 @@
-# ECO stage, net splits, second session: insert the buffers that
+# Net split (make split), second session: insert the buffers that
 # flow/split_choose.tcl planned (5_4_split_plan.txt) on the routed database,
 # legalize them with every other cell locked, and route the changed nets.
-# Writes 5_4_split.odb, which the threshold-voltage swaps of flow/eco.tcl then
-# start from. Without a planned split the database is written unchanged.
+# Writes 5_4_split.odb (make split, not part of the flow: in r24 the detailed
+# route went over the whole block in each pass and kept spacing violations
+# that the routed database did not have). Without a planned split the
+# database is written unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 

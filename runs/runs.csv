@@ -23,3 +23,4 @@ r20-clean-checkout-fanout,2026-12-22,dc5b38d (ECO of 142ba40; clean clone),GDS a
 r21-groute-second-slew-repair,2026-12-22,commit adding runs/r21 (scratch build from r19 4_cts),global route with repair (0 pins over 256 ps at the estimate),-19.5,,,0,,
 r22-clean-checkout-signoff,2026-12-22,3fad21f (clean clone),whole sign-off (SIGNOFF OPEN; 8 slew misses at FF),2.2,0.0,1.9,0,0,16621
 r23-eco-skew-slew,2026-12-22,1e65bce (clean clone; ECO stage at 13ae96d),final database (third skew attempt; 8 slew misses at FF unchanged),2.2,,2.1,0,,
+r24-eco-net-split,2026-12-23,a7cdb6e and 1fdcc9a (clone with the r23 stage databases),net split in the ECO stage (detailed route stopped: 98 spacing violations),,,,0,98,
