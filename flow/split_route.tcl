@@ -89,6 +89,30 @@ foreach name $new {
 check_placement -verbose
 global_route -end_incremental
 
+# GUIDES
+# The detailed router takes every net with route guides as a net to route.
+# With the guides of every net kept (r24), it went over the whole block in
+# each pass and kept spacing violations that the routed database did not
+# have. Only the nets of the new buffers keep their guides, so that the
+# router sees the others as routed.
+set changed {}
+foreach name $new {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+    }
+}
+puts "split: route guides kept for [dict size $changed] nets ([join [dict keys $changed] {, }]), cleared for $cleared"
+
 # DETAILED ROUTE
 # The route stage's own arguments (the flow's detail_route.tcl).
 set arguments {}
@@ -101,6 +125,11 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set drc_report $::env(REPORTS_DIR)/5_4_split_drc.rpt
 set arguments [concat [list -output_drc $drc_report -verbose 1] $arguments]
+# SPLIT_DRT_ARGS adds arguments, such as -droute_end_iter 1 to read the
+# violations of the first pass.
+if {[info exists ::env(SPLIT_DRT_ARGS)]} {
+    lappend arguments {*}$::env(SPLIT_DRT_ARGS)
+}
 
 proc route_and_count {arguments drc_report} {
     file delete -force $drc_report

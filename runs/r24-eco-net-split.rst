@@ -87,6 +87,33 @@ stopped at 40% of pass 0, since two more passes of 36 to 38 minutes and the
 stuck M1 and M2 spacing violations of the first try would not have left time
 for the ECO swaps, the final stage and sign-off in the session.
 
+Third try: route guides for the changed nets only (outside make)
+---------------------------------------------------------------
+
+The router takes every net that has route guides as a net to route, and the
+global router's incremental mode had left guides on all 117,468 nets (the
+router read over 700,000). ``flow/split_route.tcl`` now clears the guides
+of every net but those of the new buffers:
+
+.. code-block:: text
+
+   split: route guides kept for 2 nets (net12660, split_net_020427), cleared for 117466
+
+The session ran by hand on r23's routed database (``make split``'s scripts,
+``SPLIT_DRT_ARGS="-droute_end_iter 3"``), at four threads beside a CI dry
+run. Track assignment then took 126 vertical and 89 horizontal wires
+(582,653 and 436,930 in the first try), but the first pass still went over
+the whole block, at 8 min for each tenth at four threads:
+
+.. code-block:: text
+
+   pin access   25 min 13 s (four threads)
+   pass 0       10%  0 violations (8 min 9 s, 20.7 GB)
+                20%  0 violations (14 min 52 s, 34.9 GB)
+
+A watchdog of ours stopped it at 20%, when the machine's free memory fell
+under 6 GB with the CI run beside it.
+
 Outcome
 -------
 
@@ -104,13 +131,13 @@ What is known of the router here:
   route).
 * It keeps the existing wires: total wire length 995,844 um after the first
   pass against 995,821 um in the routed database.
-* It reports M1 and M2 spacing violations that the routed database does not
-  have, in stripes of the block far from the new buffer (at 30%, 60%, 80% and
-  100% of the first pass), and does not clear them. Their report is written
-  only at the end of the route, which neither try reached, so the shapes
-  involved are not known.
+* With the guides of every net kept, it reports M1 and M2 spacing
+  violations that the routed database does not have (first seen at 30%, 60%,
+  80% and 100% of the first pass) and does not clear them. Their report is
+  written only at the end of the route, which neither try reached, so the
+  shapes involved are not known.
 
 For the next attempt, route only the changed nets with the others held: the
 detailed router then sees the held nets as special wiring (a DEF round trip,
-as ``signoff help closing``, section ECOs, describes it), or the buffer goes in at global route
-where the flow's own detailed route then takes it.
+as ``signoff help closing``, section ECOs, describes it), or the buffer goes
+in at global route where the flow's own detailed route then takes it.

@@ -31,11 +31,16 @@ run. What is open:
 * **electrical**: 8 pins over the 320 ps slew limit at FF only (worst
   320.9 ps, 0.9 ps over), in both modes; none at SS or TT. All eight are
   loads of one net, a placement buffer (`BUFx10`, SLVT) that drives 88
-  `AO21x1` (RVT) across the block, so the slew comes from the wire. The
+  `AO21x1` (RVT) across 27 um, so the slew comes from the wire. The
   driver, the cell before it and every load already have the threshold
   voltage that helps, so the ECO stage's swaps cannot reach it
-  ([runs/r23](runs/r23-eco-skew-slew.rst)); the net needs a buffer, at
-  global route or in an ECO that routes the new nets.
+  ([runs/r23](runs/r23-eco-skew-slew.rst)); the net needs a buffer. Run r24
+  put one in on the routed database (`make split`: a buffer for the 56
+  farthest loads), but the detailed router went over the whole block in
+  each pass and kept 98 M1 and M2 spacing violations that the routed
+  database did not have, and the run was stopped
+  ([runs/r24](runs/r24-eco-net-split.rst)). The split is not part of the
+  flow.
 * The clock tree's register skew is 78.2 ps against the plan's 50 ps.
   Three attempts are recorded: r17 (89.0 ps), r19 (77.3 ps) and r23
   (threshold-voltage swaps on the tree in the ECO stage, no change, taken
@@ -52,6 +57,11 @@ before and after its swaps, the eight slew pins and the register skew. It
 tried the third skew attempt and a wider slew repair in the ECO stage;
 neither changed a figure, and both were taken back. `make signoff` did not
 run on it, since it would not have finished in the session.
+
+Run r24 tried the net split in the ECO stage twice on r23's routed
+database and stopped both times in the detailed route; no final database
+and no sign-off run came of it. `make final` at this commit runs the ECO
+stage of r22 and r23.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
