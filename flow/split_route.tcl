@@ -93,8 +93,9 @@ global_route -end_incremental
 # The detailed router takes every net with route guides as a net to route.
 # With the guides of every net kept (r24), it went over the whole block in
 # each pass and kept spacing violations that the routed database did not
-# have. Only the nets of the new buffers keep their guides, so that the
-# router sees the others as routed.
+# have. Only the nets of the new buffers keep their guides: the router then
+# assigned tracks to those two nets alone, but still went over the whole
+# block and met 34 violations by 30% of its first pass (r24, third try).
 set changed {}
 foreach name $new {
     foreach iterm [[$block findInst $name] getITerms] {

@@ -112,7 +112,18 @@ the whole block, at 8 min for each tenth at four threads:
                 20%  0 violations (14 min 52 s, 34.9 GB)
 
 A watchdog of ours stopped it at 20%, when the machine's free memory fell
-under 6 GB with the CI run beside it.
+under 6 GB with the CI run beside it. Run again alone at eight threads:
+
+.. code-block:: text
+
+   pin access   14 min 23 s
+   pass 0       10%  0 violations     20%  0 (6 min 42 s, 35.8 GB)
+                30%  34 violations (9 min 29 s, 41.2 GB)
+
+The violations came back as in the first two tries (42 and 36 at 30%), so
+the guides of the other nets are not their cause. The run was stopped there
+and started once more with ``-droute_end_iter 1``, so that the router writes
+its violation report after the first pass.
 
 Outcome
 -------
@@ -131,9 +142,10 @@ What is known of the router here:
   route).
 * It keeps the existing wires: total wire length 995,844 um after the first
   pass against 995,821 um in the routed database.
-* With the guides of every net kept, it reports M1 and M2 spacing
-  violations that the routed database does not have (first seen at 30%, 60%,
-  80% and 100% of the first pass) and does not clear them. Their report is
+* With or without the guides of the other nets, it reports M1 and M2
+  spacing violations that the routed database does not have (first seen at
+  30% of the first pass, then at 60%, 80% and 100% in the first try) and
+  does not clear them. Their report is
   written only at the end of the route, which neither try reached, so the
   shapes involved are not known.
 

@@ -58,10 +58,13 @@ tried the third skew attempt and a wider slew repair in the ECO stage;
 neither changed a figure, and both were taken back. `make signoff` did not
 run on it, since it would not have finished in the session.
 
-Run r24 tried the net split in the ECO stage twice on r23's routed
-database and stopped both times in the detailed route; no final database
-and no sign-off run came of it. `make final` at this commit runs the ECO
-stage of r22 and r23.
+Run r24 tried the net split on r23's routed database three times, twice
+in the ECO stage and once by hand with route guides for the two changed
+nets only, and stopped each in the detailed route, which went over the
+whole block and met 34 to 42 spacing violations by 30% of its first pass;
+no final database and no sign-off run came of it. `make final` at this
+commit runs the ECO stage of r22 and r23, and the split is `make split`,
+outside the flow.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
