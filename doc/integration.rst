@@ -341,7 +341,8 @@ Timing models
 
 Each model is written by ``write_timing_model`` in an OpenROAD session of its
 own, on the final database and SPEF with the functional constraints, except
-that ``clk`` has no driver and the outputs no load. A model then carries
+that no input has a driver and the outputs no load (the r19 models below
+were written with only ``clk``'s driver taken off). A model then carries
 neither, and it has no derate and no uncertainty, which the top applies to
 its arcs as to any cell. Setup and hold are single values, and clock to
 output is a table over the load.
@@ -437,7 +438,7 @@ the bare block at SS, TT and FF, 12 to 30 ps less than the latest, and 6.5
 to 24.1 ps less than the model, so hold at the top on ``af_valid_o`` reads up
 to 24 ps better with the model than it is. Other outputs may be alike.
 
-With the clock driver left in, every arc would move by that driver's delay,
+With the input drivers left in, every arc would move by a driver's delay,
 and with the outputs' loads left in, the clock to output tables would start
 at the constraints' 10 fF; the models are written without either.
 

@@ -10,21 +10,19 @@ foreach library $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
-# CONSTRAINTS WITHOUT THE CLOCK DRIVER AND THE LOADS
+# CONSTRAINTS WITHOUT THE INPUT DRIVERS AND THE LOADS
 # The functional constraints give every input a BUFx2 driver, clk too.
-# write_timing_model would count the clock port's driver into every arc of the
-# model (50 ps at SS in r13), and the top's own tree drives that pin, so clk
-# gets no driver here. The output loads are held back as well, because the
-# model's output tables would otherwise start at the constraints' load and the
-# top would count it twice.
+# write_timing_model counts an input's driver into the model's arcs (clk's
+# added 50 ps at SS to every arc in r13), and the top drives these pins with
+# its own cells, which it times itself, so a driver in the model would be
+# counted twice. No input gets a driver here. The output loads are held back as
+# well, because the model's output tables would otherwise start at the
+# constraints' load and the top would count it twice.
 set ::clock_tree_built 1
 set loads {}
 rename set_driving_cell sdc_set_driving_cell
 rename set_load sdc_set_load
-proc set_driving_cell {args} {
-    set ports [lmap port [lindex $args end] { if {[get_full_name $port] eq "clk"} continue; set port }]
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell {args} {}
 proc set_load {args} {
     lappend ::loads $args
 }
