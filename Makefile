@@ -46,11 +46,11 @@ legalize_INPUTS := flow/post_resize.tcl
 legalize_SECTIONS := PLACEMENT
 cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_stitch.tcl
 cts_SECTIONS := CLOCK TREE
-route_INPUTS := flow/pre_global_route.tcl
+route_INPUTS := flow/pre_global_route.tcl flow/groute_split.tcl flow/split_groups.tcl
 route_SECTIONS := ROUTING
 eco_INPUTS := flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
 eco_SECTIONS := ROUTING
-split_INPUTS := flow/split_choose.tcl flow/split_route.tcl flow/extract_spef.tcl
+split_INPUTS := flow/split_choose.tcl flow/split_route.tcl flow/split_groups.tcl flow/extract_spef.tcl
 split_SECTIONS := ROUTING|NET SPLIT
 
 $(SUMS)/%.sum: FORCE

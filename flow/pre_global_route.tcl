@@ -4,10 +4,12 @@
 # long nets that still broke the 320 ps limit at sign-off (r17).
 set ::env(SLEW_MARGIN) 20
 
-# TIMING BEFORE REPAIR
+# TIMING BEFORE REPAIR, AND WIDE NETS
 # Floorplans are compared on timing with global-route parasitics before any
 # repair, and the flow has no hook between routing and repair, so the report
-# is put ahead of its first repair step.
+# is put ahead of its first repair step. The nets of many loads are split
+# after that first repair (flow/groute_split.tcl).
+source $::env(AFS_ROOT)/flow/groute_split.tcl
 rename repair_design_helper flow_repair_design_helper
 proc repair_design_helper {args} {
     set report [open $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt w]
@@ -18,6 +20,7 @@ proc repair_design_helper {args} {
     close $report
     report_checks -path_delay max -group_path_count 5 -format end
     flow_repair_design_helper {*}$args
+    split_wide_nets
 }
 
 # LAYER ADJUSTMENTS

@@ -47,50 +47,7 @@ if {$unparsed > 0} {
 puts "split: [dict size $near] pins within $margin% of the slew limit"
 
 # NETS
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc distance {a b} {
-    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-}
-
-# Two groups of loads by k-means on their positions, started from the load
-# farthest from the driver and the load farthest from that one.
-proc two_groups {driver_xy loads} {
-    set far [lindex [lsort -real -decreasing -index 0 [lmap load $loads {
-        list [distance $driver_xy [lindex $load 1]] [lindex $load 1]
-    }]] 0 1]
-    set other [lindex [lsort -real -decreasing -index 0 [lmap load $loads {
-        list [distance $far [lindex $load 1]] [lindex $load 1]
-    }]] 0 1]
-    set centers [list $far $other]
-    for {set round 0} {$round < 20} {incr round} {
-        set groups [list {} {}]
-        foreach load $loads {
-            set side [expr {[distance [lindex $centers 0] [lindex $load 1]] <= [distance [lindex $centers 1] [lindex $load 1]] ? 0 : 1}]
-            lset groups $side [concat [lindex $groups $side] [list $load]]
-        }
-        set new_centers {}
-        foreach group $groups center $centers {
-            if {$group eq {}} {
-                lappend new_centers $center
-                continue
-            }
-            set sx 0.0
-            set sy 0.0
-            foreach load $group {
-                set sx [expr {$sx + [lindex $load 1 0]}]
-                set sy [expr {$sy + [lindex $load 1 1]}]
-            }
-            lappend new_centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-        }
-        if {$new_centers eq $centers} break
-        set centers $new_centers
-    }
-    return [list $groups $centers]
-}
+source $::env(AFS_ROOT)/flow/split_groups.tcl
 
 # The pins near the limit by net, as database objects.
 set nets {}

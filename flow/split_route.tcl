@@ -27,13 +27,7 @@ if {$plan eq {}} {
     exit
 }
 
-proc sta_pin {name} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1} {
-        error "split: no pin $name"
-    }
-    return $pin
-}
+source $::env(AFS_ROOT)/flow/split_groups.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,11 +42,11 @@ set new {}
 set index 0
 foreach line $plan {
     set loads [lassign $line net_name master x y]
-    set name split_buf_$index
+    set name split_buf_${index}_
     # The command may append a number to the names that it is given.
     insert_buffer -buffer_cell $master -net [get_nets $net_name] \
-        -load_pins [lmap load $loads {sta_pin $load}] \
-        -location [list $x $y] -buffer_name $name -net_name split_net_$index
+        -load_pins [lmap load $loads {db_sta_pin $load}] \
+        -location [list $x $y] -buffer_name $name -net_name split_net_${index}_
     set cell [get_cells -quiet ${name}*]
     if {[llength $cell] != 1} {
         error "split: [llength $cell] cells named ${name}* after the insertion"
