@@ -911,8 +911,20 @@ extraction of the routed block reads 7 to 17% more slew than the
 global-route estimate on long nets (r17). It runs again after the timing
 repair, once the nets that both repairs changed are routed: in r19 a net of
 99 loads was over the limit on the estimate after the stage, and read
-355 ps at sign-off. Splitting nets of more than 64 loads behind small buffers
-made 1,007 misses (r20) and is not done.
+355 ps at sign-off.
+
+Between the first slew repair and the timing repair, every net of 64 loads
+or more is split in two (``flow/groute_split.tcl``): its loads are parted in
+two groups by k-means on their positions, and a buffer of the driver's cell
+(a ``BUFx6f`` where the driver is not a buffer) takes the group whose
+centroid lies farther from the driver and stands at that centroid. The
+estimate passes such nets that extraction reads far slower: r22's one
+sign-off miss was an 88-load net read under 256 ps at global route and
+320.9 ps at sign-off, and in r20 nets of 64 loads in boxes of about 15 x 15
+um, each behind a ``BUFx2`` of the repair's own fanout split, were read under
+256 ps and extracted at up to 447 ps, 1,007 misses in all. The split here
+keeps the driver's strength and halves the load. In r25 it split 48 nets,
+the 88-load net among them (56 loads to the new buffer).
 
 The top reserves every third M7 track across the block for the ISP's buses.
 We keep those tracks free of our wires and straps, which leaves two of every

@@ -19,34 +19,23 @@ needs to place the block is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Run r22 is `make signoff` from a clean
-checkout of commit 3fad21f: the whole flow from the RTL to GDS, with timing
-repair after global routing followed by a second slew repair, a detailed
-route without an iteration cap (0 violations) and the ECO stage, which mends
-setup and hold by threshold-voltage swaps. The sign-off command gave
-**SIGNOFF OPEN: 27 passed; open: electrical**, and our own checks (`make
-check`, `make targets`, `make scanshift`, `make fourstate`) passed in the same
-run. What is open:
+The design is **not signed off**. Run r25 (`make signoff` in a clone of
+commit 3987873 with an empty build folder) splits every net of 64 loads or
+more at global route; its sign-off read **SIGNOFF FAIL: 27 passed; failed:
+electrical**, where the one failed item is the slew row of `signoff/pending`
+under which nothing fails any more: no pin over a slew or capacitance limit
+at any corner, setup +2.1 ps and hold +1.8 ps ([runs/r25](runs/r25-groute-split.rst)).
+Commit 3934058 removes that row; a whole sign-off run without it has not
+run yet. What is open:
 
-* **electrical**: 8 pins over the 320 ps slew limit at FF only (worst
-  320.9 ps, 0.9 ps over), in both modes; none at SS or TT. All eight are
-  loads of one net, a placement buffer (`BUFx10`, SLVT) that drives 88
-  `AO21x1` (RVT) across 27 um, so the slew comes from the wire. The
-  driver, the cell before it and every load already have the threshold
-  voltage that helps, so the ECO stage's swaps cannot reach it
-  ([runs/r23](runs/r23-eco-skew-slew.rst)); the net needs a buffer. Run r24
-  put one in on the routed database (`make split`: a buffer for the 56
-  farthest loads), but the detailed router went over the whole block in
-  each pass and kept 98 M1 and M2 spacing violations that the routed
-  database did not have, and the run was stopped
-  ([runs/r24](runs/r24-eco-net-split.rst)). The split is not part of the
-  flow.
-* The clock tree's register skew is 78.2 ps against the plan's 50 ps.
-  Three attempts are recorded: r17 (89.0 ps), r19 (77.3 ps) and r23
-  (threshold-voltage swaps on the tree in the ECO stage, no change, taken
-  back). The earliest register is in the free branch and the latest in lane
-  2's gated branch ([runs/r23](runs/r23-eco-skew-slew.rst)).
-* Release 1.0 is not made and no tag exists, since it needs SIGNOFF PASS.
+* A whole sign-off run after 3934058, then release 1.0 (release run, tag,
+  views, pictures), which needs SIGNOFF PASS.
+* The clock tree's register skew is 78.2 ps against the plan's 50 ps (r25
+  as r22 and r23). Three attempts are recorded: r17 (89.0 ps), r19 (77.3 ps)
+  and r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
+
+The figures in the table below are still r22's, except where r25 is named
+in its record. Earlier:
 
 The first two are rows of `signoff/pending` with their figures and causes.
 
