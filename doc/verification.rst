@@ -332,12 +332,12 @@ Not yet run, or weak
   run with no row blanking, which was not kept.
 * The ECO stage can only swap threshold-voltage flavours. A miss that needs
   a buffer or a larger cell is left to the next run of the flow; r22's eight
-  slew misses (one 88-load net) are such a miss. ``make split`` inserts a
-  buffer for such a net on the routed database and routes it, but in r24 its
-  detailed route went over the whole block in each pass (36 and 38 minutes
-  for the first two, up to 46.3 GB at eight threads) and kept 98 M1 and M2 spacing
-  violations that the routed database did not have, so the flow does not
-  take it (runs/r24). The hold step mends to 2 ps in its own timing, and
+  slew misses (one 88-load net) were such a miss, and since r25 global route
+  splits every net of 64 loads or more before routing (no slew miss in r25).
+  ``make split`` inserts a buffer on the routed database instead, but in r24
+  its detailed route went over the whole block in each pass and kept 98 M1
+  and M2 spacing violations that the routed database did not have, so the
+  flow does not take it (runs/r24). The hold step mends to 2 ps in its own timing, and
   sign-off read +0.7 ps on r19, so the step's target is not a margin.
 * The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
   port's net (r17, r19); the ECO stage renames it, but the cause in the hook is

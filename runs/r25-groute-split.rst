@@ -47,13 +47,16 @@ The ECO stage's own extraction (OpenRCX, SPEF read for each corner) finds no
 pin over a slew or capacitance limit at any corner, where r22 and r23 had
 eight at FF. Setup before the swaps is 8.6 ps better than r22's (-43.4 ps).
 The split buffers are ``groute_split_buf_*``; ``net12660``'s, at (114.3,
-80.7) um with 56 loads, stands where r24's plan put it.
+80.7) um with 56 loads, was planned where r24's plan put it; where it was
+legalized was not read.
 
 Sign-off
 --------
 
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the same clone, with
-``signoff/pending`` as at 3987873 (slew row still in), and beside it
+``signoff/pending`` as at 3987873 (slew row still in; the clone was brought
+to 3934058, which removes the row, while the run went on, and the run kept
+the row it had read), and beside it
 ``signoff run signoff/afs.toml --only timing`` into its own folder:
 
 .. code-block:: text
@@ -63,11 +66,14 @@ Sign-off
    FAIL  electrical   13 of 14 items passed
          fail pending/*: nothing fails under the pending row afs:electrical: remove the row
    figures: setup_slack_ns=0.002083 hold_slack_ns=0.001845 power_mw=152.07 wire_length_um=9.9629e+05
-   make check, targets, scanshift, fourstate: SCANSHIFT PASS, FOURSTATE PASS (the others
-   were not read out of the log before the session ended)
+   make check            34 passed, 0 failed
+   make targets          all passed (alarm path 41.3 ps at SS, keep-out 0 cells and 0 wires,
+                         0 of 879 M7 signal nets on a reserved track, SLVT 10.9%)
+   make scanshift        SCANSHIFT PASS
+   make fourstate        FOURSTATE PASS
 
-The one failed item is the stale pending row: no slew, capacitance or fanout
-pin fails at any corner. Commit 3934058 removes the row. A whole sign-off
+The one failed item is the stale pending row: no pin over a slew or
+capacitance limit at any corner (no fanout limit is set). Commit 3934058 removes the row. A whole sign-off
 run with it removed has not run; that run, and on SIGNOFF PASS the release
 run, the tag, ``make views`` and the pictures, come next. ``make
 clockreport`` on the final database: register skew 78.2 ps (as r22, r23),

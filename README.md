@@ -10,7 +10,7 @@ black box.
 
 ![Final layout of run r19](runs/layout.png)
 
-The picture is of r19; r22 was not drawn.
+The picture is of r19; r22 and r25 were not drawn.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan and of the
@@ -34,10 +34,10 @@ run yet. What is open:
   as r22 and r23). Three attempts are recorded: r17 (89.0 ps), r19 (77.3 ps)
   and r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
 
-The figures in the table below are still r22's, except where r25 is named
-in its record. Earlier:
-
-The first two are rows of `signoff/pending` with their figures and causes.
+The skew is the one row of `signoff/pending`, with its figure and cause.
+`make check`, `make targets`, `make scanshift` and `make fourstate` passed
+in r25's run. Rows of the table below that name r25 come from it; the
+others are still r22's. Earlier runs:
 
 Run r23 is `make final` from a clean checkout of 1e65bce on another machine,
 with the ECO stage of 13ae96d. The figures that both runs read with the
@@ -68,11 +68,11 @@ outside the flow.
 | size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 104,648 cells, buffers and ties aside (113,391 with them) | r22 |
 | outline | die at most 54,330 um2 | 54,328 um2 (292.464 x 185.760 um) | r22 |
 | utilization at RTL freeze | 52% | 50.7% of the core in the final database | r22, `make targets` |
-| setup at SS, TT, FF with OCV | not negative | +2.2, +127.9, +133.0 ps | r22 |
-| hold at SS, TT, FF | not negative | +24.2, +11.9, +1.9 ps | r22 |
-| slew, capacitance | within Liberty's and the SDC's limits | **8 slew misses at FF** (320.9 ps), none at SS and TT, one net; no capacitance miss | r22 |
+| setup, worst of all corners with OCV | not negative | +2.1 ps (r22: +2.2, +127.9, +133.0 ps at SS, TT, FF) | r25, 3987873 |
+| hold, worst of all corners | not negative | +1.8 ps (r22: +24.2, +11.9, +1.9 ps at SS, TT, FF) | r25, 3987873 |
+| slew, capacitance | within Liberty's and the SDC's limits | no pin over a limit at any corner (sign-off's electrical check: 13 of 14 items, the fourteenth the stale pending row, since removed) | r25, 3987873 |
 | clock slew, port skew | 60 ps; 55.6 ps | 42.3 ps; 32.7 ps at SS | r22 |
-| clock tree (plan) | register skew 50 ps, insertion near 300 ps | **78.2 ps** register skew, 324.3 ps mean insertion at SS; 1,208 hold buffers | r22, `make clockreport` |
+| clock tree (plan) | register skew 50 ps, insertion near 300 ps | **78.2 ps** register skew, 324.3 ps mean insertion at SS; 1,207 hold buffers | r25, 3987873, `make clockreport` |
 | SLVT share | at most 28% of cells | 10.9% | r22, `make targets` |
 | alarm path, sensor pin to port | at most 150 ps at SS | 41.3 ps, final SPEF | r22, `make targets` |
 | sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest cell 5.00 um and nearest wire 5.08 um from the sensor | r22, `make targets` |
@@ -86,10 +86,10 @@ outside the flow.
 All r22 figures come from one run of `make signoff` on a clean checkout of
 commit 3fad21f; its record is
 [runs/r22-clean-checkout-signoff.rst](runs/r22-clean-checkout-signoff.rst) and
-the sign-off run's recorded figures are in `runs/signoff.csv`. The layout
-picture, the congestion map (`runs/congestion.png`), the worst paths
-(`runs/worst_paths.txt`) and the hand-off views in doc/integration.rst are
-still those of r19 ([runs/r19-fixed-outline-route.rst](runs/r19-fixed-outline-route.rst)),
+the sign-off run's recorded figures are in `runs/signoff.csv`. The
+congestion map (`runs/congestion.png`) is r25's final report. The layout
+picture, the worst paths (`runs/worst_paths.txt`) and the hand-off views in
+doc/integration.rst are still those of r19 ([runs/r19-fixed-outline-route.rst](runs/r19-fixed-outline-route.rst)),
 whose flow differs only by the second slew repair. The kit has no metal-fill
 rules, so the block holds filler cells only. What the bench and our own checks cover,
 and what they leave out, is in [doc/verification.rst](doc/verification.rst);
