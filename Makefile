@@ -201,6 +201,15 @@ TARGETS_DB ?= $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route
 targets:
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) -python flow/check_targets.py $(TARGETS_DB) $(if $(TARGETS_SPEF),--spef $(TARGETS_SPEF))
 
+# WORST PATHS
+# The worst setup path at SS and hold path at FF of a sign-off run, for the
+# README (WORST_SOURCE names the run in the file's header)
+WORST_SIGNOFF ?= build/signoff/afs
+WORST_SOURCE ?= Final database $(RESULTS)/6_final.odb
+.PHONY: worstpaths
+worstpaths:
+	python3 -B flow/worst_paths.py $(WORST_SIGNOFF) runs/worst_paths.txt "$(WORST_SOURCE)"
+
 # PICTURE
 # The layout picture of the README, drawn from a database and reduced to a
 # palette PNG that names its source

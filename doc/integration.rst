@@ -7,13 +7,14 @@ contains twenty memory macros and the temperature and droop sensor
 places the block, routes its buses over it on the reserved M7 tracks, lands
 its M8 grid on the block's M7 straps and merges the sensor's layout.
 
-The figures below are from the final database of run r19 (flow of commit
-2596a35, ECO stage of commit 142ba40), which is not signed off (see What is
-open). The views and most figures come from ``make views`` on that database
+The figures below are from the final database of run r25 (``make final``
+from an empty build folder at commit 3987873), whose whole sign-off run r26
+(at commit a922304, which changes no input of the flow) reads SIGNOFF PASS.
+The views and most figures come from ``make views`` on that database
 (``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
 with its SPEF, the clock skew from ``make clockreport``, the scan chains from
 ``make scanshift``, and the static drop, the workload power and the skew
-among the port registers from r19's whole sign-off run. Each is refreshed by
+among the port registers from the sign-off run r26. Each is refreshed by
 running the same targets on a later run.
 
 Hand-off views
@@ -22,7 +23,7 @@ Hand-off views
 ``make views`` writes the views of ``VIEWS_FROM`` (default
 ``build/afs/results``) into ``VIEWS_OUT`` (default ``build/views``), and takes
 the static drop from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs``). It took about 10 minutes on r19 with two threads. Its
+``build/signoff/afs``). It took 16 minutes on r25 with two threads. Its
 ``README.txt`` names the source database and commit and lists a checksum of
 every file.
 
@@ -69,11 +70,11 @@ figures alone. The sensor's layout is merged at the top.
 Outline and placement
 ---------------------
 
-The die of r19 is 292.464 x 185.76 um (54,328 um2) with its origin at the
+The die of r25 is 292.464 x 185.76 um (54,328 um2) with its origin at the
 south-west corner, and the core is 289.008 x 181.44 um from (1.728, 2.16).
 This is the specification's goal of 292.464 x 185.76 um (54,330 um2 at
-most). The flow now holds the outline at the goal instead of sizing the core
-from the synthesized area, so later runs keep it and the top can plan for it.
+most). The flow holds the outline at the goal instead of sizing the core
+from the synthesized area.
 ``u_sensor`` is placed R0 at (174.912, 7.16).
 
 The block may be placed R0 or MX only. Its width is 1,523.25 M7 track
@@ -87,7 +88,7 @@ Pins
 
 Signal pins are 0.024 x 0.192 um, on M4 on the west and east edges and on M5
 on the north and south edges. Positions are pin centres along the edge from
-the block's south-west corner (r19, ``reports/figures.txt``).
+the block's south-west corner (r25, ``reports/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +135,9 @@ the block's south-west corner (r19, ``reports/figures.txt``).
 The ``pd_*`` pins stand on the west edge between the north and south lane
 groups, the ``reg_*`` pins on the north edge between the lane groups and the
 region-list memories, and the ``af_*`` pins on the east edge below those
-memories. In r19 no pin stands behind a macro (pin positions against the
+memories. In r25 no pin stands behind a macro (pin positions against the
 macro positions in ``reports/abstract.txt``). ``droop_alarm_o`` is east of
-the sensor's keep-out (1.0 um east of its edge at x = 191.912 um in r19), so
+the sensor's keep-out (1.0 um east of its edge at x = 191.912 um in r25), so
 the chip's clock throttle is reached from the south edge without crossing
 the sensor.
 
@@ -144,9 +145,9 @@ M7 reservation
 --------------
 
 The top owns M7 track n whenever n % 3 == 0, with track n at
-x = 0.016 + n x 0.064 um from the block's west edge: 1,524 tracks on the r19
+x = 0.016 + n x 0.064 um from the block's west edge: 1,524 tracks on the
 outline, one every 0.192 um. The block keeps its M7 wires and straps on the
-other tracks, and in r19 ``make targets`` found no signal net (of 870 on M7)
+other tracks, and in r25 ``make targets`` found no signal net (of 879 on M7)
 and no supply shape on a reserved track.
 
 OpenROAD's ``write_abstract_lef`` obstructs each used layer over the whole
@@ -160,7 +161,7 @@ shape of the layout lies off a free track.
 
 ``flow/views/check_lef.py`` reads the written LEF and fails on any M7 shape,
 pin or obstruction, within spacing of a reserved wire and on any shape on V7,
-M8, V8 or M9. ``make views`` runs it. On r19 it passed: none of the 1,524
+M8, V8 or M9. ``make views`` runs it. On r25 it passed: none of the 1,524
 reserved tracks is blocked by the 3,940 M7 shapes, the nearest shape is 0.032
 um from a reserved wire's edge, and nothing lies above M7. With ``--plant m7``
 or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
@@ -168,7 +169,7 @@ or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
 Power
 -----
 
-.. list-table:: Supply pins, r19
+.. list-table:: Supply pins, r25
    :header-rows: 1
    :widths: 12 88
 
@@ -188,19 +189,19 @@ Power
   and VSS over every third pair of the block's M6 straps, 16.2 um apart, the
   VDD lines at y = 2.673 + k x 16.2 um and the VSS lines 0.384 um above
   them, each with a via to every M7 strap of its net that it crosses (2,559
-  points a net on the r19 straps). The top's grid should give at least that:
+  points a net on the r25 straps). The top's grid should give at least that:
   a line every 16.2 um or closer, landing on every strap it crosses.
-* ``VDDS`` is fed at one point, (175.824, 16.26) on its M7 strap in r19, and
+* ``VDDS`` is fed at one point, (175.824, 16.26) on its M7 strap in r25, and
   goes down M6 to the sensor's ``VDDS`` pin on M5. The top must feed it from
   the chip's dedicated sensor supply and never join it to VDD. VSS is shared.
 
 The static drop limit is 2% of the supply on each net. The block's drop and
 the top's grid drop add at the cells, so the block's own drop leaves the rest
 to the top. Sign-off computes the block's drop at TT (0.7 V) from the
-workload's power (152.1 mW in r19) and the specification's macro powers, fed
+workload's power (152.1 mW in r26) and the specification's macro powers, fed
 at the points above.
 
-.. list-table:: Static drop, sign-off IR check of r19
+.. list-table:: Static drop, sign-off IR check of r26
    :header-rows: 1
    :widths: 20 40 40
 
@@ -224,7 +225,7 @@ The alarm runs from the sensor's ``droop_alarm`` pin through one buffer to
 ``droop_alarm_o``, with no register. The keep-out is the sensor with its 5 um
 halo.
 
-.. list-table:: Sensor figures, r19 final database and SPEF
+.. list-table:: Sensor figures, r25 final database and SPEF
    :header-rows: 1
    :widths: 50 25 25
 
@@ -255,7 +256,7 @@ halo.
 
 The alarm figures are the latest arrival under the functional constraints,
 with their 5% derate. The sensor's Liberty gives the pin no drive, so its
-output slew is assigned (35 ps at SS, 21 ps at FF). The models carry no arc
+output slew is assigned (35 ps at SS, 26 ps at TT, 21 ps at FF). The models carry no arc
 to ``droop_alarm_o``, so the top adds these figures to its own path from the
 port to the throttle.
 
@@ -267,7 +268,7 @@ Clocks and port budgets
 top balances its tree against the block's insertion delay from the ``clk``
 pin to the registers, measured without a driver on ``clk``.
 
-.. list-table:: Insertion delay from ``clk``, r19 (ps)
+.. list-table:: Insertion delay from ``clk``, r25 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -278,29 +279,30 @@ pin to the registers, measured without a driver on ``clk``.
      - Spread
    * - SS
      - 288.8
-     - 252.4
-     - 333.2
-     - 110.1
+     - 252.1
+     - 333.8
+     - 111.0
    * - TT
-     - 228.6
-     - 200.9
-     - 272.0
-     - 94.7
+     - 228.5
+     - 200.7
+     - 272.5
+     - 95.4
    * - FF
      - 196.1
-     - 171.7
-     - 239.2
-     - 88.1
+     - 171.5
+     - 239.8
+     - 88.8
 
 The minimum and maximum are the models' clock tree paths, which include the
 memories' clock pins. The port budgets count from the mean. Measured with the
 functional constraints' driver on ``clk`` and their derates, ``make
-clockreport`` reads on r19 at SS (extracted) a mean of 324.3 ps over the
-17,599 register clock pins (288.1 to 365.3 ps, 77.3 ps of skew). The 36
-memory clock pins arrive at 294.8 to 324.3 ps (mean 313.7 ps, 29.6 ps of
-skew), from 29.5 ps before to 0.1 ps after the register mean. Sign-off of r19
-read 32.7 ps of skew at SS among the 251 port registers, against the
-specification's 55.6 ps.
+clockreport`` reads on r25 at SS (extracted) a mean of 324.3 ps over the
+17,599 register clock pins (287.8 to 366.0 ps, 78.2 ps of skew, against the
+plan's 50 ps; see What is open). The 36 memory clock pins arrive at 294.4 to
+325.5 ps (mean 313.9 ps, 31.1 ps of skew), from 29.9 ps before to 1.2 ps
+after the register mean. Sign-off r26 read 32.9, 23.6 and 18.1 ps of skew at
+SS, TT and FF among the 251 port registers, against the specification's
+55.6 ps, and a worst clock pin slew of 46.0 ps at TT against 60 ps.
 
 .. list-table:: Port budgets (ps), from the mean clock arrival at the registers
    :header-rows: 1
@@ -341,8 +343,7 @@ Timing models
 
 Each model is written by ``write_timing_model`` in an OpenROAD session of its
 own, on the final database and SPEF with the functional constraints, except
-that no input has a driver and the outputs no load (the r19 models below
-were written with only ``clk``'s driver taken off). A model then carries
+that no input has a driver and the outputs no load. A model then carries
 neither, and it has no derate and no uncertainty, which the top applies to
 its arcs as to any cell. Setup and hold are single values, and clock to
 output is a table over the load.
@@ -352,7 +353,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r19 (ps)
+.. list-table:: Models against the block, r25 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -363,79 +364,80 @@ pin, and clock to output is read at 10 fF.
      - Block as constrained
    * - SS
      - setup at ``pd_cell_i[43]``
-     - -120.9
-     - -120.9
-     - -79.6
+     - -126.8
+     - -126.8
+     - -79.8
    * - SS
      - ``clk`` to ``af_valid_o``, latest
-     - 588.4
-     - 594.6
-     - 639.9
+     - 590.5
+     - 596.7
+     - 642.1
    * - SS
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 564.3
-     - 547.4
+     - 566.2
+     - 549.2
    * - SS
-     - hold at ``reg_wdata_i[2]``
-     - 177.4
-     - 177.4
-     - 219.9
+     - hold at ``reg_addr_i[10]``
+     - 185.1
+     - 185.1
+     - 210.5
    * - TT
      - setup at ``pd_cell_i[43]``
-     - -120.7
-     - -120.7
-     - -81.4
+     - -124.6
+     - -124.6
+     - -81.6
    * - TT
      - ``clk`` to ``af_valid_o``, latest
-     - 448.4
-     - 454.0
-     - 487.0
+     - 449.7
+     - 455.4
+     - 488.5
    * - TT
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 436.3
-     - 422.1
+     - 437.7
+     - 423.4
    * - TT
      - hold at ``reg_wdata_i[2]``
-     - 153.8
-     - 153.8
-     - 186.3
+     - 157.2
+     - 157.2
+     - 186.4
    * - FF
      - setup at ``pd_cell_i[43]``
-     - -118.2
-     - -118.2
-     - -80.1
+     - -121.1
+     - -121.1
+     - -80.3
    * - FF
      - ``clk`` to ``af_valid_o``, latest
-     - 370.0
-     - 375.6
-     - 401.7
+     - 370.9
+     - 376.5
+     - 402.6
    * - FF
      - ``clk`` to ``af_valid_o``, earliest
      - none
-     - 363.5
-     - 350.8
+     - 364.4
+     - 351.7
    * - FF
      - hold at ``reg_wdata_i[2]``
-     - 143.3
-     - 143.3
-     - 170.5
+     - 145.8
+     - 145.8
+     - 170.4
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
-with the worst hold (``reports/figures.txt``). The models equal the bare block
-within 0.1 ps for setup and hold. For clock to output the model reads 5.6 to
-6.2 ps less than the bare block at 10 fF in r19 (about 10 ps in r17, 1.5 ps
-in r13). We have not traced why, so the top should add 10 ps to the models'
-clock to output for setup, which covers every run so far. In r19 the block as
-constrained reads 38 to 41 ps more setup, 26 to 45 ps more clock to output
-and 27 to 43 ps more hold, from the 5% derates, the uncertainty (30 ps for
-setup, 8 ps for hold) and the ``BUFx2`` on ``clk``.
+with the worst hold at each corner (``reports/figures.txt``). The models equal
+the bare block within 0.1 ps for setup and hold. For clock to output the model
+reads 5.6 to 6.2 ps less than the bare block at 10 fF in r25 (5.6 to 6.2 ps
+in r19, about 10 ps in r17, 1.5 ps in r13). We have not traced why, so the
+top should add 10 ps to the models' clock to output for setup, which covers
+every run so far. In r25 the block as constrained reads 41 to 47 ps more
+setup, 26 to 45 ps more clock to output and 25 to 29 ps more hold, from the
+5% derates, the uncertainty (30 ps for setup, 8 ps for hold) and the
+constraints' ``BUFx2`` drivers on ``clk`` and the inputs.
 
 A model has one clock to output for each arc, that of the latest path. In
-r19 the earliest path to ``af_valid_o`` takes 564.3, 436.3 and 363.5 ps on
-the bare block at SS, TT and FF, 12 to 30 ps less than the latest, and 6.5
-to 24.1 ps less than the model, so hold at the top on ``af_valid_o`` reads up
+r25 the earliest path to ``af_valid_o`` takes 566.2, 437.7 and 364.4 ps on
+the bare block at SS, TT and FF, 12 to 31 ps less than the latest, and 6.5
+to 24.3 ps less than the model, so hold at the top on ``af_valid_o`` reads up
 to 24 ps better with the model than it is. Other outputs may be alike.
 
 With the input drivers left in, every arc would move by a driver's delay,
@@ -453,7 +455,7 @@ Flops are ``SDFHx1`` with only a QN output, stitched by location and clock
 leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
 100 MHz with ``scan_en`` high.
 
-.. list-table:: Scan chains, r19 (chain trace of ``make scanshift``)
+.. list-table:: Scan chains, r25 (chain trace of ``make scanshift``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -467,7 +469,7 @@ leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``s
      - 2,200
      - equal
 
-In r19 the chains hold all 17,599 flops and were stitched again leaf by leaf
+In r25 the chains hold all 17,599 flops and were stitched again leaf by leaf
 after the clock tree, and every ``scan_in`` and ``scan_out`` has a buffer at
 its pin. A shift through all of them takes 4,464 cycles.
 
@@ -492,18 +494,18 @@ specified in FUXIAN-AFS ports and registers, section Resets. In short:
 What is open
 ------------
 
-* r19 is not signed off. Sign-off found 34 pins over the 320 ps slew limit
-  at SS (354.6 ps at worst) and 40 at FF (380.7 ps), all loads of one net
-  with 99 loads. Splitting every net of more than 64 loads after global
-  routing made matters worse (r20) and was taken back. The views are built
-  from r19 so that the top can start.
-* Hold at FF is +0.7 ps on a ``scan_in`` path in r19, so the top must not
-  count on hold margin at the block's inputs beyond what its own timing of
-  the models shows.
+* The clock tree's register skew is 78.2 ps at SS in r25 against the plan's
+  50 ps. It is a target of the plan, not a limit of the specification, and
+  sign-off's clock checks pass (port-register skew and clock pin slew
+  above). The top balances against the mean insertion, so the skew stays
+  inside the block.
+* Hold at FF is +1.8 ps in r26, on a path from ``scan_in[4]`` in the
+  functional mode, so the top must not count on hold margin at the block's
+  inputs beyond what its own timing of the models shows.
 * There is no model of the shift mode. The functional models carry the
   ``scan_in`` and ``scan_out`` arcs, but none for ``scan_en``.
 * The models hold only the latest clock to output, which hides up to 24 ps of
-  hold at the top on ``af_valid_o`` in r19, and read 5.6 to 6.2 ps less clock
+  hold at the top on ``af_valid_o`` in r25, and read 5.6 to 6.2 ps less clock
   to output than the block (see Timing models).
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.

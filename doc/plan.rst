@@ -553,15 +553,18 @@ so the capture falls between 6.67 ns and 10.0 ns, inside the 6.2 ns to 15 ns
 window. The codes are a qualified crossing and need no synchronizer of their
 own.
 
-The clock tree as built (run r19, ``make clockreport`` at SS on the final
+The clock tree as built (run r25, ``make clockreport`` at SS on the final
 database): the flow's tree with clock wires estimated on M5, an SLVT root
 buffer and tree, the memories' clock pins taken off the macro tree and hung
 on the register tree, long nets driven by ``BUFx16f``, padding buffers that
 balance the five gated branches against the free one, and the trunk nets
 routed on M5 to M7. It has 1,825 tree buffers, 324 ps of mean insertion at
-the registers and 77 ps of register skew. The free branch spreads 68 ps, and
-the gated branches' means lie 24 ps before to 11 ps after the free one's.
-The memories' clock pins arrive up to 30 ps before the register mean. The
+the registers and 78 ps of register skew. The free branch spreads 67 ps, and
+the gated branches' means lie 24 ps before to 12 ps after the free one's.
+The memories' clock pins arrive 30 ps before to 1 ps after the register
+mean. Sign-off's clock checks pass on it (run r26: 46.0 ps of clock pin slew
+at TT against 60 ps, 32.9 ps of skew among the port registers at SS against
+55.6 ps). The
 plan's 50 ps of register skew is not met. With placement parasitics at the
 tree stage r17's tree read 44 ps, so most of the rest comes from routing.
 A third attempt (r23) gave tree cells a slower or faster threshold-voltage
@@ -569,9 +572,9 @@ twin in the ECO stage where all their registers lay 10 ps outside the mean.
 It moved 86 cells and left the skew at 78.2 ps, because the groups that hold
 the earliest and the latest register (the free branch and lane 2's gated
 branch) span the mean, and it was taken back.
-The scan chains are stitched again leaf by leaf after the tree, and 1,208
-hold buffers remain in the final database, 94 of them at macro inputs and 43
-at scan inputs.
+The scan chains are stitched again leaf by leaf after the tree, and 1,207
+hold buffers remain in the final database of r25, 94 of them at macro inputs
+and 42 at scan inputs.
 
 Test
 ----
@@ -1000,7 +1003,7 @@ memory straps, the feed lines over the M6 straps and M7 pairs every
 in the logic in the middle of the block, and no memory was among the worst.
 The grid takes 1.344 um.
 
-On the routed block of run r19, on the outline of the goal and with the feed
+On the routed block of run r25 (sign-off run r26), on the outline of the goal and with the feed
 points that ``make feedpoints`` wrote from its floorplan (the VDDS point at
 x = 175.824 um, the middle of its strap in this grid), sign-off's IR check
 measured 1.01% on VDD (at a statistics memory of lane 3), 1.03% on VSS and

@@ -132,7 +132,8 @@ a row ends while its skid buffer holds a beat.
 
 In the whole sign-off runs of r17 and r19 the bench check noted 45 s and
 50 s for the twelve runs, beside the other checks of those runs (eight
-cores). The twelve runs take 28.7 s of processor time in the bench-only run, of which the
+cores), and 117 s in r26, where ``make views`` (two threads) ran beside the
+sign-off run as well; the bench check passed there. The twelve runs take 28.7 s of processor time in the bench-only run, of which the
 latency run takes 4.1 s. Built with the same options and run one after another,
 they took 31.2 s beside the machine's usual load (a load average of 9 on 15
 cores) and 30.5 s with four more bench simulations running at the same time.
@@ -299,16 +300,16 @@ Not yet run, or weak
 --------------------
 
 * Gate-level simulation and equivalence were judged in the whole sign-off
-  runs of the first pass (r13), of r17 and of r19. In r19 all 12 bench runs
-  pass on the synthesized and on the final netlist from four starts each;
+  runs of the first pass (r13), of r17, r19, r22, r25 and r26. In r26 all 12
+  bench runs pass on the synthesized and on the final netlist from four
+  starts each;
   the final netlist is proved equal to the synthesized one (``equiv``) and to
   the RTL (``rtl``), both only with ``scan_en`` at 0; shifting is covered by
   ``make scanshift`` alone.
-* The own checks ran on the final database of r19 and pass there (``make
-  targets`` with its SPEF, ``make scanshift``, ``make fourstate``, ``make
-  check``), one by one rather than in ``make signoff`` (runs/r19). ``make
-  targets`` was seen to fail on the final database with each of its planted
-  faults.
+* The own checks ran in ``make signoff`` on the final database of r25 and
+  pass there (``make targets`` with its SPEF, ``make scanshift``, ``make
+  fourstate``, ``make check``; runs/r26). ``make targets`` was seen to fail
+  on the final database of r19 with each of its planted faults.
 * The soft-reset case of the second review is cut at row 96 of 1080, not at
   row 500, to keep the run short.
 * The four-state check simulates Yosys's copy of the RTL, where an unknown
@@ -338,7 +339,8 @@ Not yet run, or weak
   its detailed route went over the whole block in each pass and kept 98 M1
   and M2 spacing violations that the routed database did not have, so the
   flow does not take it (runs/r24). The hold step mends to 2 ps in its own timing, and
-  sign-off read +0.7 ps on r19, so the step's target is not a margin.
+  sign-off read +0.7 ps on r19 and +1.8 ps on r25 (run r26), so the step's
+  target is not a margin.
 * The clock-tree hook leaves a net named ``scan_out[7]`` that is not the
   port's net (r17, r19); the ECO stage renames it, but the cause in the hook is
   not fixed.
