@@ -10,6 +10,9 @@ its M8 grid on the block's M7 straps and merges the sensor's layout.
 The figures below are from the final database of run r25 (``make final``
 from an empty build folder at commit 3987873), whose whole sign-off run r26
 (at commit a922304, which changes no input of the flow) reads SIGNOFF PASS.
+Release 1.0 is commit 81839a3 (tag ``v1.0``); its release run r27 on the
+same database read SIGNOFF PASS with the same figures, and ``make views`` at
+that commit built the views described here.
 The views and most figures come from ``make views`` on that database
 (``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
 with its SPEF, the clock skew from ``make clockreport``, the scan chains from

@@ -816,8 +816,10 @@ Floorplan
       |RB3>  <ST3a ST3b>  <ST3c RB2>  <ST2a ST2b>  <ST2c  scan ports  [td_sensor]  alarm   |
    S  +--------------------------------------------------------------------------------+
 
-Every macro stands against the north or the south edge, so the interior is one
-region in which the data flow from west to east (input, lanes, seam, divider,
+The final database of r25 is placed so (``runs/layout.png``; ``make check``
+on its placement passes the memories-on-the-edges and no-pin-behind-a-macro
+rules in r26 and r27). Every macro stands against the north or the south
+edge, so the interior is one region in which the data flow from west to east (input, lanes, seam, divider,
 tracker, AF port) meets no macro. The first floorplan stood the register files
 in four columns between the lane channels; the macros block M1 to M4, so wires
 between a channel and the units east of it either crossed on M6 or went round

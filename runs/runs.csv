@@ -26,3 +26,4 @@ r23-eco-skew-slew,2026-12-22,1e65bce (clean clone; ECO stage at 13ae96d),final d
 r24-eco-net-split,2026-12-23,a7cdb6e and 1fdcc9a (clone with the r23 stage databases),net split in the ECO stage (detailed route stopped: 98 spacing violations),,,,0,98,
 r25-groute-split,2026-12-23,3987873 (clone /work/release; empty build folder),whole sign-off (SIGNOFF FAIL on the stale slew pending row only; 0 slew misses),2.1,0.0,1.8,0,0,16627
 r26-signoff-pass,2026-12-23,a922304 (clone /work/release with the r25 build folder),whole sign-off of r25's final database (SIGNOFF PASS),2.1,0.0,1.8,0,0,16627
+r27-release,2026-12-23,81839a3 (clone /work/release with the r25 build folder; tagged v1.0),release run of r25's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627

@@ -27,8 +27,11 @@ targets`, `make scanshift` and `make fourstate` passed in the same run
 ([runs/r26](runs/r26-signoff-pass.rst)). `make views` built every hand-off
 view from that database and its checks passed (doc/integration.rst).
 
-Release 1.0 has not been made at this commit: the release run
-(`signoff run signoff/afs.toml --release`) on it comes next.
+**Release 1.0 is commit 81839a3, tagged `v1.0`.** Its release run r27
+(`signoff run signoff/afs.toml --release` on the same database) read
+**SIGNOFF PASS afs: 29 passed**, with every figure equal to r26's, and `make
+check`, `make targets`, `make scanshift`, `make fourstate` and `make views`
+passed again at that commit ([runs/r27](runs/r27-release.rst)).
 
 What is open:
 
