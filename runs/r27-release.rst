@@ -3,7 +3,10 @@ r27: release 1.0
 
 The clone ``/work/release``, with r25's build folder (``make final`` from an
 empty build folder at commit 3987873), was brought to commit 81839a3, whose
-changes since r25 touch no input of a flow stage (``make`` rebuilt nothing),
+changes since r25's 3987873 are the documents, the runs records and
+pictures, ``signoff/pending`` (the stale slew row removed), the Makefile's
+new ``worstpaths`` target and its script ``flow/worst_paths.py``: no input of
+a flow stage (``make`` rebuilt nothing),
 and ran
 
 .. code-block:: text
