@@ -240,16 +240,24 @@ VIEWS_LIBS_TT = $(call views_list,TC_NLDM_LIB_FILES) $(call views_list,MEMORY_LI
 VIEWS_LIBS_FF = $(call views_list,FAST_LIB_FILES)
 
 # A model is written in a session of its own, since with several corners
-# loaded the fast model gets the slow clock to output.
+# loaded the fast model gets the slow clock to output. The model keeps only the
+# latest clock to output; the early view beside it has the earliest.
 views_model = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views: no Liberty for $(1)"; exit 1; }; \
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
 	VIEWS_OUT=$(VIEWS_OUT) VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(CURDIR) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
 	> $(VIEWS_OUT)/reports/$(1).log 2>&1 && test -s $(VIEWS_OUT)/afs_top_$(1).lib \
-	|| { tail -20 $(VIEWS_OUT)/reports/$(1).log; echo "views: no model for $(1)"; exit 1; }
+	|| { tail -20 $(VIEWS_OUT)/reports/$(1).log; echo "views: no model for $(1)"; exit 1; }; \
+	python3 -B flow/views/early_model.py $(VIEWS_OUT)/afs_top_$(1).lib $(VIEWS_OUT)/reports/$(1)_outputs.txt \
+	  $(VIEWS_OUT)/afs_top_$(1)_early.lib || { echo "views: no early view for $(1)"; exit 1; }
+
+# The early view's method on a small block, against its flat timing
+.PHONY: earlyview
+earlyview:
+	tests/early/run.sh
 
 .PHONY: views
-views:
+views: earlyview
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
 	  test -f $(VIEWS_FROM)/$$file || { echo "views: no $(VIEWS_FROM)/$$file"; exit 1; }; \
 	done

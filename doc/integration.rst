@@ -42,7 +42,13 @@ every file.
    * - ``afs_top.lef``
      - Abstract with the reserved M7 tracks open and nothing above M7
    * - ``afs_top_SS.lib``, ``afs_top_TT.lib``, ``afs_top_FF.lib``
-     - Timing models of the functional mode at the three sign-off corners
+     - Timing models of the functional mode at the three sign-off corners,
+       with the latest clock to output (``read_liberty -max``)
+   * - ``afs_top_SS_early.lib``, ``afs_top_TT_early.lib``,
+       ``afs_top_FF_early.lib``
+     - Early views: the same models with each output's earliest clock to
+       output, for hold at the top (``read_liberty -min``; see Timing
+       models)
    * - ``afs_top.v``
      - Final netlist without physical cells
    * - ``afs_top.spef``

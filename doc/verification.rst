@@ -279,6 +279,15 @@ Checks of our own
      - ``--plant`` with each of its six faults (a load on the alarm port, a
        cell and a wire in the keep-out, shapes on a reserved M7 track, VDDS
        joined to VDD, every cell in SLVT, half the core)
+   * - ``make earlyview`` (``tests/early/run.sh``), run by ``make views``
+     - On a small block of two registers (``tests/cases/early_block.v``) at
+       SS: the timing model and the early view that
+       ``flow/views/early_model.py`` makes from it, read for max and for min
+       in a top, give the flat block's latest and earliest arrival at every
+       output within 0.5 ps, at a load other than the model's.
+     - each run: the model alone, which gives the latest arrival for the
+       earliest and fails by 10 to 63 ps, and the generator on
+       ``tests/cases/early_bad_arrivals.txt`` (a clocked output left out)
    * - ``tests/unit/labeler``
      - The stripe labeler alone against a flood fill, with gaps, exhaustion
        and seam folds.

@@ -77,7 +77,8 @@ def timing(views, reports, load):
              "Model: the Liberty arc. Bare: the block with no derate, no uncertainty and no driver on clk,",
              "as the model is written. Signed off: the functional constraints as they stand.",
              "Setup and hold are counted at the port from the clk edge at the pin, clock to output at",
-             f"{load:g} fF (the constraints' load on af_*), the worse of rise and fall in each.",
+             f"{load:g} fF (the constraints' load on af_*), the worse of rise and fall in each (the later",
+             "for setup, hold and the latest clock to output, the earlier for the earliest).",
              "",
              f"{'corner':6} {'arc':34} {'model':>8} {'bare':>8} {'signed off':>11} {'model-bare':>11}"]
     clocks = []
@@ -90,26 +91,25 @@ def timing(views, reports, load):
         figures = dict(line.split(None, 1) for line in figures_file.read_text().splitlines() if line.strip())
         period = float(figures["period"])
         arcs = liberty_arcs(model)
+        early = views / f"afs_top_{corner}_early.lib"
+        early_arcs = liberty_arcs(early) if early.is_file() else {}
         rows = [
-            ("setup", f"setup {figures['setup_port']}", (figures["setup_port"], "clk", "setup_rising"), ("rise_constraint", "fall_constraint")),
-            ("output", "clk to af_valid_o, max", ("af_valid_o", "clk", "rising_edge"), ("cell_rise", "cell_fall")),
-            ("output_min", "clk to af_valid_o, min", None, ()),
-            ("hold", f"hold {figures['hold_port']}", (figures["hold_port"], "clk", "hold_rising"), ("rise_constraint", "fall_constraint")),
+            ("setup", f"setup {figures['setup_port']}", arcs, (figures["setup_port"], "clk", "setup_rising"), ("rise_constraint", "fall_constraint"), max),
+            ("output", "clk to af_valid_o, max", arcs, ("af_valid_o", "clk", "rising_edge"), ("cell_rise", "cell_fall"), max),
+            ("output_min", "clk to af_valid_o, min (early view)", early_arcs, ("af_valid_o", "clk", "rising_edge"), ("cell_rise", "cell_fall"), min),
+            ("hold", f"hold {figures['hold_port']}", arcs, (figures["hold_port"], "clk", "hold_rising"), ("rise_constraint", "fall_constraint"), max),
         ]
-        for kind, label, key, names in rows:
+        for kind, label, source, key, names, worse in rows:
             try:
                 bare = block_value(reports, corner, "bare", kind, period)
                 signed = block_value(reports, corner, "signoff", kind, period)
             except (OSError, ValueError, KeyError, IndexError) as error:
                 lines.append(f"{corner:6} {label:34} {missing(str(error))}")
                 continue
-            if key is None:
-                lines.append(f"{corner:6} {label:34} {'none':>8} {bare:8.1f} {signed:11.1f}")
+            if key not in source:
+                lines.append(f"{corner:6} {label:34} {missing(f'arc {key} in {model.name if source is arcs else early.name}')}")
                 continue
-            if key not in arcs:
-                lines.append(f"{corner:6} {label:34} {missing(f'arc {key} in {model.name}')}")
-                continue
-            value = max(at_load(arcs[key][name], load) for name in names)
+            value = worse(at_load(source[key][name], load) for name in names)
             lines.append(f"{corner:6} {label:34} {value:8.1f} {bare:8.1f} {signed:11.1f} {value - bare:11.1f}")
 
         tree = arcs.get(("clk", "", "min_clock_tree_path")), arcs.get(("clk", "", "max_clock_tree_path"))
@@ -125,6 +125,37 @@ def timing(views, reports, load):
               "paths, memories' clock pins included. Spread: max minus min of report_clock_latency.",
               "",
               f"{'corner':6} {'mean':>8} {'min':>9} {'max':>9} {'spread':>9}"] + clocks
+    return lines
+
+
+def spreads(reports):
+    """Latest minus earliest clock to output: what the model alone hides of hold at the top."""
+    lines = ["LATEST MINUS EARLIEST CLOCK TO OUTPUT, AS THE MODELS ARE WRITTEN (ps)",
+             "The model holds the latest; the early view lowers each output's arcs by this much.", "",
+             f"{'corner':6} {'outputs':>7} {'unclocked':>9} {'largest':>8}  where        {'af_valid_o':>10}"]
+    for corner in CORNERS:
+        table = reports / f"{corner}_outputs.txt"
+        if not table.is_file():
+            lines.append(f"{corner:6} {missing(table.name)}")
+            continue
+        rows, unclocked = [], set()
+        for line in table.read_text().splitlines():
+            fields = line.split()
+            if not fields or line.startswith("#"):
+                continue
+            if len(fields) == 3 and fields[2] == "unclocked":
+                unclocked.add(fields[0])
+            elif len(fields) == 4:
+                rows.append((float(fields[2]) - float(fields[3]), fields[0], fields[1]))
+            else:
+                rows.append(None)
+        if not rows or None in rows:
+            lines.append(f"{corner:6} {missing(f'a readable {table.name}')}")
+            continue
+        largest = max(rows)
+        valid = max((row[0] for row in rows if row[1] == "af_valid_o"), default=None)
+        lines.append(f"{corner:6} {len({row[1] for row in rows}):7} {len(unclocked):9} {largest[0]:8.1f}  "
+                     f"{largest[1] + ' ' + largest[2]:12} " + (f"{valid:10.1f}" if valid is not None else missing("af_valid_o")))
     return lines
 
 
@@ -212,7 +243,8 @@ def manifest(views, source):
              + (" with uncommitted changes" if dirty else ""), "",
              "afs_top.gds            layout, the flow's final GDS (td_sensor and the kit memories are empty cells)",
              "afs_top.lef            abstract, every reserved M7 track open and nothing above M7",
-             "afs_top_SS/TT/FF.lib   timing models of the functional mode, one session each",
+             "afs_top_SS/TT/FF.lib   timing models of the functional mode, one session each (read_liberty -max)",
+             "afs_top_*_early.lib    early views: the models with each output's earliest clock to output (read_liberty -min)",
              "afs_top.v              final netlist, without physical cells",
              "afs_top.spef           parasitics for SS, TT and FF; the kit has one set of extraction rules",
              "afs_top_func.sdc       functional constraints of the block",
@@ -243,7 +275,8 @@ def main():
     if load is None:
         sys.exit(f"no load on af_*_o in {sdc}")
 
-    lines = abstract(views / "afs_top.lef") + [""] + timing(views, reports, float(load.group(1))) + [""] + alarm(reports)
+    lines = (abstract(views / "afs_top.lef") + [""] + timing(views, reports, float(load.group(1))) + [""]
+             + spreads(reports) + [""] + alarm(reports))
     if arguments.signoff:
         lines += [""] + drop(Path(arguments.signoff))
     else:

@@ -19,21 +19,45 @@ read_spef $::env(VIEWS_SPEF)
 # well, because the model's output tables would otherwise start at the
 # constraints' load and the top would count it twice.
 set ::clock_tree_built 1
-set loads {}
-rename set_driving_cell sdc_set_driving_cell
-rename set_load sdc_set_load
-proc set_driving_cell {args} {}
-proc set_load {args} {
-    lappend ::loads $args
+proc source_without_drivers_and_loads {sdc} {
+    set ::loads {}
+    rename set_driving_cell sdc_set_driving_cell
+    rename set_load sdc_set_load
+    proc ::set_driving_cell {args} {}
+    proc ::set_load {args} {
+        lappend ::loads $args
+    }
+    uplevel #0 [list source $sdc]
+    rename ::set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    rename ::set_load {}
+    rename sdc_set_load set_load
 }
-source $sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-rename set_load {}
-rename sdc_set_load set_load
+source_without_drivers_and_loads $sdc
+
+# Derates and uncertainty off, as in the model, since the top adds its own.
+proc no_margins {} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+        set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$memory]
+        set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$memory]
+    }
+    set_clock_uncertainty 0 [get_clocks core_clk]
+}
 
 # MODEL
 write_timing_model -library_name afs_top_$corner -cell_name afs_top $out/afs_top_$corner.lib
+
+# EARLIEST AND LATEST CLOCK TO OUTPUT
+# The model keeps only the latest path to each output. Every output is timed
+# here as the model is written (no margin, no driver, no load), for the early
+# view that flow/views/early_model.py makes. The derates then come back, since
+# the clock figures below are read under them.
+source $::env(AFS_ROOT)/flow/views/output_arrivals.tcl
+no_margins
+write_output_arrivals $reports/${corner}_outputs.txt
+source_without_drivers_and_loads $sdc
 
 # The loads go back for the comparison below. A load set after timing is read
 # wrongly until the parasitics are read again.
@@ -48,14 +72,7 @@ set figures [open $reports/${corner}_figures.txt w]
 puts $figures "mean_arrival [format %.1f [mean_clock_arrival core_clk]]"
 
 # PATHS WITHOUT MARGINS
-# Derates and uncertainty are off, as in the model, since the top adds its own.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
-    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$memory]
-    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$memory]
-}
-set_clock_uncertainty 0 [get_clocks core_clk]
+no_margins
 
 set setup_end [lindex [find_timing_paths -from [get_ports pd_*_i] -path_delay max] 0]
 set setup_port [get_full_name [get_property $setup_end startpoint]]

@@ -101,6 +101,7 @@ signoff run signoff/afs.toml --only lock,design,bench,coverage,mutants -j 4
 make proofs
 make place
 signoff run signoff/afs.toml --early build/afs/results/3_place.odb
+make earlyview
 openroad -no_init -exit -python flow/check_floorplan.py build/afs/results/3_place.odb flow/config.mk
 ```
 
@@ -108,8 +109,10 @@ openroad -no_init -exit -python flow/check_floorplan.py build/afs/results/3_plac
 (doc/verification.rst, section Mutants). The flow's own checks stop `make
 place` on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
-The last line holds the placed design and the flow settings to the floorplan
-and scan targets. `.ci/run` prints `N passed, N failed` and fails on any step.
+`make earlyview` checks the method of the hand-off's early timing views on a
+small block (doc/verification.rst, section Checks of our own). The last line
+holds the placed design and the flow settings to the floorplan and scan
+targets. `.ci/run` prints `N passed, N failed` and fails on any step.
 
 ## Layout of the repository
 
@@ -119,7 +122,7 @@ and scan targets. `.ci/run` prints `N passed, N failed` and fails on any step.
 | `tb/` | top-level bench, its package and the models of the memories and the sensor |
 | `model/` | reference model and the case generator |
 | `tests/cases/` | generated bench scripts, expected results and bad inputs of our own checks |
-| `tests/proofs/`, `tests/scanshift/`, `tests/fourstate/`, `tests/unit/` | proofs of `make proofs`, the scan-shift and four-state benches, the labeler's unit bench |
+| `tests/proofs/`, `tests/scanshift/`, `tests/fourstate/`, `tests/unit/`, `tests/early/` | proofs of `make proofs`, the scan-shift and four-state benches, the labeler's unit bench, the early timing view's test |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings, floorplan generator, the Tcl hooks of each stage, the ECO stage and `flow/views/` (hand-off views) |
 | `views/` | LEF, Liberty and model of `td_sensor` |
