@@ -242,14 +242,15 @@ VIEWS_LIBS_FF = $(call views_list,FAST_LIB_FILES)
 # A model is written in a session of its own, since with several corners
 # loaded the fast model gets the slow clock to output. The model keeps only the
 # latest clock to output; the early view beside it has the earliest.
+# $(1) is the corner, $(2) the mode and $(3) the stem of the model's name.
 views_model = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views: no Liberty for $(1)"; exit 1; }; \
-	VIEWS_CORNER=$(1) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
+	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
 	VIEWS_OUT=$(VIEWS_OUT) VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(CURDIR) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
-	> $(VIEWS_OUT)/reports/$(1).log 2>&1 && test -s $(VIEWS_OUT)/afs_top_$(1).lib \
-	|| { tail -20 $(VIEWS_OUT)/reports/$(1).log; echo "views: no model for $(1)"; exit 1; }; \
-	python3 -B flow/views/early_model.py $(VIEWS_OUT)/afs_top_$(1).lib $(VIEWS_OUT)/reports/$(1)_outputs.txt \
-	  $(VIEWS_OUT)/afs_top_$(1)_early.lib || { echo "views: no early view for $(1)"; exit 1; }
+	> $(VIEWS_OUT)/reports/$(3).log 2>&1 && test -s $(VIEWS_OUT)/afs_top_$(3).lib \
+	|| { tail -20 $(VIEWS_OUT)/reports/$(3).log; echo "views: no model for $(3)"; exit 1; }; \
+	python3 -B flow/views/early_model.py $(VIEWS_OUT)/afs_top_$(3).lib $(VIEWS_OUT)/reports/$(3)_outputs.txt \
+	  $(VIEWS_OUT)/afs_top_$(3)_early.lib || { echo "views: no early view for $(3)"; exit 1; }
 
 # The early view's method on a small block, against its flat timing
 .PHONY: earlyview
@@ -274,8 +275,11 @@ views: earlyview
 	  status=$$?; cat $(VIEWS_OUT)/reports/abstract.txt; exit $$status
 	python3 flow/views/check_lef.py $(VIEWS_OUT)/afs_top.lef > $(VIEWS_OUT)/reports/check_lef.txt; \
 	  status=$$?; cat $(VIEWS_OUT)/reports/check_lef.txt; exit $$status
-	@echo "views: timing model at SS"; $(call views_model,SS)
-	@echo "views: timing model at TT"; $(call views_model,TT)
-	@echo "views: timing model at FF"; $(call views_model,FF)
+	@echo "views: timing model at SS"; $(call views_model,SS,func,SS)
+	@echo "views: timing model at TT"; $(call views_model,TT,func,TT)
+	@echo "views: timing model at FF"; $(call views_model,FF,func,FF)
+	@echo "views: shift model at SS"; $(call views_model,SS,shift,SS_shift)
+	@echo "views: shift model at TT"; $(call views_model,TT,shift,TT_shift)
+	@echo "views: shift model at FF"; $(call views_model,FF,shift,FF_shift)
 	python3 -B flow/views/figures.py $(VIEWS_OUT) --source $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
 	  > $(VIEWS_OUT)/reports/figures.txt; status=$$?; cat $(VIEWS_OUT)/reports/figures.txt; exit $$status

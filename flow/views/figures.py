@@ -132,8 +132,8 @@ def spreads(reports):
     """Latest minus earliest clock to output: what the model alone hides of hold at the top."""
     lines = ["LATEST MINUS EARLIEST CLOCK TO OUTPUT, AS THE MODELS ARE WRITTEN (ps)",
              "The model holds the latest; the early view lowers each output's arcs by this much.", "",
-             f"{'corner':6} {'outputs':>7} {'unclocked':>9} {'largest':>8}  where        {'af_valid_o':>10}"]
-    for corner in CORNERS:
+             f"{'model':8} {'outputs':>7} {'unclocked':>9} {'largest':>8}  where        {'af_valid_o':>10}"]
+    for corner in [c for c in CORNERS] + [f"{c}_shift" for c in CORNERS]:
         table = reports / f"{corner}_outputs.txt"
         if not table.is_file():
             lines.append(f"{corner:6} {missing(table.name)}")
@@ -154,8 +154,36 @@ def spreads(reports):
             continue
         largest = max(rows)
         valid = max((row[0] for row in rows if row[1] == "af_valid_o"), default=None)
-        lines.append(f"{corner:6} {len({row[1] for row in rows}):7} {len(unclocked):9} {largest[0]:8.1f}  "
+        lines.append(f"{corner:8} {len({row[1] for row in rows}):7} {len(unclocked):9} {largest[0]:8.1f}  "
                      f"{largest[1] + ' ' + largest[2]:12} " + (f"{valid:10.1f}" if valid is not None else missing("af_valid_o")))
+    return lines
+
+
+def shift(views):
+    """The shift models' scan arcs, which the functional models lack for scan_en."""
+    lines = ["SHIFT MODELS, scan_clk AT clk AND scan_en FREE (ps, worse of rise and fall; clock to output at 5 fF)", "",
+             f"{'corner':6} {'scan_en setup':>13} {'scan_en hold':>12} {'scan_in[0] setup':>16} {'scan_in[0] hold':>15} "
+             f"{'scan_out[0] latest':>18} {'earliest':>8}"]
+    wanted = [("scan_en", "setup_rising", ("rise_constraint", "fall_constraint"), max, ""),
+              ("scan_en", "hold_rising", ("rise_constraint", "fall_constraint"), max, ""),
+              ("scan_in[0]", "setup_rising", ("rise_constraint", "fall_constraint"), max, ""),
+              ("scan_in[0]", "hold_rising", ("rise_constraint", "fall_constraint"), max, ""),
+              ("scan_out[0]", "rising_edge", ("cell_rise", "cell_fall"), max, ""),
+              ("scan_out[0]", "rising_edge", ("cell_rise", "cell_fall"), min, "_early")]
+    for corner in CORNERS:
+        values = []
+        for pin, kind, names, worse, suffix in wanted:
+            model = views / f"afs_top_{corner}_shift{suffix}.lib"
+            arcs = liberty_arcs(model) if model.is_file() else {}
+            key = (pin, "clk", kind)
+            if key not in arcs:
+                values = None
+                lines.append(f"{corner:6} {missing(f'arc {pin} {kind} in {model.name}')}")
+                break
+            values.append(worse(at_load(arcs[key][name], 5.0) for name in names))
+        if values:
+            lines.append(f"{corner:6} {values[0]:13.1f} {values[1]:12.1f} {values[2]:16.1f} {values[3]:15.1f} "
+                         f"{values[4]:18.1f} {values[5]:8.1f}")
     return lines
 
 
@@ -244,7 +272,8 @@ def manifest(views, source):
              "afs_top.gds            layout, the flow's final GDS (td_sensor and the kit memories are empty cells)",
              "afs_top.lef            abstract, every reserved M7 track open and nothing above M7",
              "afs_top_SS/TT/FF.lib   timing models of the functional mode, one session each (read_liberty -max)",
-             "afs_top_*_early.lib    early views: the models with each output's earliest clock to output (read_liberty -min)",
+             "afs_top_*_shift.lib    timing models of scan shift (scan_clk at clk, scan_en free), one session each",
+             "afs_top_*_early.lib    early views: each model with every output's earliest clock to output (read_liberty -min)",
              "afs_top.v              final netlist, without physical cells",
              "afs_top.spef           parasitics for SS, TT and FF; the kit has one set of extraction rules",
              "afs_top_func.sdc       functional constraints of the block",
@@ -276,7 +305,7 @@ def main():
         sys.exit(f"no load on af_*_o in {sdc}")
 
     lines = (abstract(views / "afs_top.lef") + [""] + timing(views, reports, float(load.group(1))) + [""]
-             + spreads(reports) + [""] + alarm(reports))
+             + spreads(reports) + [""] + shift(views) + [""] + alarm(reports))
     if arguments.signoff:
         lines += [""] + drop(Path(arguments.signoff))
     else:

@@ -13,11 +13,12 @@ proc write_output_arrivals {file} {
             set values {}
             foreach delay {max min} {
                 set end [lindex [find_timing_paths -${edge}_to $object -path_delay $delay -unconstrained] 0]
-                if {$end eq "" || [get_property $end startpoint_clock] eq ""} {
+                set clock [expr {$end eq "" ? "" : [get_property $end startpoint_clock]}]
+                if {$clock in {"" NULL}} {
                     set values {}
                     break
                 }
-                set edge_time [lindex [[get_property $end startpoint_clock] waveform] 0]
+                set edge_time [lindex [$clock waveform] 0]
                 set arrival [get_property [lindex [get_property $end points] end] arrival]
                 lappend values [format %.4f [expr {$arrival - $edge_time}]]
             }

@@ -1,7 +1,16 @@
+# The timing model of one corner and one mode, with the arrivals at its outputs
+# for the early view, and in the functional mode the figures that compare the
+# model with the block. Run by make views, one session each.
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set out $::env(VIEWS_OUT)
 set reports $::env(VIEWS_REPORTS)
-set sdc $::env(AFS_ROOT)/constraints/afs_func.sdc
+if {$mode ni {func shift}} {
+    puts "views: no mode $mode"
+    exit 1
+}
+set sdc $::env(AFS_ROOT)/constraints/afs_$mode.sdc
+set stem [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
 # LIBRARIES, LAYOUT AND PARASITICS
 foreach library $::env(VIEWS_LIBS) {
@@ -18,6 +27,11 @@ read_spef $::env(VIEWS_SPEF)
 # counted twice. No input gets a driver here. The output loads are held back as
 # well, because the model's output tables would otherwise start at the
 # constraints' load and the top would count it twice.
+#
+# The shift model leaves scan_en free, where the shift constraints hold it high
+# for sign-off's shift mode: the top times scan_en as it switches between
+# shift and capture, so the model must carry its setup and hold at the scan
+# flops. Held, it would have no arc.
 set ::clock_tree_built 1
 proc source_without_drivers_and_loads {sdc} {
     set ::loads {}
@@ -27,11 +41,23 @@ proc source_without_drivers_and_loads {sdc} {
     proc ::set_load {args} {
         lappend ::loads $args
     }
+    if {$::mode eq "shift"} {
+        rename set_case_analysis sdc_set_case_analysis
+        proc ::set_case_analysis {value objects} {
+            if {[lmap object $objects {get_full_name $object}] ne "scan_en"} {
+                sdc_set_case_analysis $value $objects
+            }
+        }
+    }
     uplevel #0 [list source $sdc]
     rename ::set_driving_cell {}
     rename sdc_set_driving_cell set_driving_cell
     rename ::set_load {}
     rename sdc_set_load set_load
+    if {$::mode eq "shift"} {
+        rename ::set_case_analysis {}
+        rename sdc_set_case_analysis set_case_analysis
+    }
 }
 source_without_drivers_and_loads $sdc
 
@@ -43,11 +69,11 @@ proc no_margins {} {
         set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$memory]
         set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$memory]
     }
-    set_clock_uncertainty 0 [get_clocks core_clk]
+    set_clock_uncertainty 0 [all_clocks]
 }
 
 # MODEL
-write_timing_model -library_name afs_top_$corner -cell_name afs_top $out/afs_top_$corner.lib
+write_timing_model -library_name afs_top_$stem -cell_name afs_top $out/afs_top_$stem.lib
 
 # EARLIEST AND LATEST CLOCK TO OUTPUT
 # The model keeps only the latest path to each output. Every output is timed
@@ -56,7 +82,10 @@ write_timing_model -library_name afs_top_$corner -cell_name afs_top $out/afs_top
 # the clock figures below are read under them.
 source $::env(AFS_ROOT)/flow/views/output_arrivals.tcl
 no_margins
-write_output_arrivals $reports/${corner}_outputs.txt
+write_output_arrivals $reports/${stem}_outputs.txt
+if {$mode eq "shift"} {
+    exit
+}
 source_without_drivers_and_loads $sdc
 
 # The loads go back for the comparison below. A load set after timing is read
