@@ -26,7 +26,9 @@ Hand-off views
 ``make views`` writes the views of ``VIEWS_FROM`` (default
 ``build/afs/results``) into ``VIEWS_OUT`` (default ``build/views``), and takes
 the static drop from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs``). It took 16 minutes on r25 with two threads. Its
+``build/signoff/afs``). It took 16 minutes on r25 with two threads and three
+models, and 15 minutes on r28's database with six models and their early
+views (run beside r28's sign-off run). Its
 ``README.txt`` names the source database and commit and lists a checksum of
 every file.
 
@@ -44,9 +46,13 @@ every file.
    * - ``afs_top_SS.lib``, ``afs_top_TT.lib``, ``afs_top_FF.lib``
      - Timing models of the functional mode at the three sign-off corners,
        with the latest clock to output (``read_liberty -max``)
-   * - ``afs_top_SS_early.lib``, ``afs_top_TT_early.lib``,
-       ``afs_top_FF_early.lib``
-     - Early views: the same models with each output's earliest clock to
+   * - ``afs_top_SS_shift.lib``, ``afs_top_TT_shift.lib``,
+       ``afs_top_FF_shift.lib``
+     - Timing models of scan shift, with ``scan_en`` free (see Timing
+       models)
+   * - ``afs_top_SS_early.lib``, ``afs_top_SS_shift_early.lib`` and the
+       others
+     - Early views: each model with every output's earliest clock to
        output, for hold at the top (``read_liberty -min``; see Timing
        models)
    * - ``afs_top.v``
@@ -351,7 +357,9 @@ Timing models
 -------------
 
 Each model is written by ``write_timing_model`` in an OpenROAD session of its
-own, on the final database and SPEF with the functional constraints, except
+own (one for each corner and mode: with several corners loaded, the fast
+model would get the slow clock to output), on the final database and SPEF
+with the functional constraints, except
 that no input has a driver and the outputs no load. A model then carries
 neither, and it has no derate and no uncertainty, which the top applies to
 its arcs as to any cell. Setup and hold are single values, and clock to
@@ -362,7 +370,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r25 (ps)
+.. list-table:: Models against the block, r25 and r28 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -382,8 +390,8 @@ pin, and clock to output is read at 10 fF.
      - 596.7
      - 642.1
    * - SS
-     - ``clk`` to ``af_valid_o``, earliest
-     - none
+     - ``clk`` to ``af_valid_o``, earliest (early view)
+     - 560.2
      - 566.2
      - 549.2
    * - SS
@@ -402,8 +410,8 @@ pin, and clock to output is read at 10 fF.
      - 455.4
      - 488.5
    * - TT
-     - ``clk`` to ``af_valid_o``, earliest
-     - none
+     - ``clk`` to ``af_valid_o``, earliest (early view)
+     - 432.0
      - 437.7
      - 423.4
    * - TT
@@ -422,8 +430,8 @@ pin, and clock to output is read at 10 fF.
      - 376.5
      - 402.6
    * - FF
-     - ``clk`` to ``af_valid_o``, earliest
-     - none
+     - ``clk`` to ``af_valid_o``, earliest (early view)
+     - 358.8
      - 364.4
      - 351.7
    * - FF
@@ -443,19 +451,100 @@ setup, 26 to 45 ps more clock to output and 25 to 29 ps more hold, from the
 5% derates, the uncertainty (30 ps for setup, 8 ps for hold) and the
 constraints' ``BUFx2`` drivers on ``clk`` and the inputs.
 
-A model has one clock to output for each arc, that of the latest path. In
-r25 the earliest path to ``af_valid_o`` takes 566.2, 437.7 and 364.4 ps on
-the bare block at SS, TT and FF, 12 to 31 ps less than the latest, and 6.5
-to 24.3 ps less than the model, so hold at the top on ``af_valid_o`` reads up
-to 24 ps better with the model than it is. Other outputs may be alike.
+A model has one clock to output for each arc, that of the latest path
+(``write_timing_model`` keeps no other), so a top that reads only the models
+sees hold at the block's outputs better than it is. The early views give
+the earliest. In the same session as the model, ``make views`` times every
+output as the model is written (no derate, no uncertainty, no driver, no
+load; ``flow/views/output_arrivals.tcl``), and ``flow/views/early_model.py``
+lowers each output's clock to output tables by its latest minus its earliest
+arrival, edge by edge. At the model's own load the early view then gives the
+earliest arrival, and its slope over the load stays the output driver's. The
+top reads the model with ``read_liberty -max`` and the early view with
+``read_liberty -min`` at each corner. ``make earlyview`` shows the method on
+a small block (doc/verification.rst, section Checks of our own).
+
+.. list-table:: Latest minus earliest clock to output, r28 (ps, as the models are written)
+   :header-rows: 1
+   :widths: 16 16 20 28 20
+
+   * - Corner
+     - Outputs
+     - Largest
+     - At
+     - ``af_valid_o``
+   * - SS
+     - 138
+     - 22.1
+     - ``af_result_o[89]``, rise
+     - 19.7
+   * - TT
+     - 138
+     - 16.1
+     - ``af_result_o[89]``, rise
+     - 14.7
+   * - FF
+     - 138
+     - 12.5
+     - ``af_result_o[89]``, fall
+     - 11.5
+
+With the models alone, hold at the top would read up to these figures better
+than it is. ``af_result_o[85]`` (constant) and ``droop_alarm_o`` (from the
+sensor) have no clocked path and no arc. At 10 fF the early view's earliest
+clock to ``af_valid_o`` reads 5.6 to 6.0 ps less than the bare block's (table
+above), the same offset as the models' latest, which errs to the safe side
+for hold.
 
 With the input drivers left in, every arc would move by a driver's delay,
 and with the outputs' loads left in, the clock to output tables would start
 at the constraints' 10 fF; the models are written without either.
 
-The models leave out a few pins: ``scan_en``, which is held by case analysis
-in functional mode, ``droop_alarm_o``, the constant ``af_result_o[85]`` and the
-unread ``reg_wdata_i[31:21]``.
+The functional models leave out a few pins: ``scan_en``, which is held by
+case analysis in functional mode, ``droop_alarm_o``, the constant
+``af_result_o[85]`` and the unread ``reg_wdata_i[31:21]``.
+
+The shift models (``afs_top_SS_shift.lib`` and the others, each with its early
+view) are written from the shift constraints, ``scan_clk`` on ``clk`` at 100
+MHz, in the same way, except that ``scan_en`` is left free where the shift
+constraints hold it high: the top times ``scan_en`` as it switches between
+shift and capture, and held it would have no arc. They give:
+
+.. list-table:: Shift models, r28 (ps; worse of rise and fall, clock to output at 5 fF)
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+     - ``scan_in[0]`` setup
+     - ``scan_in[0]`` hold
+     - ``scan_out[0]``, latest
+     - ``scan_out[0]``, earliest
+   * - SS
+     - 821.1
+     - 174.3
+     - -132.8
+     - 175.5
+     - 537.9
+     - 513.2
+   * - TT
+     - 580.1
+     - 154.9
+     - -116.3
+     - 146.3
+     - 410.0
+     - 391.3
+   * - FF
+     - 459.0
+     - 147.1
+     - -106.7
+     - 132.1
+     - 338.5
+     - 323.3
+
+The shift models were not compared with the block as the functional ones
+are; they come from the same command on the same database.
 
 Scan
 ----
@@ -511,11 +600,10 @@ What is open
 * Hold at FF is +1.8 ps in r26, on a path from ``scan_in[4]`` in the
   functional mode, so the top must not count on hold margin at the block's
   inputs beyond what its own timing of the models shows.
-* There is no model of the shift mode. The functional models carry the
-  ``scan_in`` and ``scan_out`` arcs, but none for ``scan_en``.
-* The models hold only the latest clock to output, which hides up to 24 ps of
-  hold at the top on ``af_valid_o`` in r25, and read 5.6 to 6.2 ps less clock
-  to output than the block (see Timing models).
+* The models read 5.6 to 6.2 ps less clock to output than the block, and the
+  early views as much less than the earliest (see Timing models). The cause
+  has not been traced; the top adds 10 ps for setup.
+* The shift models were not compared with the block's own shift timing.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.

@@ -256,7 +256,7 @@ def drop(signoff):
         found = re.search(r"Percentage drop\s*:\s*([\d.]+)", log.read_text()) if log.is_file() else None
         volts = re.search(r"Worstcase IR drop\s*:\s*(\S+)", log.read_text()) if found else None
         if found is None:
-            lines.append(f"{name:5} no result in {log}")
+            lines.append(f"{name:5} {missing(f'a result in {log}')}")
             continue
         share = float(found.group(1))
         left = f"{IR_SHARE - share:.2f}% left to the top's grid" if share < IR_SHARE else "nothing left to the top's grid"
