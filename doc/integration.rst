@@ -11,8 +11,11 @@ The figures below are from the final database of run r25 (``make final``
 from an empty build folder at commit 3987873), whose whole sign-off run r26
 (at commit a922304, which changes no input of the flow) reads SIGNOFF PASS.
 Release 1.0 is commit 81839a3 (tag ``v1.0``); its release run r27 on the
-same database read SIGNOFF PASS with the same figures, and ``make views`` at
-that commit built the views described here.
+same database read SIGNOFF PASS with the same figures. Run r28, ``make
+signoff`` from a fresh clone of a892f3b (the same flow inputs) with an empty
+build folder, rebuilt the block and read SIGNOFF PASS with every recorded
+figure equal to r26's, and ``make views`` on r28's database built the views
+described here, with the shift models and early views that r27's lacked.
 The views and most figures come from ``make views`` on that database
 (``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
 with its SPEF, the clock skew from ``make clockreport``, the scan chains from

@@ -309,7 +309,7 @@ Not yet run, or weak
 --------------------
 
 * Gate-level simulation and equivalence were judged in the whole sign-off
-  runs of the first pass (r13), of r17, r19, r22, r25 and r26. In r26 all 12
+  runs of the first pass (r13), of r17, r19, r22, r25, r26 and r28. In r26 (and r28) all 12
   bench runs pass on the synthesized and on the final netlist from four
   starts each;
   the final netlist is proved equal to the synthesized one (``equiv``) and to
@@ -317,7 +317,8 @@ Not yet run, or weak
   ``make scanshift`` alone.
 * The own checks ran in ``make signoff`` on the final database of r25 and
   pass there (``make targets`` with its SPEF, ``make scanshift``, ``make
-  fourstate``, ``make check``; runs/r26). ``make targets`` was seen to fail
+  fourstate``, ``make check``; runs/r26), and again in r28 on the database
+  that ``make signoff`` rebuilt from a clean checkout. ``make targets`` was seen to fail
   on the final database of r19 with each of its planted faults.
 * The soft-reset case of the second review is cut at row 96 of 1080, not at
   row 500, to keep the run short.

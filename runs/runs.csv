@@ -27,3 +27,4 @@ r24-eco-net-split,2026-12-23,a7cdb6e and 1fdcc9a (clone with the r23 stage datab
 r25-groute-split,2026-12-23,3987873 (clone /work/release; empty build folder),whole sign-off (SIGNOFF FAIL on the stale slew pending row only; 0 slew misses),2.1,0.0,1.8,0,0,16627
 r26-signoff-pass,2026-12-23,a922304 (clone /work/release with the r25 build folder),whole sign-off of r25's final database (SIGNOFF PASS),2.1,0.0,1.8,0,0,16627
 r27-release,2026-12-23,81839a3 (clone /work/release with the r25 build folder; tagged v1.0),release run of r25's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
+r28-clean-signoff,2026-12-23,a892f3b (fresh clone /work/clean; empty build folder),make signoff from RTL to sign-off (SIGNOFF PASS; every figure as r26),2.1,0.0,1.8,0,0,16627

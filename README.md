@@ -24,8 +24,16 @@ empty build folder at commit 3987873, and run r26, `make signoff` on that
 build at commit a922304 (which changes no input of the flow), read
 **SIGNOFF PASS afs: 28 passed**; `make check` (34 passed, 0 failed), `make
 targets`, `make scanshift` and `make fourstate` passed in the same run
-([runs/r26](runs/r26-signoff-pass.rst)). `make views` built every hand-off
-view from that database and its checks passed (doc/integration.rst).
+([runs/r26](runs/r26-signoff-pass.rst)).
+
+Run r28 did it all in one command: `make signoff NUM_CORES=8` in a fresh
+clone of commit a892f3b (the same flow inputs) with an empty build folder
+rebuilt the block from the RTL and read **SIGNOFF PASS afs: 29 passed**,
+with every recorded figure equal to r26's; `make check`, `make targets`,
+`make scanshift` and `make fourstate` passed in it, in 2 h 30 min
+([runs/r28](runs/r28-clean-signoff.rst)). `make views` built every hand-off
+view from r28's database, now with shift models and early views, and its
+checks passed (doc/integration.rst).
 
 **Release 1.0 is commit 81839a3, tagged `v1.0`.** Its release run r27
 (`signoff run signoff/afs.toml --release` on the same database) read
@@ -41,9 +49,13 @@ What is open:
   (clock pin slew, port-register skew) pass. Three attempts are recorded:
   r17 (89.0 ps), r19 (77.3 ps) and r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
 * Hold at FF is +1.8 ps and setup at SS +2.1 ps: met, with little margin.
+* The timing models read 5.6 to 6.2 ps less clock to output than the block,
+  for a cause not traced; the integration note asks the top to add 10 ps for
+  setup. The shift models were not compared with the block.
 
 Every row of the table below comes from r25's database and its sign-off
-run r26 unless it names another run.
+run r26 unless it names another run; r28, from a clean checkout, gave the
+same figure in every row that sign-off and our own checks measure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -77,7 +89,7 @@ run r26 unless it names another run.
 Run r26's record is [runs/r26-signoff-pass.rst](runs/r26-signoff-pass.rst),
 and its recorded figures are in `runs/signoff.csv`. The worst setup and hold
 paths (`runs/worst_paths.txt`, `make worstpaths`) come from r26's timing
-reports; the congestion map (`runs/congestion.png`) is r25's final report.
+reports and again from r28's; the congestion map (`runs/congestion.png`) is r25's final report.
 The kit has no metal-fill rules, so the block holds filler cells only. What
 the bench and our own checks cover, and what they leave out, is in
 [doc/verification.rst](doc/verification.rst); the runs are in
