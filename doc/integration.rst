@@ -16,6 +16,8 @@ signoff`` from a fresh clone of a892f3b (the same flow inputs) with an empty
 build folder, rebuilt the block and read SIGNOFF PASS with every recorded
 figure equal to r26's, and ``make views`` on r28's database built the views
 described here, with the shift models and early views that r27's lacked.
+Release 1.1, commit 45f156e (tag ``v1.1``), adds those views; its release
+run r29 on r28's database read SIGNOFF PASS with the same figures.
 The views and most figures come from ``make views`` on that database
 (``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
 with its SPEF, the clock skew from ``make clockreport``, the scan chains from

@@ -28,3 +28,4 @@ r25-groute-split,2026-12-23,3987873 (clone /work/release; empty build folder),wh
 r26-signoff-pass,2026-12-23,a922304 (clone /work/release with the r25 build folder),whole sign-off of r25's final database (SIGNOFF PASS),2.1,0.0,1.8,0,0,16627
 r27-release,2026-12-23,81839a3 (clone /work/release with the r25 build folder; tagged v1.0),release run of r25's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
 r28-clean-signoff,2026-12-23,a892f3b (fresh clone /work/clean; empty build folder),make signoff from RTL to sign-off (SIGNOFF PASS; every figure as r26),2.1,0.0,1.8,0,0,16627
+r29-release-1.1,2026-12-23,45f156e (clone /work/clean with the r28 build folder; tagged v1.1),release run of r28's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627

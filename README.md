@@ -35,11 +35,14 @@ with every recorded figure equal to r26's; `make check`, `make targets`,
 view from r28's database, now with shift models and early views, and its
 checks passed (doc/integration.rst).
 
-**Release 1.0 is commit 81839a3, tagged `v1.0`.** Its release run r27
-(`signoff run signoff/afs.toml --release` on the same database) read
-**SIGNOFF PASS afs: 29 passed**, with every figure equal to r26's, and `make
-check`, `make targets`, `make scanshift`, `make fourstate` and `make views`
-passed again at that commit ([runs/r27](runs/r27-release.rst)).
+**Release 1.1 is commit 45f156e, tagged `v1.1`.** It is the design of
+release 1.0 with the hand-off's shift timing models and early views added.
+Its release run r29 (`signoff run signoff/afs.toml --release` on r28's
+database) read **SIGNOFF PASS afs: 29 passed**, with every figure equal to
+r26's and r28's, and `make views`, `make check`, `make targets`, `make
+scanshift` and `make fourstate` passed at that commit
+([runs/r29](runs/r29-release-1.1.rst)). Release 1.0 is commit 81839a3,
+tagged `v1.0` ([runs/r27](runs/r27-release.rst)).
 
 What is open:
 
