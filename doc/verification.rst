@@ -288,6 +288,13 @@ Checks of our own
      - each run: the model alone, which gives the latest arrival for the
        earliest and fails by 10 to 63 ps, and the generator on
        ``tests/cases/early_bad_arrivals.txt`` (a clocked output left out)
+   * - ``flow/views/figures.py``, run by ``make views``
+     - Gathers the integration note's figures from the views, their reports
+       and a sign-off run, and fails on any figure it cannot find: a model's
+       or early view's arc, a shift model's scan arc, a report, a supply's
+       static-drop result.
+     - r28's sign-off folder while its IR check had not yet written the
+       results of VSS and VDDS (2 figures missing)
    * - ``tests/unit/labeler``
      - The stripe labeler alone against a flood fill, with gaps, exhaustion
        and seam folds.
