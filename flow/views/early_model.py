@@ -67,23 +67,22 @@ def early(model_lines, arrivals, name):
             continue
         if re.match(r"^\s*time_unit\s*:", line) and '"1ps"' not in line:
             raise ValueError(f"{where}: time unit is not 1 ps: {line.strip()}")
-        found = PIN.match(line)
-        if found:
+        if found := PIN.match(line):
             pin, kind, table = found.group(1), None, None
         elif TIMING.match(line):
             kind, table = "", None
-        elif KIND.match(line):
-            kind = KIND.match(line).group(1)
+        elif found := KIND.match(line):
+            kind = found.group(1)
             if kind == "falling_edge":
                 raise ValueError(f"{where}: {pin} has a falling_edge arc, which the early view does not lower")
-        elif TABLE.match(line):
-            table = TABLE.match(line).group(1)
-        elif VALUES.match(line) and table in ("cell_rise", "cell_fall") and kind == "rising_edge":
+        elif found := TABLE.match(line):
+            table = found.group(1)
+        elif (found := VALUES.match(line)) and table in ("cell_rise", "cell_fall") and kind == "rising_edge":
             if pin not in arrivals:
                 raise ValueError(f"{where}: {pin} has a rising_edge arc but no clocked arrivals")
             edge = "rise" if table == "cell_rise" else "fall"
             latest, earliest = arrivals[pin][edge]
-            head, values, tail = VALUES.match(line).groups()
+            head, values, tail = found.groups()
             try:
                 numbers = [float(value) for value in values.split(",")]
             except ValueError:

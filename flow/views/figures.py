@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from check_lef import UNIT, parse
+from early_model import read_arrivals
 
 CORNERS = ("SS", "TT", "FF")
 IR_SHARE = 2.0                       # percent, block and top together
@@ -138,23 +139,21 @@ def spreads(reports):
         if not table.is_file():
             lines.append(f"{corner:6} {missing(table.name)}")
             continue
-        rows, unclocked = [], set()
-        for line in table.read_text().splitlines():
-            fields = line.split()
-            if not fields or line.startswith("#"):
-                continue
-            if len(fields) == 3 and fields[2] == "unclocked":
-                unclocked.add(fields[0])
-            elif len(fields) == 4:
-                rows.append((float(fields[2]) - float(fields[3]), fields[0], fields[1]))
-            else:
-                rows.append(None)
-        if not rows or None in rows:
-            lines.append(f"{corner:6} {missing(f'a readable {table.name}')}")
+        try:
+            arrivals, unclocked = read_arrivals(table)
+        except ValueError as error:
+            arrivals, unclocked = {}, set()
+            problem = str(error)
+        else:
+            problem = f"no clocked output in {table.name}"
+        rows = [(latest - earliest, port, edge) for port, edges in arrivals.items()
+                for edge, (latest, earliest) in edges.items()]
+        if not rows:
+            lines.append(f"{corner:6} {missing(problem)}")
             continue
         largest = max(rows)
         valid = max((row[0] for row in rows if row[1] == "af_valid_o"), default=None)
-        lines.append(f"{corner:8} {len({row[1] for row in rows}):7} {len(unclocked):9} {largest[0]:8.1f}  "
+        lines.append(f"{corner:8} {len(arrivals):7} {len(unclocked):9} {largest[0]:8.1f}  "
                      f"{largest[1] + ' ' + largest[2]:12} " + (f"{valid:10.1f}" if valid is not None else missing("af_valid_o")))
     return lines
 
@@ -172,9 +171,10 @@ def shift(views):
               ("scan_out[0]", "rising_edge", ("cell_rise", "cell_fall"), min, "_early")]
     for corner in CORNERS:
         values = []
+        models = {suffix: views / f"afs_top_{corner}_shift{suffix}.lib" for suffix in ("", "_early")}
+        parsed = {suffix: liberty_arcs(model) if model.is_file() else {} for suffix, model in models.items()}
         for pin, kind, names, worse, suffix in wanted:
-            model = views / f"afs_top_{corner}_shift{suffix}.lib"
-            arcs = liberty_arcs(model) if model.is_file() else {}
+            model, arcs = models[suffix], parsed[suffix]
             key = (pin, "clk", kind)
             if key not in arcs:
                 values = None
