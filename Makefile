@@ -73,10 +73,10 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SUMS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # The sign-off feed points sit on the floorplan's M7 straps, so they are
-# written again into signoff/afs.toml whenever the grid moves.
+# written again into signoff/afs_power.toml whenever the grid moves.
 .PHONY: feedpoints
 feedpoints: $(RESULTS)/2_floorplan.odb
-	$(OPENROAD) -no_init -exit -python flow/feed_points.py $< signoff/afs.toml
+	$(OPENROAD) -no_init -exit -python flow/feed_points.py $< signoff/afs_power.toml
 
 # PLACEMENT
 # The chains are stitched after global placement, and the constraints,
@@ -283,3 +283,82 @@ views: earlyview
 	@echo "views: shift model at FF"; $(call views_model,FF,shift,FF_shift)
 	python3 -B flow/views/figures.py $(VIEWS_OUT) --source $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
 	  > $(VIEWS_OUT)/reports/figures.txt; status=$$?; cat $(VIEWS_OUT)/reports/figures.txt; exit $$status
+
+# ECO DROOP_SEEN
+# Release 1.1's RTL and scripts stay as they are, so that the targets above still
+# build its database. The ECO's RTL, bench, model and constraints are
+# eco/droop_seen.patch applied to a copy under $(ECO), and its stage edits the
+# base's final database.
+ECO := build/droop_seen
+ECO_SRC := $(ECO)/src
+ECO_RESULTS := $(ECO)/results
+eco_src_INPUTS := eco/droop_seen.patch $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*.py \
+	constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk views/td_sensor* tests/cases/*)
+eco_src_SECTIONS := ECO
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(SUMS)/eco_src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model constraints flow views $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < eco/droop_seen.patch
+	touch $@
+
+# The patched RTL synthesized as the base was, for equivalence and the goals
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO)/synth \
+	RESULTS_DIR=$(CURDIR)/$(ECO)/synth/results \
+	LOG_DIR=$(CURDIR)/$(ECO)/synth/logs \
+	REPORTS_DIR=$(CURDIR)/$(ECO)/synth/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ECO)/synth/objects \
+	AFS_BUILD=$(CURDIR)/$(ECO)/synth \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+eco-synth: $(ECO)/synth/results/1_2_yosys.v
+$(ECO)/synth/results/1_2_yosys.v: $(ECO_SRC)/applied
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+
+# The ECO's stage runs the flow's scripts with the patched copy's settings on
+# the base's final database.
+ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO) \
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(ECO)/logs \
+	REPORTS_DIR=$(CURDIR)/$(ECO)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ECO)/objects \
+	AFS_BUILD=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*RVT_TT*.lib*)
+eco_stage_INPUTS := eco/droop_seen_plan.py eco/droop_seen_insert.tcl
+eco_stage_SECTIONS := ECO
+
+.PHONY: eco-place
+eco-place: $(ECO_RESULTS)/6_2_eco_placed.odb
+$(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(ECO_SRC)/applied $(SUMS)/eco_stage.sum
+	mkdir -p $(ECO_RESULTS) $(ECO)/logs
+	ln -sf $(CURDIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(ECO_SRC)/flow/afs_flow.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(OPENROAD) -no_init -exit -python eco/droop_seen_plan.py $(ECO_RESULTS)/6_0_base.odb \
+	  $(ECO_RESULTS)/6_1_plan.json $(ECO_LIBERTY) > $(ECO)/logs/6_1_plan.log 2>&1 \
+	  || { tail -5 $(ECO)/logs/6_1_plan.log; exit 1; }
+	grep '^plan:' $(ECO)/logs/6_1_plan.log
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_insert.tcl RUN_LOG_NAME_STEM=6_2_eco_insert \
+	  ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	test -f $@
+
+# Only the touched nets have route guides, so the detailed router routes those
+# and takes the others as they are.
+eco_route_INPUTS := eco/droop_seen_route.tcl
+eco_route_SECTIONS := ECO
+.PHONY: eco-route
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route.sum
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route
+	test -f $@

@@ -289,3 +289,112 @@ reading only.
        triple grid.
      - doc/integration.rst
 
+
+ECO droop_seen
+--------------
+
+The first functional ECO after release 1.1 (release 1.2, ``plan.rst``, section
+ECO droop_seen) had the same review twice. The plan's own review of the change
+request gave findings 19 to 23. A second reader, who had no part in the
+change, got the requirements, the changed sections of ``interface.rst`` and the
+ECO plan, worked cases through them cycle by cycle (with a short trace of the
+patched register unit) and gave findings 24 to 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - Firmware reads STATUS = 1 after frame n. An alarm in frame n + 1 comes
+       while the bit is still 1, and the clear that follows erases it, so
+       frame n + 1 reads as unthrottled.
+     - High
+     - The frame-aligned record LIST_INFO[17] FRAME_DROOP beside the sticky
+       STATUS[3]. The specification says that the sticky bit cannot
+       attribute an alarm to a frame.
+     - ``test=sensor`` of the patched bench (alarm between a read and its
+       clear), planned
+   * - 20
+     - The new flops behind the tracker's clock gate meet no edge while the
+       tracker idles, and equivalence fails on an enable that the RTL lacks.
+       A leaf whose sinks hold 2 ps of slack fails once its arrival moves.
+     - High
+     - Every new flop joins a leaf of ``clk_regs``, the branch that no clock
+       gate drives, and only a leaf whose sinks keep 10 ps of slack is taken.
+     - The ECO stage's log and run record, planned
+   * - 21
+     - The scan outputs stand just west of the halo, so appending the new
+       flops in location order can make the synchronizer's first stage the
+       last flop of a chain, and ``crossings`` fails after layout.
+     - Medium
+     - The new flops go between two flops of their own leaf that follow each
+       other in a chain, the first stage directly before the second.
+     - ``crossings`` in the ECO's sign-off and ``make scanshift``, planned
+   * - 22
+     - Earlier ECO routes on this database (r17, r24) sent the detailed router
+       over the whole block, to 47 GB and with spacing violations left.
+     - High
+     - Route guides only on the new and changed nets, every other net taken
+       as routed, tried on the base's database with its time, memory and
+       violations recorded.
+     - The routing trial's run record and ``routing`` in the ECO's sign-off,
+       planned
+   * - 23
+     - A thirteenth bench run breaks the limit of twelve, ``design.json``
+       names the base RTL, and naming fillers in ``[frozen]`` fails.
+     - Medium
+     - The new cases go into the patched ``sensor`` run, the ECO has its own
+       design file (``eco/droop_seen.json``) naming the patched copy, and no
+       filler is named.
+     - ``design`` and ``frozen`` in the ECO's sign-off, planned
+   * - 24
+     - The throttle may stretch the period while the alarm is high. With an
+       edge at 0 ns, the alarm high from 0.1 to 2.0 ns and the next edge moved
+       to 2.5 ns, the alarm is high at no edge and neither record is set,
+       although the throttle acted.
+     - High
+     - The specification now says that the records see the alarm only at
+       rising edges of ``clk`` and are complete only when the throttle lets
+       two edges pass while the alarm is high, and the integration note gives
+       this as a condition on the chip's throttle. An alarm caught without
+       ``clk`` (a flop set by the alarm itself) was not taken: it is a second
+       asynchronous path into the register unit, and the throttle's behaviour
+       is the chip's.
+     - ``test=sensor`` of the patched bench (an alarm that spans no edge is
+       not recorded), planned
+   * - 25
+     - The alarm is seen in the last cycle of the reset of ``rst_n``. The
+       synchronizer has no reset, so a STATUS read that starts in the first
+       cycle after the reset returns DROOP_SEEN = 1, where the specification
+       said 0, and Resets said that every register is reset.
+     - Medium
+     - The row now says that such a read returns 1 when the alarm was seen in
+       the reset's last cycle, and Resets names the two synchronizer stages
+       as the registers without reset.
+     - ``test=sensor`` of the patched bench (alarm across a reset), planned
+   * - 26
+     - The patched constraints gave the path from the sensor pin to the first
+       stage no bound in either mode, so ``constrained`` and CI fail.
+     - Medium
+     - Both modes bound the path to one core period with no hold check, with
+       the reason in the constraints.
+     - ``constrained``, ``exceptions`` and ``crossings`` in the ECO's sign-off,
+       planned
+   * - 27
+     - The added clock load (about 5 fF) makes the leaf's sinks 3.1 to 5.8 ps
+       later at SS, and paths that they launch into other leaves lose that
+       much setup slack, which a check of captured paths alone misses.
+     - Medium
+     - The leaf check reads the slack of every pin of the leaf's sinks, so
+       the paths that they launch count too, and needs 10 ps. The change in
+       arrival is measured on the routed ECO database.
+     - The ECO's run record and ``slack`` in the ECO's sign-off, planned
+
+The reader also estimated 318 ps of slew, against 320 ps, at the far end of the
+synchronizer's 110 um output net. A buffer after the second stage now drives
+that net.

@@ -489,7 +489,8 @@ and reads of unmapped addresses return 0. Bits not listed read as 0 and are igno
      - STATUS
      - RO, write 1 to clear
      - 0
-     - [0] FLAG_ERROR, [1] LABEL_OVERFLOW, [2] LIST_OVERFLOW, all sticky
+     - [0] FLAG_ERROR, [1] LABEL_OVERFLOW, [2] LIST_OVERFLOW, [3] DROOP_SEEN
+       (from release 1.2), all sticky
    * - 0x0009
      - OVERFLOW_COUNT
      - RO, any write clears
@@ -504,8 +505,9 @@ and reads of unmapped addresses return 0. Bits not listed read as 0 and are igno
      - LIST_INFO
      - RO
      - 0
-     - [9:0] records in the readable bank, [16] readable bank, [31:24] frame
-       number of its list
+     - [9:0] records in the readable bank, [16] readable bank, [17]
+       FRAME_DROOP of its list (from release 1.2), [31:24] frame number of its
+       list
    * - 0x000C
      - SENSOR
      - RO
@@ -536,12 +538,83 @@ are not affected by the soft reset.
 ``droop_alarm_o`` follows the sensor's ``droop_alarm`` at all times, in reset and
 in scan shift too, with at most 150 ps of delay at SS.
 
+Droop records
+~~~~~~~~~~~~~
+
+From release 1.2 the block also records the alarm for firmware, which reads the
+records through the register port. Both take the alarm from the sensor's pin
+through a two-stage synchronizer to ``clk``. ``droop_alarm_o`` is not affected.
+
+- STATUS[3] DROOP_SEEN is set when the alarm is seen and stays set until it is
+  cleared by writing 1, like bits 0 to 2. It tells that the alarm was seen at
+  some time since the last clear, but not in which frame: an alarm that comes
+  between a read that returns 1 and the write that clears the bit is merged
+  into the earlier one and erased by the clear.
+- LIST_INFO[17] FRAME_DROOP belongs to the readable list. It is 1 when the alarm
+  was seen in any cycle from the AF handshake cycle of the frame before, up to
+  and including the cycle before the list's own AF handshake cycle. An alarm in
+  a handshake cycle counts for the next frame. The record changes at the bank
+  swap, together with the list, so that one LIST_INFO read returns the count,
+  bank, frame number and FRAME_DROOP of the same list. The first list after
+  ``rst_n`` covers the cycles from the end of the reset.
+
+The alarm is asynchronous. Below, it is seen in a cycle when it is high at the
+rising edge of ``clk`` that ends that cycle, and lengths are counted in rising
+edges rather than in picoseconds, because the clock throttle may stretch the
+period while the alarm is high. The figures are exact in the RTL. In silicon
+the first stage of the synchronizer may take an alarm one cycle late, or miss
+an alarm that is high at one edge only, so every boundary below moves by up to
+one cycle (the synchronizer's band).
+
+The records see the alarm only at rising edges of ``clk``. They are complete
+only when the chip's clock throttle lets at least two rising edges of ``clk``
+pass while the alarm is high. An alarm that spans no edge, for example one that
+ends inside a period that the throttle has stretched, is not recorded.
+
+.. list-table:: Droop records at the pins
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Shortest alarm
+     - An alarm that is high at two consecutive rising edges is always
+       recorded in both records. One that is high at one edge only is recorded
+       in the RTL and may be missed in silicon. One that is high at no edge may
+       be missed.
+   * - Read after an alarm
+     - An alarm seen in cycle c sets DROOP_SEEN for every read that starts in
+       cycle c + 1 or later (c + 2 within the band).
+   * - Write 1 to STATUS[3]
+     - DROOP_SEEN is cleared in the write's acknowledge cycle unless the alarm
+       was seen in the cycle in which the write starts or later, in which case
+       it stays set. An alarm last seen before the start cycle is erased (one
+       cycle before it stays set within the band). A write of 0 to bit 3 leaves
+       it unchanged.
+   * - Alarm and AF handshake
+     - With the handshake in cycle k, an alarm seen in cycle k - 1 or earlier
+       (back to the previous handshake cycle) counts for the list that becomes
+       readable at this handshake, and one seen in cycle k or later counts for
+       the next list.
+   * - ``rst_n``
+     - The reset clears both records. An alarm seen in the last cycle of the
+       reset or later is recorded, and one that ended before that is not, even
+       if it was still high when the reset started.
+   * - Soft reset
+     - Neither record changes. A frame cut by the soft reset makes no list, so
+       the next list's FRAME_DROOP covers the cut frame's cycles as well.
+   * - A request in the first cycle after ``rst_n``
+     - It reads FRAME_DROOP = 0. It reads DROOP_SEEN = 1 if the alarm was seen
+       in the last cycle of the reset, by the two rows above, and 0 otherwise.
+
 Resets
 ------
 
 ``rst_n`` enters a two-stage synchronizer. Its reset is active from the second
 rising edge of ``clk`` after ``rst_n`` falls until the second rising edge after
-it rises, and every register of the block is reset during it. The soft reset is
+it rises, and every register of the block is reset during it, except the two
+stages of the droop synchronizer (from release 1.2), which have no reset and
+hold only the alarm of the last two cycles. The soft reset is
 active in every cycle in which CONTROL.SOFT_RESET is 1, from the acknowledge of
 the write that sets it to the cycle before the acknowledge of the write that
 clears it. It resets the input, the labelers, the seam unit, the divider, the
@@ -608,7 +681,8 @@ Where requests meet
      - It takes effect in the acknowledge cycle. The frame is dropped as under
        Resets.
    * - STATUS is cleared in the same cycle as an event sets one of its bits
-     - The bit stays set.
+     - The bit stays set. For DROOP_SEEN the cases are given at the pin under
+       Droop records.
    * - OVERFLOW_COUNT is written while cells overflow
      - The count restarts at 0 and the cells of the write's cycle are counted
        after the clear. The count of a frame is complete once its AF result is

@@ -5,8 +5,9 @@ FUXIAN-AFS is the subject-tracking autofocus area selector of the camera
 processor. It labels each frame's defocus map into regions of like depth,
 follows up to ``NUM_SLOTS`` subjects from frame to frame and hands the
 lens-drive controller one AF area per frame. It is one flat ASAP7 block,
-``afs_top``, at 900 MHz (1111 ps) at SS, with about 50,000 cells, twenty SRAM
-macros and the temperature and droop sensor ``td_sensor`` as a black box.
+``afs_top``, at 900 MHz (1111 ps) at SS, with about 105,000 logic cells
+(104,650 in the signed-off database, section Sizes), twenty SRAM macros and the
+temperature and droop sensor ``td_sensor`` as a black box.
 
 The labeling is the single-pass method of "Comparative Study on Connected
 Component Labeling Algorithms for Embedded Video Processing Systems" (section
@@ -1054,3 +1055,85 @@ east port and 1111 - 30 - 550 = 531 ps on the north port. Every port is
 registered next to its pins, so these budgets hold one flop and the wire.
 ``af_ready_i`` also passes one gate into the ``af_valid_o`` register, which
 must fall in the cycle after the handshake.
+
+After release
+-------------
+
+Release 1.1 (commit 45f156e) is the signed-off base. Its RTL, bench, model,
+constraints and flow settings stay as released, so that ``make`` still
+rebuilds its database. A change of function after release is made as an ECO:
+the RTL, bench, model and constraint change is ``eco/droop_seen.patch``, which
+``make`` applies to a copy, and a scripted stage edits the base's final
+database. The ECO has its own sign-off configuration with the same limits.
+
+ECO droop_seen (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock throttle acts on ``droop_alarm_o``, but firmware had no record
+that the alarm fired. Release 1.2 adds two, STATUS[3] DROOP_SEEN and
+LIST_INFO[17] FRAME_DROOP (``interface.rst``, section Droop records). In the
+RTL the register unit takes the alarm through a two-stage ``afs_sync`` without
+reset, widens STATUS to four bits and adds two flops for the frame record:
+
+- ``droop_open`` collects the synchronized alarm since the last ``af_taken``
+  and restarts at it.
+- ``frame_droop`` takes ``droop_open`` or the synchronized alarm at
+  ``af_taken``, which is the edge at which the region list swaps its banks.
+
+``af_taken`` lags the handshake at the pins by one cycle (the ``af_ready_i``
+port register), and the synchronizer lags the alarm by two, so the frame
+record ends with the alarm of the cycle before the handshake without a further
+flop.
+
+Cells of the ECO
+^^^^^^^^^^^^^^^^
+
+The stage adds the cells that the patched unit needs beyond the base's netlist,
+each found from the base's own registers and nets by query, and checks the
+logic function of every net it reuses before it connects to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Cells
+     - Where
+     - Inputs
+   * - Synchronizer: two scan flops and the inverter between them
+     - North of the sensor halo, near the alarm pin
+     - The alarm net from the sensor pin (one more input pin and a stub)
+   * - STATUS[3]: a scan flop, ``AO21`` and ``AOI21``, as the base's STATUS[0]
+     - Beside STATUS[0] to [2]
+     - The base's STATUS write strobe, write data bit 3, the register reset
+   * - Frame record: two scan flops, ``NOR2`` for ``af_taken``, an inverter,
+       ``AND2``, ``NOR3`` and ``AOI221``
+     - Beside STATUS
+     - The QN nets of ``af_ready_port`` and ``af_valid_last``
+   * - Read path: one ``OA21`` before each of the read multiplexers of
+       ``reg_rdata_o[3]`` and ``[17]``, and a ``NAND3`` for the STATUS select
+     - Beside the multiplexers
+     - The base's LIST_INFO select and address decode
+
+That is five flops and eleven gates. The base's cells keep their places. A
+multiplexer gains an input by a new gate in front of its last stage, so no base
+cell is replaced and only the pins that the new gates drive or load change.
+
+- Halo: the synchronizer stands outside the 5 um halo, which keeps no cell and
+  no M1 to M4 wire. The alarm net already leaves the halo on M5.
+- Alarm path: the tap adds one flop input and a short stub to the net from the
+  sensor pin to the port buffer. The 150 ps bound is measured again on the
+  ECO's extracted parasitics (41.3 ps in r28).
+- Crossing: the alarm enters the first stage alone, the first stage feeds only
+  the inverter to the second (and its own scan path), and the ECO's sign-off
+  lists the crossing as a two-stage synchronizer. The path from the sensor pin
+  to the first stage is bounded to one core period, with no hold check.
+- Clock: every new flop joins a leaf of the ungated register branch
+  (``clk_regs``), the one whose position is nearest, and is accepted only when
+  each existing sink of that leaf keeps more setup and hold slack at every
+  corner than the change in its clock arrival. No flop joins a gated branch,
+  where an alarm while the unit idles would meet no edge.
+- Scan: the new flops join the scan chain whose flops are nearest. The
+  synchronizer's first stage is followed directly by its second, and no new
+  flop ends a chain, so the chain outputs keep their flops.
+- Routing: only the new and changed nets get route guides, and every other net
+  is taken as routed.
