@@ -151,9 +151,10 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/afs.toml --early $(RESULTS)/3_place.odb
 
 # The whole sign-off on the final database, then the project's own checks of
-# what the command does not measure. Every step runs; the target fails if any
-# of them failed. SIGNOFF_FLAGS=--record writes the run's main figures into
-# runs/signoff.csv after a change that moves them.
+# what the command does not measure, then the same for the ECO droop_seen on
+# its own database. Every step runs; the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv
+# after a change that moves them.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
@@ -162,6 +163,7 @@ signoff: final
 	$(MAKE) --no-print-directory targets TARGETS_DB=$(RESULTS)/6_final.odb TARGETS_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory scanshift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -230,6 +232,9 @@ VIEWS_FROM ?= $(RESULTS)
 VIEWS_OUT ?= build/views
 VIEWS_SIGNOFF ?= build/signoff/afs
 VIEWS_THREADS ?= 2
+# The sources whose constraints and view scripts are used: the repository, or
+# the ECO's patched copy (make eco-views)
+VIEWS_ROOT ?= $(CURDIR)
 
 # Cell Liberty of each corner as the platform lists it for the flow's
 # thresholds, with the memories and the sensor
@@ -245,12 +250,21 @@ VIEWS_LIBS_FF = $(call views_list,FAST_LIB_FILES)
 # $(1) is the corner, $(2) the mode and $(3) the stem of the model's name.
 views_model = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views: no Liberty for $(1)"; exit 1; }; \
 	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
-	VIEWS_OUT=$(VIEWS_OUT) VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(CURDIR) \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
+	VIEWS_OUT=$(VIEWS_OUT) VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(VIEWS_ROOT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) $(VIEWS_ROOT)/flow/views/timing_model.tcl \
 	> $(VIEWS_OUT)/reports/$(3).log 2>&1 && test -s $(VIEWS_OUT)/afs_top_$(3).lib \
 	|| { tail -20 $(VIEWS_OUT)/reports/$(3).log; echo "views: no model for $(3)"; exit 1; }; \
-	python3 -B flow/views/early_model.py $(VIEWS_OUT)/afs_top_$(3).lib $(VIEWS_OUT)/reports/$(3)_outputs.txt \
+	python3 -B $(VIEWS_ROOT)/flow/views/early_model.py $(VIEWS_OUT)/afs_top_$(3).lib $(VIEWS_OUT)/reports/$(3)_outputs.txt \
 	  $(VIEWS_OUT)/afs_top_$(3)_early.lib || { echo "views: no early view for $(3)"; exit 1; }
+
+# Clock arrival at every register of one corner and mode, for the reference
+# register of the hand-off SDC. $(1) is the corner, $(2) the mode.
+views_sinks = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views: no Liberty for $(1)"; exit 1; }; \
+	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
+	VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(VIEWS_ROOT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) $(VIEWS_ROOT)/flow/views/clock_sinks.tcl \
+	> $(VIEWS_OUT)/reports/$(1)_$(2)_sinks.log 2>&1 && test -s $(VIEWS_OUT)/reports/$(1)_$(2)_sinks.txt \
+	|| { tail -20 $(VIEWS_OUT)/reports/$(1)_$(2)_sinks.log; echo "views: no clock arrivals for $(1) $(2)"; exit 1; }
 
 # The early view's method on a small block, against its flat timing
 .PHONY: earlyview
@@ -267,8 +281,18 @@ views: earlyview
 	cp $(VIEWS_FROM)/6_final.gds $(VIEWS_OUT)/afs_top.gds
 	cp $(VIEWS_FROM)/6_final.v $(VIEWS_OUT)/afs_top.v
 	cp $(VIEWS_FROM)/6_final.spef $(VIEWS_OUT)/afs_top.spef
-	cp constraints/afs_func.sdc $(VIEWS_OUT)/afs_top_func.sdc
-	cp constraints/afs_shift.sdc $(VIEWS_OUT)/afs_top_shift.sdc
+	@echo "views: clock arrivals at the registers"
+	@$(call views_sinks,SS,func)
+	@$(call views_sinks,TT,func)
+	@$(call views_sinks,FF,func)
+	@$(call views_sinks,SS,shift)
+	@$(call views_sinks,TT,shift)
+	@$(call views_sinks,FF,shift)
+	for mode in func shift; do \
+	  python3 -B $(VIEWS_ROOT)/flow/views/handoff_sdc.py $(VIEWS_ROOT)/constraints/afs_$$mode.sdc \
+	    $(VIEWS_OUT)/reports/SS_$${mode}_sinks.txt $(VIEWS_OUT)/reports/TT_$${mode}_sinks.txt \
+	    $(VIEWS_OUT)/reports/FF_$${mode}_sinks.txt $(VIEWS_OUT)/afs_top_$$mode.sdc || exit 1; \
+	done
 	cp views/td_sensor.lef views/td_sensor_ss.lib views/td_sensor_tt.lib views/td_sensor_ff.lib $(VIEWS_OUT)/
 	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) -python flow/views/abstract.py \
 	  $(VIEWS_FROM)/6_final.odb $(VIEWS_OUT)/afs_top.lef > $(VIEWS_OUT)/reports/abstract.txt; \
@@ -281,7 +305,7 @@ views: earlyview
 	@echo "views: shift model at SS"; $(call views_model,SS,shift,SS_shift)
 	@echo "views: shift model at TT"; $(call views_model,TT,shift,TT_shift)
 	@echo "views: shift model at FF"; $(call views_model,FF,shift,FF_shift)
-	python3 -B flow/views/figures.py $(VIEWS_OUT) --source $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
+	python3 -B $(VIEWS_ROOT)/flow/views/figures.py $(VIEWS_OUT) --source $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
 	  > $(VIEWS_OUT)/reports/figures.txt; status=$$?; cat $(VIEWS_OUT)/reports/figures.txt; exit $$status
 
 # ECO DROOP_SEEN
@@ -293,7 +317,8 @@ ECO := build/droop_seen
 ECO_SRC := $(ECO)/src
 ECO_RESULTS := $(ECO)/results
 eco_src_INPUTS := eco/droop_seen.patch $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*.py \
-	constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk views/td_sensor* tests/cases/*)
+	constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk views/td_sensor* tests/cases/* \
+	tests/fourstate/* tests/scanshift/* design.json)
 eco_src_SECTIONS := ECO
 
 .PHONY: eco-src eco-synth
@@ -301,8 +326,8 @@ eco-src: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(SUMS)/eco_src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model constraints flow views $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r rtl tb model constraints flow views design.json $(ECO_SRC)/
+	cp -r tests/cases tests/fourstate tests/scanshift $(ECO_SRC)/tests/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < eco/droop_seen.patch
 	touch $@
 
@@ -318,8 +343,12 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
+# Later stages follow the content of the copy's files, not the time of the copy.
+eco_synth_INPUTS = $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/flow/afs_flow.sdc $(ECO_SRC)/constraints/afs_func.sdc
+eco_synth_SECTIONS := ECO
+$(SUMS)/eco_synth.sum $(SUMS)/eco_stage.sum: | $(ECO_SRC)/applied
 eco-synth: $(ECO)/synth/results/1_2_yosys.v
-$(ECO)/synth/results/1_2_yosys.v: $(ECO_SRC)/applied
+$(ECO)/synth/results/1_2_yosys.v: $(SUMS)/eco_synth.sum | $(ECO_SRC)/applied
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
 
 # The ECO's stage runs the flow's scripts with the patched copy's settings on
@@ -336,12 +365,13 @@ ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*RVT_TT*.lib*)
-eco_stage_INPUTS := eco/droop_seen_plan.py eco/droop_seen_insert.tcl
+eco_stage_INPUTS = eco/droop_seen_plan.py eco/droop_seen_insert.tcl $(ECO_SRC)/flow/afs_flow.sdc \
+	$(wildcard $(ECO_SRC)/constraints/*.sdc) $(ECO_SRC)/flow/config.mk
 eco_stage_SECTIONS := ECO
 
 .PHONY: eco-place
 eco-place: $(ECO_RESULTS)/6_2_eco_placed.odb
-$(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(ECO_SRC)/applied $(SUMS)/eco_stage.sum
+$(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum | $(ECO_SRC)/applied
 	mkdir -p $(ECO_RESULTS) $(ECO)/logs
 	ln -sf $(CURDIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(ECO_SRC)/flow/afs_flow.sdc $(ECO_RESULTS)/6_0_base.sdc
@@ -353,12 +383,50 @@ $(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(ECO_SRC)/applied $(S
 	  ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	test -f $@
 
-# Only the touched nets have route guides, so the detailed router routes those
-# and takes the others as they are.
-eco_route_INPUTS := eco/droop_seen_route.tcl
-eco_route_SECTIONS := ECO
+# The detailed router routes the placed ECO database again from its guides
+# (eco/droop_seen_route.tcl), and the base's timing repair by threshold-voltage
+# swaps (flow/eco.tcl, flow/eco_apply.py) mends what the new wires cost.
+eco_route_INPUTS := eco/droop_seen_route.tcl flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
+eco_route_SECTIONS := ECO|ROUTING
 .PHONY: eco-route
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route.sum
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco_swaps.txt
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_4_eco_swaps
+	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(ECO_RESULTS)/5_route.odb \
+	  $(ECO_RESULTS)/5_4_eco_swaps.txt $@ > $(ECO)/logs/6_5_eco_apply.log 2>&1 \
+	  || { tail -5 $(ECO)/logs/6_5_eco_apply.log; exit 1; }
+	tail -4 $(ECO)/logs/6_5_eco_apply.log
 	test -f $@
+
+# The flow's final report and GDS on the routed ECO database
+.PHONY: eco-final
+eco-final: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
+
+# The ECO's sign-off, and the project's own checks on its database: the
+# floorplan and scan targets, the targets that sign-off does not measure, a
+# shift through every chain, and the four-state run of the patched RTL.
+.PHONY: eco-signoff eco-checks
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/results/1_2_yosys.v
+	@status=0; \
+	signoff run signoff/afs_droop_seen.toml --out build/signoff/afs_droop_seen -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	@status=0; \
+	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py $(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory targets TARGETS_DB=$(ECO_RESULTS)/6_final.odb TARGETS_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	(cd $(ECO_SRC) && tests/scanshift/run.sh $(CURDIR)/$(ECO_RESULTS)/6_final.odb) || status=1; \
+	(cd $(ECO_SRC) && tests/fourstate/run.sh) || status=1; \
+	exit $$status
+
+# The hand-off views of the ECO's database, with its patched constraints
+.PHONY: eco-views
+eco-views: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_ROOT=$(CURDIR)/$(ECO_SRC) \
+	  VIEWS_SIGNOFF=build/signoff/afs_droop_seen

@@ -326,6 +326,9 @@ foreach group [list [list $sync0 $sync1] [list $status3 $open_flop $frame_flop]]
         dict set leaf_of $cell $chosen
     }
 }
+set out [open $::env(RESULTS_DIR)/6_2_eco_leaves.txt w]
+puts $out [lsort -unique [dict values $leaf_of]]
+close $out
 
 # SCAN
 # Each group goes between two flops of its own leaf that follow each other in

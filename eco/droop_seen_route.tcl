@@ -1,7 +1,7 @@
-# ECO droop_seen, second session: route the nets that the first session added
-# or changed (6_2_eco_nets.txt) on the placed ECO database, with every other
-# net taken as routed, then fill. Writes 6_1_fill.odb for the flow's final
-# report and GDS.
+# ECO droop_seen, second session: route the placed ECO database again from its
+# route guides, then fill. Writes 5_route.odb for the base's timing repair
+# (flow/eco.tcl and flow/eco_apply.py), which writes 6_1_fill.odb for the
+# flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_2_eco_placed.odb 6_0_base.sdc
@@ -16,33 +16,28 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 
-# GUIDES
-# The detailed router takes every net with route guides as a net to route, so
-# only the touched nets keep theirs (the method of r24's third try).
-set kept 0
-set cleared 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-        if {[llength [$net getGuides]] == 0} { error "eco: [$net getName] has no route guide" }
-        incr kept
-    } elseif {[llength [$net getGuides]] > 0} {
-        $net clearGuides
-        incr cleared
-    }
-}
-puts "eco: route guides kept for $kept nets, cleared for $cleared"
-
-# The touched nets lose their old wires, which still reach pins that the first
-# session moved to other nets, and are routed again whole.
+# WIRES
+# The route trial (runs/r30) kept every other net's wires and gave guides to
+# the touched nets alone, as r24's third try did. The router then met 90
+# violations by 30% of its first pass, ripped up nets that had no guide to
+# mend them, and stopped at 45% with DRT-1231 on the pin of such a net, which
+# had no access point because its net kept its wire. So every signal net
+# loses its wire and keeps the guides of the base's global route (the touched
+# nets those of the first session's incremental route), and the router routes
+# the whole block again from the same guides.
 set destroyed 0
-dict for {name _} $touched {
-    set wire [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco: [$net getName] has no route guide"
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco: wires of $destroyed touched nets destroyed"
+puts "eco: wires of $destroyed nets destroyed, [dict size $touched] of them touched by the ECO"
 
 # FILLERS
 # The base was routed before its fillers were placed, and so is the ECO.
@@ -88,5 +83,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "eco: [dict size $touched] nets routed, 0 routing violations"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: routed with 0 violations"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

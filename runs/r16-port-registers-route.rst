@@ -1,5 +1,5 @@
 r16: port registers on the edge floorplan, stopped in detailed routing
-=====================================================================
+======================================================================
 
 The RTL with port registers on every input and output (commit 75a5816) went
 through the r15 flow in a worktree of its own (``make final NUM_CORES=8``),

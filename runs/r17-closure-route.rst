@@ -1,5 +1,5 @@
 r17: port registers, pipelined seam, rebuilt clock tree and derated M2 to M4, to GDS
-===================================================================================
+====================================================================================
 
 The RTL with port registers and the seam unit's pipelined group search (commit
 ace7be3), the clock tree scripts of commit 3d8094d and the global router's

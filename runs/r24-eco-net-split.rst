@@ -21,7 +21,7 @@ the ECO stage, ahead of its threshold-voltage swaps:
 * ``flow/eco.tcl`` and ``flow/eco_apply.py`` then extract and swap as
   before, on the split database.
 
-Both tries took the clone ``/work/release`` of the repository, whose build
+Both tries took a clone of the repository whose build
 folder holds r23's stage databases (flow of 1e65bce); the inputs of every
 stage up to the route are equal by content at the commits below, so ``make``
 ran only the ECO stage and what follows.
@@ -88,7 +88,7 @@ stuck M1 and M2 spacing violations of the first try would not have left time
 for the ECO swaps, the final stage and sign-off in the session.
 
 Third try: route guides for the changed nets only (outside make)
----------------------------------------------------------------
+----------------------------------------------------------------
 
 The router takes every net that has route guides as a net to route, and the
 global router's incremental mode had left guides on all 117,468 nets (the

@@ -1,9 +1,8 @@
 r25: wide nets split at global route, from a clean build folder
 ===============================================================
 
-The machine of r24 was replaced, and the stage databases with it. The clone
-``/work/release`` of the repository, brought to commit 3987873 with an empty
-build folder, ran ``make cts NUM_CORES=8`` and then ``make final
+The machine of r24 was replaced, and the stage databases with it. A clone of
+the repository, brought to commit 3987873 with an empty build folder, ran ``make cts NUM_CORES=8`` and then ``make final
 NUM_CORES=8``. Its global-route stage adds, to r22's, the split of every net
 of 64 loads or more (``flow/groute_split.tcl``, doc/plan.rst, section Routing
 layers and tracks), the fourth attempt at the slew miss of r22 and r23: the

@@ -1,7 +1,7 @@
 r26: whole sign-off of r25's final database, SIGNOFF PASS
 =========================================================
 
-The clone ``/work/release`` kept r25's build folder (``make final`` from an
+r25's clone kept its build folder (``make final`` from an
 empty build folder at commit 3987873) and was brought to commit a922304,
 which changes only ``signoff/pending`` (the stale slew row removed), the
 documents and the runs records; no input of a flow stage changed, so ``make``

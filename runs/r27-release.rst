@@ -1,7 +1,7 @@
 r27: release 1.0
 ================
 
-The clone ``/work/release``, with r25's build folder (``make final`` from an
+r25's clone, with its build folder (``make final`` from an
 empty build folder at commit 3987873), was brought to commit 81839a3, whose
 changes since r25's 3987873 are the documents, the runs records and
 pictures, ``signoff/pending`` (the stale slew row removed), the Makefile's
@@ -41,7 +41,7 @@ bench check noted 154 s for the twelve runs, with ``make views`` and a CI
 dry run (a fresh clone of 81839a3 with an empty home folder, ``.ci/run``:
 exit 0) beside it; the bench check passed.
 
-Commit 81839a3 is tagged ``v1.0``.
+Release 1.0 is commit 81839a3.
 
 What the release leaves open
 ----------------------------

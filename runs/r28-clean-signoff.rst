@@ -3,9 +3,9 @@ r28: make signoff from a fresh clone with an empty build folder
 
 r25 built the final database from an empty build folder, and r26 and r27
 signed it off at later commits that change no input of the flow. r28 does it
-all in one command. ``/work/clean`` is a fresh clone of commit a892f3b, whose
+all in one command. A fresh clone of commit a892f3b, whose
 flow inputs are those of 3987873 (r25) and of the release 81839a3 (r27), with
-``build`` a link to an empty folder, and ran
+``build`` a link to an empty folder, ran
 
 .. code-block:: text
 

@@ -9,7 +9,7 @@ input of a flow stage changed since r28's a892f3b (the Makefile's changes are
 in its views and ``earlyview`` targets), so r28's build folder is the build
 of this commit too.
 
-In ``/work/clean``, r28's fresh clone with its build folder, brought to
+r28's fresh clone, with its build folder and brought to
 commit 45f156e, ran
 
 .. code-block:: text
@@ -42,7 +42,7 @@ Result
    make fourstate  FOURSTATE PASS (6,039 cycles)
    CI dry run   6 passed, 0 failed, 1,809 s, exit 0
 
-Every figure equals r26's and r28's. Commit 45f156e is tagged ``v1.1``.
+Every figure equals r26's and r28's. Release 1.1 is commit 45f156e.
 
 What the release leaves open
 ----------------------------

@@ -24,8 +24,8 @@ r21-groute-second-slew-repair,2026-12-22,commit adding runs/r21 (scratch build f
 r22-clean-checkout-signoff,2026-12-22,3fad21f (clean clone),whole sign-off (SIGNOFF OPEN; 8 slew misses at FF),2.2,0.0,1.9,0,0,16621
 r23-eco-skew-slew,2026-12-22,1e65bce (clean clone; ECO stage at 13ae96d),final database (third skew attempt; 8 slew misses at FF unchanged),2.2,,2.1,0,,
 r24-eco-net-split,2026-12-23,a7cdb6e and 1fdcc9a (clone with the r23 stage databases),net split in the ECO stage (detailed route stopped: 98 spacing violations),,,,0,98,
-r25-groute-split,2026-12-23,3987873 (clone /work/release; empty build folder),whole sign-off (SIGNOFF FAIL on the stale slew pending row only; 0 slew misses),2.1,0.0,1.8,0,0,16627
-r26-signoff-pass,2026-12-23,a922304 (clone /work/release with the r25 build folder),whole sign-off of r25's final database (SIGNOFF PASS),2.1,0.0,1.8,0,0,16627
-r27-release,2026-12-23,81839a3 (clone /work/release with the r25 build folder; tagged v1.0),release run of r25's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
-r28-clean-signoff,2026-12-23,a892f3b (fresh clone /work/clean; empty build folder),make signoff from RTL to sign-off (SIGNOFF PASS; every figure as r26),2.1,0.0,1.8,0,0,16627
-r29-release-1.1,2026-12-23,45f156e (clone /work/clean with the r28 build folder; tagged v1.1),release run of r28's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
+r25-groute-split,2026-12-23,3987873 (a clone with an empty build folder),whole sign-off (SIGNOFF FAIL on the stale slew pending row only; 0 slew misses),2.1,0.0,1.8,0,0,16627
+r26-signoff-pass,2026-12-23,a922304 (r25's clone and build folder),whole sign-off of r25's final database (SIGNOFF PASS),2.1,0.0,1.8,0,0,16627
+r27-release,2026-12-23,81839a3 (r25's clone and build folder),release run of r25's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
+r28-clean-signoff,2026-12-23,a892f3b (a fresh clone with an empty build folder),make signoff from RTL to sign-off (SIGNOFF PASS; every figure as r26),2.1,0.0,1.8,0,0,16627
+r29-release-1.1,2026-12-23,45f156e (r28's clone and build folder),release run of r28's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
