@@ -1099,7 +1099,8 @@ logic function of every net it reuses before it connects to it:
    * - Cells
      - Where
      - Inputs
-   * - Synchronizer: two scan flops and the inverter between them
+   * - Synchronizer: two scan flops, the inverter between them, and a
+       ``BUFx4f`` that drives the 110 um net to the records
      - North of the sensor halo, near the alarm pin
      - The alarm net from the sensor pin (one more input pin and a stub)
    * - STATUS[3]: a scan flop, ``AO21`` and ``AOI21``, as the base's STATUS[0]
@@ -1114,7 +1115,7 @@ logic function of every net it reuses before it connects to it:
      - Beside the multiplexers
      - The base's LIST_INFO select and address decode
 
-That is five flops and eleven gates. The base's cells keep their places. A
+That is five flops and twelve gates. The base's cells keep their places. A
 multiplexer gains an input by a new gate in front of its last stage, so no base
 cell is replaced and only the pins that the new gates drive or load change.
 

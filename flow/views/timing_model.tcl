@@ -83,6 +83,27 @@ write_timing_model -library_name afs_top_$stem -cell_name afs_top $out/afs_top_$
 source $::env(AFS_ROOT)/flow/views/output_arrivals.tcl
 no_margins
 write_output_arrivals $reports/${stem}_outputs.txt
+
+# CLOCK TO OUTPUT AT THE CONSTRAINTS' LOADS
+# write_timing_model leaves out the net from each output's driver to its port
+# when it extends the arc over the load, which cost 5.6 to 6.2 ps at 10 fF on
+# af_valid_o in r25 and r28. The outputs are timed again at the constraints'
+# loads, and flow/views/output_loads.py fits each table to both arrivals.
+set load_file [open $reports/${stem}_loads.txt w]
+foreach load $loads {
+    lassign $load value ports
+    foreach port $ports {
+        puts $load_file "[get_full_name $port] $value"
+    }
+    set_load {*}$load
+}
+close $load_file
+read_spef $::env(VIEWS_SPEF)
+write_output_arrivals $reports/${stem}_outputs_loaded.txt
+file rename -force $out/afs_top_$stem.lib $reports/${stem}_uncorrected.lib
+exec python3 -B $::env(AFS_ROOT)/flow/views/output_loads.py $reports/${stem}_uncorrected.lib \
+    $reports/${stem}_outputs.txt $reports/${stem}_outputs_loaded.txt $reports/${stem}_loads.txt \
+    $out/afs_top_$stem.lib >@ stdout
 if {$mode eq "shift"} {
     exit
 }
