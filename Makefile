@@ -212,6 +212,45 @@ WORST_SOURCE ?= Final database $(RESULTS)/6_final.odb
 worstpaths:
 	python3 -B flow/worst_paths.py $(WORST_SIGNOFF) runs/worst_paths.txt "$(WORST_SOURCE)"
 
+# VIEWS CHECK
+# The hand-off SDC of each mode against the block's own constraints, port by
+# port, and the shift models against the block's own shift timing, on a final
+# database and its views. Each corner is timed in a session of its own, since
+# with several corners loaded the fast corner gets the slow clock to output.
+# $(1) is the corner, $(2) the mode, $(3) the side (block or handoff).
+views_ports = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views-check: no Liberty for $(1)"; exit 1; }; \
+	echo "views-check: port slacks, $(3) in $(2) at $(1)"; rm -f $(VIEWS_OUT)/reports/$(1)_$(2)_$(3)_ports.txt; \
+	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_SIDE=$(3) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb \
+	VIEWS_NETLIST=$(VIEWS_FROM)/6_final.v VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef VIEWS_SDC=$(VIEWS_OUT)/afs_top_$(2).sdc \
+	VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(VIEWS_ROOT) \
+	$(if $(filter block,$(3)),$(OPENROAD),sta) -no_init -no_splash -exit -threads $(VIEWS_THREADS) $(VIEWS_ROOT)/flow/views/port_slacks.tcl \
+	> $(VIEWS_OUT)/reports/$(1)_$(2)_$(3)_ports.log 2>&1 && test -s $(VIEWS_OUT)/reports/$(1)_$(2)_$(3)_ports.txt \
+	|| { tail -20 $(VIEWS_OUT)/reports/$(1)_$(2)_$(3)_ports.log; echo "views-check: no port slacks for $(3) in $(2) at $(1)"; exit 1; }
+
+# $(1) is the corner.
+views_shift = libs='$(strip $(VIEWS_LIBS_$(1)))'; test -n "$$libs" || { echo "views-check: no Liberty for $(1)"; exit 1; }; \
+	echo "views-check: block shift timing at $(1)"; rm -f $(VIEWS_OUT)/reports/$(1)_shift_block.txt; \
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$libs" VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
+	VIEWS_REPORTS=$(VIEWS_OUT)/reports AFS_ROOT=$(VIEWS_ROOT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) $(VIEWS_ROOT)/flow/views/shift_ports.tcl \
+	> $(VIEWS_OUT)/reports/$(1)_shift_block.log 2>&1 && test -s $(VIEWS_OUT)/reports/$(1)_shift_block.txt \
+	|| { tail -20 $(VIEWS_OUT)/reports/$(1)_shift_block.log; echo "views-check: no shift timing at $(1)"; exit 1; }
+
+.PHONY: views-check
+views-check:
+	for file in $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.v $(VIEWS_FROM)/6_final.spef \
+	  $(VIEWS_OUT)/afs_top_func.sdc $(VIEWS_OUT)/afs_top_shift.sdc; do \
+	  test -f $$file || { echo "views-check: no $$file"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_OUT)/reports
+	@$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach side,block handoff,$(call views_ports,$(corner),$(mode),$(side));)))
+	@$(foreach corner,SS TT FF,$(call views_shift,$(corner));)
+	status=0; \
+	python3 -B $(VIEWS_ROOT)/flow/views/compare_ports.py $(VIEWS_OUT)/reports > $(VIEWS_OUT)/reports/ports.txt || status=1; \
+	cat $(VIEWS_OUT)/reports/ports.txt; \
+	python3 -B $(VIEWS_ROOT)/flow/views/shift_models.py $(VIEWS_OUT) > $(VIEWS_OUT)/reports/shift_models.txt || status=1; \
+	cat $(VIEWS_OUT)/reports/shift_models.txt; exit $$status
+
 # PICTURE
 # The layout picture of the README, drawn from a database and reduced to a
 # palette PNG that names its source
@@ -228,13 +267,14 @@ picture:
 # The hand-off views of a final database, written outside the repository. GDS,
 # netlist and SPEF are the flow's own. The kit has one set of extraction rules,
 # so that one SPEF serves SS, TT and FF.
-VIEWS_FROM ?= $(RESULTS)
+# The hand-off of release 1.2 is the ECO droop_seen's database with the
+# patched copy's constraints. Release 1.1's views come from VIEWS_FROM=$(RESULTS)
+# VIEWS_ROOT=$(CURDIR) VIEWS_SIGNOFF=build/signoff/afs.
+VIEWS_FROM ?= $(ECO_RESULTS)
+VIEWS_ROOT ?= $(CURDIR)/$(ECO_SRC)
+VIEWS_SIGNOFF ?= build/signoff/afs_droop_seen
 VIEWS_OUT ?= build/views
-VIEWS_SIGNOFF ?= build/signoff/afs
 VIEWS_THREADS ?= 2
-# The sources whose constraints and view scripts are used: the repository, or
-# the ECO's patched copy (make eco-views)
-VIEWS_ROOT ?= $(CURDIR)
 
 # Cell Liberty of each corner as the platform lists it for the flow's
 # thresholds, with the memories and the sensor
@@ -318,7 +358,7 @@ ECO_SRC := $(ECO)/src
 ECO_RESULTS := $(ECO)/results
 eco_src_INPUTS := eco/droop_seen.patch $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*.py \
 	constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk views/td_sensor* tests/cases/* \
-	tests/fourstate/* tests/scanshift/* design.json)
+	tests/fourstate/* tests/scanshift/* flow/views/* design.json)
 eco_src_SECTIONS := ECO
 
 .PHONY: eco-src eco-synth
@@ -404,7 +444,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route
 # The flow's final report and GDS on the routed ECO database
 .PHONY: eco-final
 eco-final: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb eco/droop_seen_names.py
+	$(OPENROAD) -no_init -exit -python eco/droop_seen_names.py $<
 	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 # The ECO's sign-off, and the project's own checks on its database: the
@@ -425,8 +466,25 @@ eco-checks:
 	(cd $(ECO_SRC) && tests/fourstate/run.sh) || status=1; \
 	exit $$status
 
-# The hand-off views of the ECO's database, with its patched constraints
-.PHONY: eco-views
-eco-views: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_ROOT=$(CURDIR)/$(ECO_SRC) \
-	  VIEWS_SIGNOFF=build/signoff/afs_droop_seen
+# The layout picture of the ECO's database, the new cells highlighted and framed
+.PHONY: eco-picture
+eco-picture:
+	test -f $(ECO_RESULTS)/6_final.odb
+	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_RAW=$(ECO)/layout_raw.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash eco/droop_seen_picture.tcl
+	python3 flow/shrink_png.py $(ECO)/layout_raw.png runs/layout_droop_seen.png \
+	  "generated by make eco-picture (eco/droop_seen_picture.tcl) from the ECO's 6_final.odb"
+
+# Clock arrival and slack of the sinks of the leaves that the ECO joins, on the
+# base's and the ECO's final databases (eco/droop_seen_leaves.tcl), compared
+# by eco/droop_seen_leaves.py
+.PHONY: eco-leaves
+eco-leaves: $(ECO_RESULTS)/6_final.gds
+	leaves="$$(cat $(ECO_RESULTS)/6_2_eco_leaves.txt)"; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves_base \
+	  LEAVES_DB=6_final.odb LEAVES_SDC=6_final.sdc LEAVES_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  LEAVES="$$leaves" LEAVES_OUT=$(CURDIR)/$(ECO)/leaves_base.txt && \
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves \
+	  LEAVES_DB=6_final.odb LEAVES_SDC=6_final.sdc LEAVES_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
+	  LEAVES="$$leaves" LEAVES_OUT=$(CURDIR)/$(ECO)/leaves_eco.txt
+	python3 -B eco/droop_seen_leaves.py $(ECO)/leaves_base.txt $(ECO)/leaves_eco.txt

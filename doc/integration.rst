@@ -7,35 +7,36 @@ contains twenty memory macros and the temperature and droop sensor
 places the block, routes its buses over it on the reserved M7 tracks, lands
 its M8 grid on the block's M7 straps and merges the sensor's layout.
 
-The figures below are from the final database of run r25 (``make final``
-from an empty build folder at commit 3987873), whose whole sign-off run r26
-(at commit a922304, which changes no input of the flow) reads SIGNOFF PASS.
-Release 1.0 is commit 81839a3 (tag ``v1.0``); its release run r27 on the
-same database read SIGNOFF PASS with the same figures. Run r28, ``make
-signoff`` from a fresh clone of a892f3b (the same flow inputs) with an empty
-build folder, rebuilt the block and read SIGNOFF PASS with every recorded
-figure equal to r26's, and ``make views`` on r28's database built the views
-described here, with the shift models and early views that r27's lacked.
-Release 1.1, commit 45f156e (tag ``v1.1``), adds those views; its release
-run r29 on r28's database read SIGNOFF PASS with the same figures.
-The views and most figures come from ``make views`` on that database
-(``reports/figures.txt``), the keep-out and M7 figures from ``make targets``
-with its SPEF, the clock skew from ``make clockreport``, the scan chains from
-``make scanshift``, and the static drop, the workload power and the skew
-among the port registers from the sign-off run r26. Each is refreshed by
-running the same targets on a later run.
+Release 1.2 (``README.md``, release table) is release 1.1's design with the
+ECO droop_seen, two records of the droop alarm for firmware (section Droop
+records below). Its hand-off comes from the ECO's final database, run r31,
+which the ECO stage made from release 1.1's database of run r28 and whose
+sign-off passed every check but the ECO's goal on rerouted nets (48,396
+against 35), so release 1.2 is not signed off. Release 1.1 is commit 45f156e
+and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
+
+Unless a figure names another run, it comes from ``make views`` on r31's
+database (``reports/figures.txt``), the keep-out and M7 figures from ``make
+targets`` with its SPEF, the scan chains from ``make scanshift``, and the
+static drop, the workload power and the skew among the port registers from
+r31's sign-off run. The clock-tree figures (``make clockreport``) are r25's,
+whose tree the ECO keeps. Each is refreshed by running the same targets on a
+later run.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of ``VIEWS_FROM`` (default
-``build/afs/results``) into ``VIEWS_OUT`` (default ``build/views``), and takes
-the static drop from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs``). It took 16 minutes on r25 with two threads and three
-models, and 15 minutes on r28's database with six models and their early
-views (run beside r28's sign-off run). Its
-``README.txt`` names the source database and commit and lists a checksum of
-every file.
+``build/droop_seen/results``, the ECO's final database) into ``VIEWS_OUT``
+(default ``build/views``) with the constraints and view scripts of
+``VIEWS_ROOT`` (default the ECO's patched copy), and takes the static drop
+from the sign-off run in ``VIEWS_SIGNOFF`` (default
+``build/signoff/afs_droop_seen``). Release 1.1's views come from
+``VIEWS_FROM=build/afs/results VIEWS_ROOT=$PWD
+VIEWS_SIGNOFF=build/signoff/afs``. Its ``README.txt`` names the source
+database and commit and lists a checksum of every file. ``make
+views-check`` then compares the hand-off constraints and the shift models
+with the block's own timing (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +67,13 @@ every file.
      - Parasitics of the final routing. The kit has one set of extraction
        rules, so this one file serves SS, TT and FF.
    * - ``afs_top_func.sdc``, ``afs_top_shift.sdc``
-     - The block's constraints of each mode. They source ``sdc.tcl`` of the
-       installed sign-off tools for the mean clock arrival.
+     - The block's constraints of each mode, with the register whose clock
+       arrival is nearest the mean at each corner written in as the port
+       budgets' reference pin. The top sets ``afs_corner`` (``SS``, ``TT``
+       or ``FF``) before ``read_sdc``, and the file then gives the block's
+       own port slacks in plain OpenSTA, with no sign-off tool installed.
+       Without it the file takes the register nearest the mean at all three
+       corners at once, which moves port slacks by up to about 1 ps.
    * - ``td_sensor.lef``, ``td_sensor_ss.lib``, ``td_sensor_tt.lib``,
        ``td_sensor_ff.lib``
      - The sensor's views, as the block uses them
@@ -279,6 +285,24 @@ with their 5% derate. The sensor's Liberty gives the pin no drive, so its
 output slew is assigned (35 ps at SS, 26 ps at TT, 21 ps at FF). The models carry no arc
 to ``droop_alarm_o``, so the top adds these figures to its own path from the
 port to the throttle.
+
+Droop records (release 1.2)
+---------------------------
+
+Release 1.2 adds two records of the droop alarm that firmware reads through
+the register port, STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP
+(``interface.rst``, section Droop records). The alarm still reaches
+``droop_alarm_o`` with no register. For the chip:
+
+* The records see the alarm only at rising edges of ``clk``. They are
+  complete only when the chip's clock throttle lets at least two rising edges
+  of ``clk`` pass while the alarm is high. A throttle that holds the clock for
+  the whole of an alarm leaves it unrecorded.
+* The block's ID register is unchanged (0x41465301), so firmware cannot tell
+  release 1.2 from release 1.1 by it. On release 1.1 both bits read 0.
+* Both modes' constraints bound the path from the sensor's alarm pin to the
+  synchronizer's first stage to one core period, with no hold check. The
+  hand-off SDC carries that exception.
 
 Clocks and port budgets
 -----------------------

@@ -312,6 +312,61 @@ Checks of our own
      - ``tests/cases/split_bad_plan.txt`` (a load pin of a cell that does
        not exist), given as ``SPLIT_PLAN`` on r23's routed database
 
+ECO droop_seen
+--------------
+
+The cases of the two droop records (``interface.rst``, section Droop records)
+are in the patched bench's ``sensor`` run, written from the specification by
+an author other than the RTL change's, with the reference model and the case
+generator changed to match (``eco/droop_seen.patch``). They raise the alarm
+for a set number of rising edges at a cycle counted from a register request's
+start, its acknowledge, an AF handshake or the last cycle of the reset, and
+check STATUS and LIST_INFO at exact cycles:
+
+* the shortest alarm that is always recorded (two edges) sets both records;
+* an alarm between a STATUS read that returns 1 and the write that clears
+  it, and the FRAME_DROOP of that frame;
+* write 1 to STATUS[3] clears DROOP_SEEN, a write of 0 leaves it, and an
+  alarm in the write's start cycle or the cycle before it either side of the
+  boundary;
+* alarms in the cycle before an AF handshake and in the handshake cycle, and
+  the list whose FRAME_DROOP each lands in, read across the bank swap;
+* ``rst_n`` alone in mid-traffic, the soft reset alone, and a register access
+  in the first cycle after each;
+* the alarm high across a reset of ``rst_n``, into its last cycle and ending
+  one cycle before it.
+
+The sensor run grew from 3,647 to 10,840 cycles. With each boundary moved by
+one cycle in a copy of its case file (read, clear, handshake, reset), the run
+fails on the patched RTL, so each boundary is exact there.
+
+``eco/droop_seen_bench.sh`` runs the patched ``sensor`` run on any RTL. On
+release 1.1's RTL it fails (22 errors, the first ``register 0008 reads
+00000000, expected 00000008``), and on the patched RTL it passes. The ECO's
+sign-off runs the patched bench on the patched RTL, on its synthesized
+netlist and on the ECO's final netlist, and draws its mutants from the
+patched RTL.
+
+The ECO stage checks itself:
+
+* ``eco/droop_seen_plan.py`` evaluates, from the Liberty cells' functions,
+  every base net that the new cells reuse (the register reset, the STATUS
+  write strobe, write data bit 3, the QN nets of ``af_ready_port`` and
+  ``af_valid_last``, the address decode) over all assignments of the
+  registers it depends on, and stops when one differs. Seen to fail with the
+  Liberty of ``AND4x1`` changed to a three-input AND (in a copy made at run
+  time): ``plan: STATUS write strobe: no net does not have the expected
+  function``.
+* The insertion session stops on a master or pin it cannot find, a new pin
+  left unconnected, a leaf of ``clk_regs`` that a clock gate drives, and
+  when no ungated leaf keeps 10 ps of sink slack.
+* ``make eco-leaves`` (``eco/droop_seen_leaves.tcl`` and ``.py``) compares
+  the clock arrival and slack of every sink of the joined leaves on the
+  base and the ECO database, and fails when a sink's slack in the base is
+  not larger than the change in its arrival. Seen to fail on
+  ``tests/cases/droop_leaves_late.txt`` against r31's base file (one sink of
+  leaf 530 with its arrival at FF 12 ps later, against 10.95 ps of hold slack).
+
 Not yet run, or weak
 --------------------
 

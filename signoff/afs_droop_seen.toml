@@ -101,3 +101,8 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The stage's first session adds 17 nets and changes 18 of the base's.
+[[goal]]
+figure = "nets_rerouted"
+max = 35

@@ -7,28 +7,8 @@ set sdc $::env(AFS_ROOT)/constraints/afs_$mode.sdc
 set sinks $::env(VIEWS_REPORTS)/${corner}_${mode}_sinks.txt
 
 # LIBRARIES, LAYOUT AND PARASITICS
-# The kit's ICGx1 has a third CLK to GCLK arc, falling only, on the condition
-# ENA + !ENA*SE. With scan_en held high in shift the condition is constant
-# true, OpenSTA then disables the cell's unconditional arcs, and the rising
-# clock stops at every clock gate. A copy of the library without that
-# condition is read instead, as sign-off reads it.
-set arc "        timing_type : combinational_fall;\n"
-set condition "$arc        when : \"(ENA) + (!ENA * SE)\";"
-file mkdir $::env(VIEWS_REPORTS)/liberty
-foreach library $::env(VIEWS_LIBS) {
-    if {[file extension $library] eq ".lib"} {
-        set stream [open $library]
-        set text [read $stream]
-        close $stream
-        if {[string first $condition $text] >= 0} {
-            set library $::env(VIEWS_REPORTS)/liberty/[file tail $library]
-            set stream [open $library w]
-            puts -nonewline $stream [string map [list $condition "$arc        "] $text]
-            close $stream
-        }
-    }
-    read_liberty $library
-}
+source $::env(AFS_ROOT)/flow/views/read_libraries.tcl
+read_libraries $::env(VIEWS_LIBS) $::env(VIEWS_REPORTS)/liberty
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 

@@ -8,96 +8,112 @@ per frame. It is one flat ASAP7 block, `afs_top`, at 900 MHz (1111 ps at SS),
 with twenty SRAM macros and the temperature and droop sensor `td_sensor` as a
 black box.
 
-![Final layout of run r25](runs/layout.png)
+![Final layout of the ECO droop_seen (run r31), the new cells framed](runs/layout_droop_seen.png)
 
-The picture is r25's final database (`make picture`).
+The picture is the ECO droop_seen's final database (run r31, `make
+eco-picture`), its new cells highlighted and framed: the synchronizer north
+of the sensor's halo on the south edge, the records beside STATUS. Release
+1.1's database is `runs/layout.png` (r25, `make picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the review of the plan and of the
-floorplan is [doc/design_review.rst](doc/design_review.rst), and what the top
-needs to place the block is [doc/integration.rst](doc/integration.rst).
+in [doc/interface.rst](doc/interface.rst), the review of the plan, of the
+floorplan and of the ECO is [doc/design_review.rst](doc/design_review.rst),
+and what the top needs to place the block is
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **signed off**. Run r25 built it with `make final` from an
-empty build folder at commit 3987873, and run r26, `make signoff` on that
-build at commit a922304 (which changes no input of the flow), read
-**SIGNOFF PASS afs: 28 passed**; `make check` (34 passed, 0 failed), `make
-targets`, `make scanshift` and `make fourstate` passed in the same run
-([runs/r26](runs/r26-signoff-pass.rst)).
+| release | commit | design | runs |
+|---|---|---|---|
+| 1.0 | 81839a3 | the block as first signed off | r25 (`make final` from an empty build folder), r26 (`make signoff`: SIGNOFF PASS afs: 28 passed), r27 (release run) |
+| 1.1 | 45f156e | 1.0, with shift timing models and early views in the hand-off | r28 (`make signoff` in a fresh clone with an empty build folder: SIGNOFF PASS afs: 29 passed), r29 (release run) |
+| 1.2, not signed off | this commit | 1.1 with the ECO droop_seen: STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP (doc/plan.rst, section After release) | r30 (route trial), r31 (ECO stage on r28's database and its sign-off) |
 
-Run r28 did it all in one command: `make signoff NUM_CORES=8` in a fresh
-clone of commit a892f3b (the same flow inputs) with an empty build folder
-rebuilt the block from the RTL and read **SIGNOFF PASS afs: 29 passed**,
-with every recorded figure equal to r26's; `make check`, `make targets`,
-`make scanshift` and `make fourstate` passed in it, in 2 h 30 min
-([runs/r28](runs/r28-clean-signoff.rst)). `make views` built every hand-off
-view from r28's database, now with shift models and early views, and its
-checks passed (doc/integration.rst).
+**Release 1.1 is signed off.** Run r28 rebuilt it from a clean checkout
+and read **SIGNOFF PASS afs: 29 passed**, with `make check`, `make
+targets`, `make scanshift` and `make fourstate` passing
+([runs/r28](runs/r28-clean-signoff.rst)); its release run is r29
+([runs/r29](runs/r29-release-1.1.rst)). Its RTL, bench, model,
+constraints and flow settings are unchanged since, and `make final` still
+builds its database.
 
-**Release 1.1 is commit 45f156e, tagged `v1.1`.** It is the design of
-release 1.0 with the hand-off's shift timing models and early views added.
-Its release run r29 (`signoff run signoff/afs.toml --release` on r28's
-database) read **SIGNOFF PASS afs: 29 passed**, with every figure equal to
-r26's and r28's, and `make views`, `make check`, `make targets`, `make
-scanshift` and `make fourstate` passed at that commit
-([runs/r29](runs/r29-release-1.1.rst)). Release 1.0 is commit 81839a3,
-tagged `v1.0` ([runs/r27](runs/r27-release.rst)).
+**Release 1.2 is not signed off.** The ECO droop_seen is a patch
+(`eco/droop_seen.patch`) applied to a copy of the sources and a scripted
+stage on release 1.1's final database. Run r31 carried it out on r28's
+database: 17 cells added, none moved or removed, two resized, every other
+sign-off check passed (equivalence with the patched RTL, the patched bench on
+RTL and netlists, crossings, the frozen database, setup and hold at every
+corner, DRC, LVS, IR drop), and our own checks passed on it. Its sign-off
+read **SIGNOFF FAIL afs_droop_seen: 28 passed; failed: goals**, on the one
+goal of at most 35 rerouted nets: the detailed router could not route the
+touched nets alone on this block (r30, as r24), so the stage routes the block
+again from its guides and 48,396 nets changed wires. That goal is now a row
+of `signoff/pending` ([runs/r30](runs/r30-eco-route-trial.rst),
+[runs/r31](runs/r31-eco-droop-seen.rst)).
 
 What is open:
 
+* Release 1.2: the goal on rerouted nets (above), and `make signoff` from a
+  clean checkout, which now rebuilds the base and the ECO and signs off both,
+  has not been run; r31 ran the ECO stage by its make targets on r28's
+  database.
+* The ECO meets setup at SS with +1.1 ps and hold at FF with +1.1 ps (the
+  base: +2.1 and +1.8 ps).
 * The clock tree's register skew is 78.2 ps against the plan's 50 ps (r25,
-  as r22 and r23). It is the one row of `signoff/pending`, with its figure
-  and cause; it is a target of the plan, and sign-off's own clock checks
-  (clock pin slew, port-register skew) pass. Three attempts are recorded:
-  r17 (89.0 ps), r19 (77.3 ps) and r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
-* Hold at FF is +1.8 ps and setup at SS +2.1 ps: met, with little margin.
-* The timing models read 5.6 to 6.2 ps less clock to output than the block,
-  for a cause not traced; the integration note asks the top to add 10 ps for
-  setup. The shift models were not compared with the block.
+  as r22 and r23). It is a row of `signoff/pending`, with its figure and
+  cause; it is a target of the plan, and sign-off's own clock checks (clock
+  pin slew, port-register skew) pass. Three attempts are recorded: r17
+  (89.0 ps), r19 (77.3 ps) and r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
+* The ID register is unchanged by the ECO, so firmware cannot tell release
+  1.2 from 1.1 by it.
 
-Every row of the table below comes from r25's database and its sign-off
-run r26 unless it names another run; r28, from a clean checkout, gave the
-same figure in every row that sign-off and our own checks measure.
+Every row of the table below comes from the ECO's database (run r31, stage
+scripts of this commit on r28's database) and its sign-off run unless it
+names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench on the RTL | every run passes | 12 of 12 pass | r26, a922304 |
-| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | r26, a922304 |
-| frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | r26, a922304 |
-| AF latency after the last cell | at most 400 cycles | 322 in the worst case (`test=latency`, the slowest frame of doc/plan.rst, section Throughput and latency), 71 on the workload | r26, a922304 (sign-off goals) |
-| coverage | 90% of lines and branches | 99.8% and 98.3% | r26, a922304 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors are answered by `make proofs` | r26, a922304 |
-| final netlist against the synthesized one and the RTL | proved | both proved, only with scan_en = 0 | r26, a922304 |
-| crossings | every crossing listed and of its scheme | 5 of 5 | r26, a922304 |
-| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 104,650 cells (sign-off's rounded figure), buffers and ties aside; 113,391 with them | r26, a922304 |
-| outline | die at most 54,330 um2 | 54,328 um2 (292.464 x 185.760 um) | r26, a922304 |
-| utilization at RTL freeze | 52% | 50.7% of the core in the final database | r26, `make targets` |
-| setup, all corners with OCV | not negative | +2.1, +196.8, +259.5 ps at SS, TT, FF | r26, a922304 |
-| hold, all corners | not negative | +24.3, +11.7, +1.8 ps at SS, TT, FF | r26, a922304 |
-| slew, capacitance | within Liberty's and the SDC's limits | no pin over a limit at any corner (worst slew 306 ps at SS against 320) | r26, a922304 |
-| clock slew, port skew | 60 ps; 55.6 ps | 46.0 ps at TT; 32.9 ps at SS | r26, a922304 |
+| bench on the RTL | every run passes | 12 of 12 pass, with the droop cases in `test=sensor` | r31 |
+| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | r31 |
+| the patched `sensor` run on release 1.1's RTL | fails | fails, 22 errors (`eco/droop_seen_bench.sh rtl`) | this commit |
+| frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | r31 |
+| AF latency after the last cell | at most 400 cycles | 322 in the worst case (`test=latency`, the slowest frame of doc/plan.rst, section Throughput and latency), 71 on the workload | r31 (sign-off goals) |
+| coverage | 90% of lines and branches | 99.8% and 98.3% | r31 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20, drawn from the patched RTL | r31 |
+| final netlist against the synthesized one and the RTL | proved | both proved against the patched RTL, only with scan_en = 0 | r31 |
+| crossings | every crossing listed and of its scheme | 6 of 6, the droop synchronizer among them | r31 |
+| frozen base (ECO) | ports, pins, outline, placement and clock tree kept | 0 changes but the five new flops; 17 cells added, 0 moved or removed, 2 resized | r31 |
+| ECO goals | cells added at most 34 (twice the patch's 17), none moved or removed, nets rerouted at most 35 | 17, 0, 0; **48,396 nets rerouted** | r31 |
+| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 105,384 cells, buffers and ties aside; 114,090 with them (the patched RTL synthesized again) | r31 |
+| outline | die at most 54,330 um2 | 54,328 um2 (292.464 x 185.760 um) | r31 |
+| utilization | 52% at RTL freeze, counted as the outline's derivation counts it: synthesized cells, scan growth, planned hold buffers, tree and repair growth, taps and macros against the core (doc/plan.rst, section RTL freeze) | 51.8% at RTL freeze by that derivation once the core was snapped to the grid; 50.7% in the ECO's final database, every placed cell, tap and macro but fillers (`make targets`) | r31 |
+| setup, all corners with OCV | not negative | +1.1, +197.2, +258.9 ps at SS, TT, FF (register paths) | r31 |
+| hold, all corners | not negative | +24.4, +11.8, +1.1 ps at SS, TT, FF | r31 |
+| slew, capacitance | within Liberty's and the SDC's limits | no pin over a limit at any corner (worst slew 305.4 ps at SS against 320) | r31 |
+| clock slew, port skew | 60 ps; 55.6 ps | 44.9 ps at TT; 33.4 ps at SS | r31 |
 | clock tree (plan) | register skew 50 ps, insertion near 300 ps | **78.2 ps** register skew, 324.3 ps mean insertion at SS; 1,207 hold buffers | r25, 3987873, `make clockreport` |
-| SLVT share | at most 28% of cells | 10.9% | r26, `make targets` |
-| alarm path, sensor pin to port | at most 150 ps at SS | 41.3 ps, final SPEF | r26, `make targets` |
-| sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest cell 5.00 um and nearest wire 5.08 um from the sensor | r26, `make targets` |
-| M7 reservation | every third M7 track free | 0 of 879 signal nets and no supply shape on a reserved track; the abstract keeps all 1,524 reserved tracks open | r26, `make targets`; `make views` |
-| VDDS | its own net, LVS-clean, drop within 2% | own net, pin and shapes; LVS clean; 0.46% drop | r26, a922304 |
-| static IR drop, VDD and VSS | within 2% | 1.01% and 1.03% at TT, which leaves the top about 1% | r26, a922304 |
-| power | (reported) | 152.1 mW on the workload at TT | r26, a922304 |
-| routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; DRC clean in 114 of 570 windows; LVS clean | r26, a922304 |
-| scan chains | eight balanced chains shift through | 8 chains of 2,199 and 2,200 flops shift through the final netlist (4,464 shift cycles) | r26, `make scanshift` |
-| control outputs after reset | none unknown | none unknown in 6,039 cycles of three resets | r26, `make fourstate` |
+| SLVT share | at most 28% of cells | 10.9% | r31, `make targets` |
+| alarm path, sensor pin to port | at most 150 ps at SS | 41.3 ps with the synchronizer's tap, final SPEF | r31, `make targets` |
+| sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest cell 5.00 um and nearest wire 5.07 um from the sensor | r31, `make targets` |
+| M7 reservation | every third M7 track free | 0 of 861 signal nets and no supply shape on a reserved track | r31, `make targets` |
+| VDDS | its own net, LVS-clean, drop within 2% | own net, pin and shapes; LVS clean; 0.46% drop | r31 |
+| static IR drop, VDD and VSS | within 2% | 1.01% and 1.03% at TT, which leaves the top about 1% | r31 |
+| power | (reported) | 152.1 mW on the workload at TT | r31 |
+| routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; DRC clean; LVS clean | r31 |
+| scan chains | eight balanced chains shift through | 8 chains of 2,199 to 2,203 flops shift through the final netlist (4,470 shift cycles) | r31, `make eco-checks` |
+| control outputs after reset | none unknown | none unknown in 6,039 cycles of three resets, on the patched RTL | r31, `make eco-checks` |
 
-Run r26's record is [runs/r26-signoff-pass.rst](runs/r26-signoff-pass.rst),
-and its recorded figures are in `runs/signoff.csv`. The worst setup and hold
-paths (`runs/worst_paths.txt`, `make worstpaths`) come from r26's timing
-reports and again from r28's; the congestion map (`runs/congestion.png`) is r25's final report.
-The kit has no metal-fill rules, so the block holds filler cells only. What
-the bench and our own checks cover, and what they leave out, is in
-[doc/verification.rst](doc/verification.rst); the runs are in
-[runs/runs.csv](runs/runs.csv) with a record of each. The hand-off views
-are built by `make views` (doc/integration.rst, section Hand-off views).
+Run r31's record is [runs/r31-eco-droop-seen.rst](runs/r31-eco-droop-seen.rst),
+and its recorded figures are in `runs/signoff.csv` under `afs_droop_seen`.
+Release 1.1's figures are in [runs/r26](runs/r26-signoff-pass.rst) and
+[runs/r28](runs/r28-clean-signoff.rst); the worst setup and hold paths
+(`runs/worst_paths.txt`, `make worstpaths`) and the congestion map
+(`runs/congestion.png`) are release 1.1's. The kit has no metal-fill rules,
+so the block holds filler cells only. What the bench and our own checks
+cover, and what they leave out, is in [doc/verification.rst](doc/verification.rst);
+the runs are in [runs/runs.csv](runs/runs.csv) with a record of each. The
+hand-off views are built by `make views` from the ECO's database
+(doc/integration.rst, section Hand-off views).
 
 ## Tools
 
@@ -118,6 +134,8 @@ make place
 signoff run signoff/afs.toml --early build/afs/results/3_place.odb
 make earlyview
 openroad -no_init -exit -python flow/check_floorplan.py build/afs/results/3_place.odb flow/config.mk
+make eco-src
+signoff run signoff/afs_droop_seen.toml --only lock,design,bench -j 4
 ```
 
 `make proofs` runs the SymbiYosys proofs of what no bench run shows
@@ -127,7 +145,9 @@ constraint that matches nothing, an illegal macro or an unconnected supply.
 `make earlyview` checks the method of the hand-off's early timing views on a
 small block (doc/verification.rst, section Checks of our own). The last line
 holds the placed design and the flow settings to the floorplan and scan
-targets. `.ci/run` prints `N passed, N failed` and fails on any step.
+targets. The last two apply the ECO's patch to a copy of the sources and
+check the ECO's design file and bench. `.ci/run` prints `N passed, N failed`
+and fails on any step.
 
 ## Layout of the repository
 
@@ -141,6 +161,7 @@ targets. `.ci/run` prints `N passed, N failed` and fails on any step.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings, floorplan generator, the Tcl hooks of each stage, the ECO stage and `flow/views/` (hand-off views) |
 | `views/` | LEF, Liberty and model of `td_sensor` |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | the ECO droop_seen of release 1.2: its patch of the RTL, bench, model and constraints, its design file and the scripts of its stage on the base's final database |
+| `signoff/` | sign-off configurations of the base (`afs.toml`) and of the ECO (`afs_droop_seen.toml`), the feed points that both include, locked limits and the pending list |
 | `runs/` | runs table and records |
 | `doc/` | specification, interface and review |
