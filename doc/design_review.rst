@@ -318,7 +318,7 @@ patched register unit) and gave findings 24 to 27.
        STATUS[3]. The specification says that the sticky bit cannot
        attribute an alarm to a frame.
      - ``test=sensor`` of the patched bench (alarm between a read and its
-       clear), planned
+       clear), passes in r31
    * - 20
      - The new flops behind the tracker's clock gate meet no edge while the
        tracker idles, and equivalence fails on an enable that the RTL lacks.
@@ -326,7 +326,8 @@ patched register unit) and gave findings 24 to 27.
      - High
      - Every new flop joins a leaf of ``clk_regs``, the branch that no clock
        gate drives, and only a leaf whose sinks keep 10 ps of slack is taken.
-     - The ECO stage's log and run record, planned
+     - r31: leaves 530 and 393 of ``clk_regs``; ``make eco-leaves`` reads
+       arrival changes up to 2.74 ps against at least 10.95 ps of slack
    * - 21
      - The scan outputs stand just west of the halo, so appending the new
        flops in location order can make the synchronizer's first stage the
@@ -334,7 +335,8 @@ patched register unit) and gave findings 24 to 27.
      - Medium
      - The new flops go between two flops of their own leaf that follow each
        other in a chain, the first stage directly before the second.
-     - ``crossings`` in the ECO's sign-off and ``make scanshift``, planned
+     - r31: ``crossings`` 6 of 6 and ``make scanshift`` pass, and the
+       chains end on no synchronizer's first stage (``make eco-checks``)
    * - 22
      - Earlier ECO routes on this database (r17, r24) sent the detailed router
        over the whole block, to 47 GB and with spacing violations left.
@@ -342,8 +344,9 @@ patched register unit) and gave findings 24 to 27.
      - Route guides only on the new and changed nets, every other net taken
        as routed, tried on the base's database with its time, memory and
        violations recorded.
-     - The routing trial's run record and ``routing`` in the ECO's sign-off,
-       planned
+     - r30 (the method stopped on DRT-1231); r31 routes the block again
+       from its guides, ``routing`` passes, and the goal on rerouted nets
+       fails (48,396 against 35), a row of ``signoff/pending``
    * - 23
      - A thirteenth bench run breaks the limit of twelve, ``design.json``
        names the base RTL, and naming fillers in ``[frozen]`` fails.
@@ -351,7 +354,7 @@ patched register unit) and gave findings 24 to 27.
      - The new cases go into the patched ``sensor`` run, the ECO has its own
        design file (``eco/droop_seen.json``) naming the patched copy, and no
        filler is named.
-     - ``design`` and ``frozen`` in the ECO's sign-off, planned
+     - ``design`` and ``frozen`` in r31's sign-off, pass
    * - 24
      - The throttle may stretch the period while the alarm is high. With an
        edge at 0 ns, the alarm high from 0.1 to 2.0 ns and the next edge moved
@@ -365,8 +368,9 @@ patched register unit) and gave findings 24 to 27.
        ``clk`` (a flop set by the alarm itself) was not taken: it is a second
        asynchronous path into the register unit, and the throttle's behaviour
        is the chip's.
-     - ``test=sensor`` of the patched bench (an alarm that spans no edge is
-       not recorded), planned
+     - The specification and the integration note (section Droop records).
+       No bench case: in the RTL such an alarm is never sampled, and the
+       bench does not stretch the clock (doc/verification.rst)
    * - 25
      - The alarm is seen in the last cycle of the reset of ``rst_n``. The
        synchronizer has no reset, so a STATUS read that starts in the first
@@ -376,15 +380,16 @@ patched register unit) and gave findings 24 to 27.
      - The row now says that such a read returns 1 when the alarm was seen in
        the reset's last cycle, and Resets names the two synchronizer stages
        as the registers without reset.
-     - ``test=sensor`` of the patched bench (alarm across a reset), planned
+     - ``test=sensor`` of the patched bench (alarm across a reset), passes
+       in r31
    * - 26
      - The patched constraints gave the path from the sensor pin to the first
        stage no bound in either mode, so ``constrained`` and CI fail.
      - Medium
      - Both modes bound the path to one core period with no hold check, with
        the reason in the constraints.
-     - ``constrained``, ``exceptions`` and ``crossings`` in the ECO's sign-off,
-       planned
+     - ``constrained``, ``exceptions`` and ``crossings`` in r31's sign-off,
+       pass
    * - 27
      - The added clock load (about 5 fF) makes the leaf's sinks 3.1 to 5.8 ps
        later at SS, and paths that they launch into other leaves lose that
@@ -393,7 +398,7 @@ patched register unit) and gave findings 24 to 27.
      - The leaf check reads the slack of every pin of the leaf's sinks, so
        the paths that they launch count too, and needs 10 ps. The change in
        arrival is measured on the routed ECO database.
-     - The ECO's run record and ``slack`` in the ECO's sign-off, planned
+     - r31's record (``make eco-leaves``) and ``slack`` in its sign-off, pass
 
 The reader also estimated 318 ps of slew, against 320 ps, at the far end of the
 synchronizer's 110 um output net. A buffer after the second stage now drives

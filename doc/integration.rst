@@ -399,7 +399,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r25 and r28 (ps)
+.. list-table:: Models against the block, r31 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -410,75 +410,88 @@ pin, and clock to output is read at 10 fF.
      - Block as constrained
    * - SS
      - setup at ``pd_cell_i[43]``
-     - -126.8
-     - -126.8
-     - -79.8
+     - -126.6
+     - -126.6
+     - -79.6
    * - SS
      - ``clk`` to ``af_valid_o``, latest
-     - 590.5
-     - 596.7
-     - 642.1
+     - 596.0
+     - 596.0
+     - 641.4
    * - SS
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 560.2
-     - 566.2
-     - 549.2
+     - 565.7
+     - 565.6
+     - 548.7
    * - SS
      - hold at ``reg_addr_i[10]``
-     - 185.1
-     - 185.1
-     - 210.5
+     - 186.1
+     - 186.0
+     - 211.5
    * - TT
      - setup at ``pd_cell_i[43]``
-     - -124.6
-     - -124.6
-     - -81.6
+     - -124.3
+     - -124.4
+     - -81.4
    * - TT
      - ``clk`` to ``af_valid_o``, latest
-     - 449.7
-     - 455.4
-     - 488.5
+     - 454.9
+     - 454.9
+     - 487.9
    * - TT
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 432.0
-     - 437.7
-     - 423.4
+     - 437.2
+     - 437.2
+     - 422.9
    * - TT
-     - hold at ``reg_wdata_i[2]``
-     - 157.2
-     - 157.2
-     - 186.4
+     - hold at ``reg_addr_i[10]``
+     - 157.7
+     - 157.7
+     - 179.2
    * - FF
      - setup at ``pd_cell_i[43]``
-     - -121.1
-     - -121.1
-     - -80.3
+     - -120.7
+     - -120.8
+     - -80.0
    * - FF
      - ``clk`` to ``af_valid_o``, latest
-     - 370.9
-     - 376.5
-     - 402.6
+     - 376.0
+     - 376.0
+     - 402.1
    * - FF
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 358.8
-     - 364.4
-     - 351.7
+     - 364.0
+     - 363.9
+     - 351.3
    * - FF
-     - hold at ``reg_wdata_i[2]``
-     - 145.8
-     - 145.8
-     - 170.4
+     - hold at ``reg_addr_i[10]``
+     - 145.7
+     - 145.7
+     - 165.0
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
 with the worst hold at each corner (``reports/figures.txt``). The models equal
-the bare block within 0.1 ps for setup and hold. For clock to output the model
-reads 5.6 to 6.2 ps less than the bare block at 10 fF in r25 (5.6 to 6.2 ps
-in r19, about 10 ps in r17, 1.5 ps in r13). We have not traced why, so the
-top should add 10 ps to the models' clock to output for setup, which covers
-every run so far. In r25 the block as constrained reads 41 to 47 ps more
-setup, 26 to 45 ps more clock to output and 25 to 29 ps more hold, from the
-5% derates, the uncertainty (30 ps for setup, 8 ps for hold) and the
-constraints' ``BUFx2`` drivers on ``clk`` and the inputs.
+the bare block within 0.1 ps for setup, hold and clock to output. The block as
+constrained reads 41 to 47 ps more setup, 26 to 45 ps more clock to output
+and 19 to 25 ps more hold, from the 5% derates, the uncertainty (30 ps for
+setup, 8 ps for hold) and the constraints' ``BUFx2`` drivers on ``clk`` and
+the inputs.
+
+Up to release 1.1 the models read 5.6 to 6.2 ps less clock to
+``af_valid_o`` than the bare block at 10 fF, and up to 35.1 ps less on other
+outputs at their budgeted loads (``af_result_o[88]`` at SS). The cause:
+``write_timing_model`` extends each clock-to-output arc over the load from
+the arrival at the port with no load, by the output driver's delay into the
+load alone, so the block's own net from the driver to the port (its
+capacitance and its resistance) drops out of the step. ``make views`` now
+times every output again at the constraints' loads (3 fF on ``pd_*``, 10 fF
+on ``af_*``, 5 fF on the others) and ``flow/views/output_loads.py`` adds to
+each table the straight line in the load that makes it equal the block at no
+load and at that load. On r28's database the corrected tables matched the
+block within 0.01 ps at the budgeted loads, and within 4.2 ps (263 of 276
+tables within 1 ps) at three times those loads, where the released ones were
+off by up to 59 ps. The top needs no allowance at the budgeted loads; where it
+loads an output far above its budget it keeps about 5 ps on that output.
 
 A model has one clock to output for each arc, that of the latest path
 (``write_timing_model`` keeps no other), so a top that reads only the models
@@ -493,7 +506,7 @@ top reads the model with ``read_liberty -max`` and the early view with
 ``read_liberty -min`` at each corner. ``make earlyview`` shows the method on
 a small block (doc/verification.rst, section Checks of our own).
 
-.. list-table:: Latest minus earliest clock to output, r28 (ps, as the models are written)
+.. list-table:: Latest minus earliest clock to output, r31 (ps, as the models are written)
    :header-rows: 1
    :widths: 16 16 20 28 20
 
@@ -506,12 +519,12 @@ a small block (doc/verification.rst, section Checks of our own).
      - 138
      - 22.1
      - ``af_result_o[89]``, rise
-     - 19.7
+     - 19.6
    * - TT
      - 138
-     - 16.1
+     - 16.2
      - ``af_result_o[89]``, rise
-     - 14.7
+     - 14.6
    * - FF
      - 138
      - 12.5
@@ -521,9 +534,7 @@ a small block (doc/verification.rst, section Checks of our own).
 With the models alone, hold at the top would read up to these figures better
 than it is. ``af_result_o[85]`` (constant) and ``droop_alarm_o`` (from the
 sensor) have no clocked path and no arc. At 10 fF the early view's earliest
-clock to ``af_valid_o`` reads 5.6 to 6.0 ps less than the bare block's (table
-above), the same offset as the models' latest, which errs to the safe side
-for hold.
+clock to ``af_valid_o`` equals the bare block's within 0.1 ps (table above).
 
 With the input drivers left in, every arc would move by a driver's delay,
 and with the outputs' loads left in, the clock to output tables would start
@@ -539,7 +550,7 @@ MHz, in the same way, except that ``scan_en`` is left free where the shift
 constraints hold it high: the top times ``scan_en`` as it switches between
 shift and capture, and held it would have no arc. They give:
 
-.. list-table:: Shift models, r28 (ps; worse of rise and fall, clock to output at 5 fF)
+.. list-table:: Shift models, r31 (ps; worse of rise and fall, clock to output at 5 fF)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -551,26 +562,26 @@ shift and capture, and held it would have no arc. They give:
      - ``scan_out[0]``, latest
      - ``scan_out[0]``, earliest
    * - SS
-     - 821.1
-     - 174.3
-     - -132.8
-     - 175.5
-     - 537.9
-     - 513.2
+     - 821.7
+     - 175.7
+     - -133.0
+     - 175.6
+     - 539.0
+     - 514.6
    * - TT
-     - 580.1
-     - 154.9
-     - -116.3
+     - 583.9
+     - 155.8
+     - -116.4
      - 146.3
-     - 410.0
-     - 391.3
+     - 410.9
+     - 392.3
    * - FF
-     - 459.0
-     - 147.1
+     - 463.5
+     - 148.0
      - -106.7
      - 132.1
-     - 338.5
-     - 323.3
+     - 339.2
+     - 324.1
 
 The shift models were not compared with the block as the functional ones
 are; they come from the same command on the same database.
@@ -626,13 +637,12 @@ What is open
   sign-off's clock checks pass (port-register skew and clock pin slew
   above). The top balances against the mean insertion, so the skew stays
   inside the block.
-* Hold at FF is +1.8 ps in r26, on a path from ``scan_in[4]`` in the
-  functional mode, so the top must not count on hold margin at the block's
+* Release 1.2 is not signed off: the ECO's sign-off (r31) fails its goal of
+  at most 35 rerouted nets (48,396), and ``make signoff`` from a clean
+  checkout has not been run on it.
+* Hold at FF is +1.1 ps and setup at SS +1.1 ps in r31 (release 1.1: +1.8
+  and +2.1 ps), so the top must not count on hold margin at the block's
   inputs beyond what its own timing of the models shows.
-* The models read 5.6 to 6.2 ps less clock to output than the block, and the
-  early views as much less than the earliest (see Timing models). The cause
-  has not been traced; the top adds 10 ps for setup.
-* The shift models were not compared with the block's own shift timing.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.

@@ -556,7 +556,7 @@ through a two-stage synchronizer to ``clk``. ``droop_alarm_o`` is not affected.
   a handshake cycle counts for the next frame. The record changes at the bank
   swap, together with the list, so that one LIST_INFO read returns the count,
   bank, frame number and FRAME_DROOP of the same list. The first list after
-  ``rst_n`` covers the cycles from the end of the reset.
+  ``rst_n`` covers the cycles from the last cycle of the reset on.
 
 The alarm is asynchronous. Below, it is seen in a cycle when it is high at the
 rising edge of ``clk`` that ends that cycle, and lengths are counted in rising
@@ -584,7 +584,8 @@ ends inside a period that the throttle has stretched, is not recorded.
        be missed.
    * - Read after an alarm
      - An alarm seen in cycle c sets DROOP_SEEN for every read that starts in
-       cycle c + 1 or later (c + 2 within the band).
+       cycle c + 1 or later (c + 2 within the band). A read that starts in
+       cycle c or earlier does not see it.
    * - Write 1 to STATUS[3]
      - DROOP_SEEN is cleared in the write's acknowledge cycle unless the alarm
        was seen in the cycle in which the write starts or later, in which case
@@ -601,8 +602,10 @@ ends inside a period that the throttle has stretched, is not recorded.
        reset or later is recorded, and one that ended before that is not, even
        if it was still high when the reset started.
    * - Soft reset
-     - Neither record changes. A frame cut by the soft reset makes no list, so
-       the next list's FRAME_DROOP covers the cut frame's cycles as well.
+     - The soft reset neither clears nor stops the records: an alarm during
+       it is recorded as at any other time. A frame cut by the soft reset
+       makes no list, so the next list's FRAME_DROOP covers the cut frame's
+       cycles as well.
    * - A request in the first cycle after ``rst_n``
      - It reads FRAME_DROOP = 0. It reads DROOP_SEEN = 1 if the alarm was seen
        in the last cycle of the reset, by the two rows above, and 0 otherwise.

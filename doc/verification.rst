@@ -370,6 +370,18 @@ The ECO stage checks itself:
 Not yet run, or weak
 --------------------
 
+* ECO droop_seen: no case raises the alarm during a soft reset, and none
+  tests the synchronizer's band of one cycle, which an RTL run cannot show.
+  The specification's case of an alarm that spans no rising edge (finding 24
+  of doc/design_review.rst) has no bench case of its own: in the RTL such an
+  alarm is never sampled, and the bench does not stretch the clock.
+* ECO droop_seen: ``make signoff`` from a clean checkout, which rebuilds the
+  base and the ECO and runs both sign-offs, has not been run. Run r31 ran the
+  ECO's make targets on the final database of r28.
+* ECO droop_seen: the ECO's sign-off times the patched bench's twelve runs at
+  67 s, over the 40 s that the tool asks for (a note; release 1.1's runs took
+  51 to 66 s under load).
+
 * Gate-level simulation and equivalence were judged in the whole sign-off
   runs of the first pass (r13), of r17, r19, r22, r25, r26 and r28. In r26 (and r28) all 12
   bench runs pass on the synthesized and on the final netlist from four

@@ -115,6 +115,14 @@ track, SLVT 10.9%, utilization 50.7%); ``make scanshift`` SCANSHIFT PASS
 (6,039 cycles).
 
 The one failure is the goal on rerouted nets, which the method of r30 would
-have met and this one cannot. It stands in ``signoff/pending``. The ECO's
-hold at FF (+1.1 ps) and setup at SS (+1.1 ps) are met with less margin than
-the base's.
+have met and this one cannot. It stands in ``signoff/pending``, and the same
+sign-off run again on the same database, without ``--record``, then read:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN afs_droop_seen (not signed off): 29 passed; open: goals;
+   not applicable: antenna, rebuilt, levels, faults
+
+The ECO's hold at FF (+1.1 ps) and setup at SS (+1.1 ps) are met with less
+margin than the base's.
