@@ -583,8 +583,39 @@ shift and capture, and held it would have no arc. They give:
      - 339.2
      - 324.1
 
-The shift models were not compared with the block as the functional ones
-are; they come from the same command on the same database.
+``make views-check`` times the block's own shift mode as signed off
+(``scan_en`` held high, derates, uncertainty, ``BUFx2`` drivers) and compares
+it with the shift models, bit by bit (``reports/shift_models.txt``):
+
+.. list-table:: Shift models against the block's shift timing, r31 (ps; model minus block over the eight bits)
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - clock to ``scan_out`` at 5 fF
+   * - SS
+     - -48.7 to -43.1
+     - -41.6 to -36.0
+     - -42.5 to -37.9
+   * - TT
+     - -44.2 to -40.3
+     - -32.4 to -28.5
+     - -30.8 to -27.0
+   * - FF
+     - -42.0 to -38.6
+     - -27.6 to -24.4
+     - -24.3 to -20.9
+
+The differences are the margins that the model leaves to the top, as for the
+functional models: the derates, the uncertainty and the drivers on ``clk`` and
+the inputs. Sign-off holds ``scan_en`` in both modes, so no block figure
+stands beside the models' ``scan_en`` arcs. The same target compares the
+hand-off SDC with the block's own constraints port by port in plain OpenSTA:
+on r31's views every input and output (255 timed for setup, 253 for hold)
+reads the block's slack within 0.01 ps in both modes at SS, TT and FF, with
+``afs_corner`` set.
 
 Scan
 ----

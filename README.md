@@ -27,7 +27,7 @@ and what the top needs to place the block is
 |---|---|---|---|
 | 1.0 | 81839a3 | the block as first signed off | r25 (`make final` from an empty build folder), r26 (`make signoff`: SIGNOFF PASS afs: 28 passed), r27 (release run) |
 | 1.1 | 45f156e | 1.0, with shift timing models and early views in the hand-off | r28 (`make signoff` in a fresh clone with an empty build folder: SIGNOFF PASS afs: 29 passed), r29 (release run) |
-| 1.2, not signed off | this commit | 1.1 with the ECO droop_seen: STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP (doc/plan.rst, section After release) | r30 (route trial), r31 (ECO stage on r28's database and its sign-off) |
+| 1.2, not signed off | not released; r31's stage scripts are those of 1a614b1 | 1.1 with the ECO droop_seen: STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP (doc/plan.rst, section After release) | r30 (route trial), r31 (ECO stage on r28's database and its sign-off) |
 
 **Release 1.1 is signed off.** Run r28 rebuilt it from a clean checkout
 and read **SIGNOFF PASS afs: 29 passed**, with `make check`, `make
@@ -69,14 +69,14 @@ What is open:
   1.2 from 1.1 by it.
 
 Every row of the table below comes from the ECO's database (run r31, stage
-scripts of this commit on r28's database) and its sign-off run unless it
+scripts of 1a614b1 on r28's database) and its sign-off run unless it
 names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | bench on the RTL | every run passes | 12 of 12 pass, with the droop cases in `test=sensor` | r31 |
 | bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | r31 |
-| the patched `sensor` run on release 1.1's RTL | fails | fails, 22 errors (`eco/droop_seen_bench.sh rtl`) | this commit |
+| the patched `sensor` run on release 1.1's RTL | fails | fails, 22 errors (`eco/droop_seen_bench.sh rtl`) | e731bb3 |
 | frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | r31 |
 | AF latency after the last cell | at most 400 cycles | 322 in the worst case (`test=latency`, the slowest frame of doc/plan.rst, section Throughput and latency), 71 on the workload | r31 (sign-off goals) |
 | coverage | 90% of lines and branches | 99.8% and 98.3% | r31 |
