@@ -295,6 +295,16 @@ Checks of our own
        static-drop result.
      - r28's sign-off folder while its IR check had not yet written the
        results of VSS and VDDS (2 figures missing)
+   * - ``make views-check`` (``flow/views/port_slacks.tcl``,
+       ``compare_ports.py``, ``shift_ports.tcl``, ``shift_models.py``)
+     - Times every port's worst setup and hold slack on the final database
+       with the block's own constraints in OpenROAD and on the final netlist
+       with the hand-off SDC in plain OpenSTA, a session for each mode and
+       corner, and fails on a difference over 0.01 ps or a port timed on one
+       side only. Compares the shift models with the block's shift timing.
+     - a hand-off SDC with one input delay 0.05 ps larger (69 ports fail), a
+       result file with a port on one side only, an unreadable line, a
+       missing shift model
    * - ``tests/unit/labeler``
      - The stripe labeler alone against a flood fill, with gaps, exhaustion
        and seam folds.
