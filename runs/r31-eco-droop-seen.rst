@@ -26,7 +26,9 @@ net and routed the block again:
    pass 4        1, pass 5  1, pass 6  0
    detailed route 1 h 10 min 36 s, peak 44.0 GB; whole make eco-route 1 h 25 min
 
-The passes follow the base's route of r25 and r28 (35,078, 4,220, 2,881, 65,
+The 117,491 destroyed wires are those of the nets that the ECO did not
+touch. The 35 touched nets had no wires left (r30), although the session's
+message reads as if they were among them. The passes follow the base's route of r25 and r28 (35,078, 4,220, 2,881, 65,
 4, 4, 0). The base's timing repair (``flow/eco.tcl``) then found the new
 wires 10.2 ps short at SS and mended it by two threshold-voltage swaps:
 
