@@ -423,17 +423,28 @@ $(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum 
 	  ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	test -f $@
 
-# The detailed router routes the placed ECO database again from its guides
-# (eco/droop_seen_route.tcl), and the base's timing repair by threshold-voltage
-# swaps (flow/eco.tcl, flow/eco_apply.py) mends what the new wires cost.
-eco_route_INPUTS := eco/droop_seen_route.tcl flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
+# The detailed router routes the nets that the ECO adds or changes, while
+# eco/droop_seen_hold.py holds every other wire as a special wire that the
+# router cannot move (eco/droop_seen_route.tcl) and gives it back unchanged
+# afterwards; the base's timing repair by threshold-voltage swaps (flow/eco.tcl,
+# flow/eco_apply.py) mends what the new wires cost.
+eco_route_INPUTS := eco/droop_seen_hold.py eco/droop_seen_route.tcl flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
 eco_route_SECTIONS := ECO|ROUTING
 .PHONY: eco-route
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route.sum
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco_swaps.txt
+	rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb \
+	  $(ECO_RESULTS)/5_4_eco_swaps.txt
+	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py hold $(ECO_RESULTS)/6_2_eco_placed.odb \
+	  $(ECO_RESULTS)/6_2_eco_nets.txt $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/6_3_eco_held.txt \
+	  > $(ECO)/logs/6_3_eco_hold.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_hold.log; exit 1; }
+	grep '^hold:' $(ECO)/logs/6_3_eco_hold.log
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route
-	test -f $(ECO_RESULTS)/5_route.odb
+	test -f $(ECO_RESULTS)/5_route_held.odb
+	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py release $(ECO_RESULTS)/5_route_held.odb \
+	  $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/5_route.odb \
+	  > $(ECO)/logs/6_3_eco_release.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_release.log; exit 1; }
+	grep '^hold:' $(ECO)/logs/6_3_eco_release.log
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_4_eco_swaps
 	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(ECO_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/5_4_eco_swaps.txt $@ > $(ECO)/logs/6_5_eco_apply.log 2>&1 \

@@ -1,43 +1,45 @@
-# ECO droop_seen, second session: route the placed ECO database again from its
-# route guides, then fill. Writes 5_route.odb for the base's timing repair
-# (flow/eco.tcl and flow/eco_apply.py), which writes 6_1_fill.odb for the
-# flow's final report and GDS.
+# ECO droop_seen, second session: route the nets that the ECO adds or changes
+# while every other wire is held, then fill. eco/droop_seen_hold.py has made
+# each untouched routed net special, its wire copied into special wires, and
+# destroyed the touched nets' wires (6_3_eco_held.odb). This session writes
+# 5_route_held.odb, from which eco/droop_seen_hold.py takes the special wires
+# off again (5_route.odb) for the base's timing repair (flow/eco.tcl and
+# flow/eco_apply.py), which writes 6_1_fill.odb for the flow's final report and
+# GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design 6_2_eco_placed.odb 6_0_base.sdc
+load_design 6_3_eco_held.odb 6_0_base.sdc
 
 set block [ord::get_db_block]
 set touched {}
 set source [open $::env(RESULTS_DIR)/6_2_eco_nets.txt]
 foreach line [split [read $source] "\n"] {
     if {$line eq "" || [string match "#*" $line]} continue
-    if {[$block findNet $line] eq "NULL"} { error "eco: no net $line" }
+    set net [$block findNet $line]
+    if {$net eq "NULL"} { error "eco: no net $line" }
+    if {[llength [$net getGuides]] == 0} { error "eco: touched net $line has no route guide" }
+    if {[$net getWire] ne "NULL"} { error "eco: touched net $line still has a wire" }
     dict set touched $line 1
 }
 close $source
 
 # WIRES
-# The route trial (runs/r30) kept every other net's wires and gave guides to
-# the touched nets alone, as r24's third try did. The router then met 90
-# violations by 30% of its first pass, ripped up nets that had no guide to
-# mend them, and stopped at 45% with DRT-1231 on the pin of such a net, which
-# had no access point because its net kept its wire. So every signal net
-# loses its wire and keeps the guides of the base's global route (the touched
-# nets those of the first session's incremental route), and the router routes
-# the whole block again from the same guides.
-set destroyed 0
+# The route trial (runs/r30) kept every other net's wires as regular wires and
+# gave guides to the touched nets alone, as r24's third try did. The router
+# then ripped up untouched nets to mend its violations and stopped at 45% with
+# DRT-1231 on the pin of such a net; r31 therefore routed the whole block
+# again. Held as special wires, the untouched nets are fixed shapes to the
+# router: it routes the touched nets alone, around them.
+set held 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "eco: [$net getName] has no route guide"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    if {[$net isSpecial]} {
+        incr held
+    } elseif {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+        error "eco: [$net getName] is neither touched nor held"
     }
 }
-puts "eco: wires of $destroyed nets destroyed, [dict size $touched] of them touched by the ECO"
+puts "eco: [dict size $touched] touched nets to route, $held nets held"
 
 # FILLERS
 # The base was routed before its fillers were placed, and so is the ECO.
@@ -84,4 +86,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "eco: routed with 0 violations"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route_held.odb
