@@ -1,11 +1,12 @@
 # ECO droop_seen, second session: route the nets that the ECO adds or changes
 # while every other wire is held, then fill. eco/droop_seen_hold.py has made
 # each untouched routed net special, its wire copied into special wires, and
-# destroyed the touched nets' wires (6_3_eco_held.odb). This session writes
-# 5_route_held.odb, from which eco/droop_seen_hold.py takes the special wires
-# off again (5_route.odb) for the base's timing repair (flow/eco.tcl and
-# flow/eco_apply.py), which writes 6_1_fill.odb for the flow's final report and
-# GDS.
+# destroyed the touched nets' wires (6_3_eco_held.odb). After the route this
+# session takes the special wires off again, places the fillers and writes
+# 5_route_held.odb, whose held wires eco/droop_seen_hold.py release checks
+# against their signatures (5_route.odb) for the base's timing repair
+# (flow/eco.tcl and flow/eco_apply.py), which writes 6_1_fill.odb for the
+# flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_3_eco_held.odb 6_0_base.sdc
@@ -81,6 +82,24 @@ if {$violations > 0} {
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
+
+# RELEASE
+# The placement check takes a special wire over a cell's pins for a blocked
+# layer (DPL-0010 on 17,633 cells in r32), so the held nets lose
+# their special wires and become regular nets again before the fillers go in,
+# as the base placed its fillers on a routed block. eco/droop_seen_hold.py
+# release then checks every held wire against its signature.
+set released 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![$net isSpecial]} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    incr released
+}
+if {$released != $held} {
+    error "eco: $held nets were held, $released released"
+}
+puts "eco: special wires taken off the $released held nets"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
