@@ -436,7 +436,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route
 	rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/5_4_eco_swaps.txt
 	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py hold $(ECO_RESULTS)/6_2_eco_placed.odb \
-	  $(ECO_RESULTS)/6_2_eco_nets.txt $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/6_3_eco_held.txt \
+	  $(ECO_RESULTS)/6_0_base.odb $(ECO_RESULTS)/6_2_eco_nets.txt $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/6_3_eco_held.txt \
 	  > $(ECO)/logs/6_3_eco_hold.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_hold.log; exit 1; }
 	grep '^hold:' $(ECO)/logs/6_3_eco_hold.log
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route

@@ -1,12 +1,16 @@
 # ECO droop_seen: hold every wire that the ECO does not touch while the
 # detailed router routes the touched nets.
 #
-#   hold    PLACED.odb NETS.txt HELD.odb SIGNATURES.txt
+#   hold    PLACED.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt
 #   release ROUTED.odb SIGNATURES.txt OUT.odb
 #
 # hold destroys the wires of the touched nets (NETS.txt, one net a line, '#'
-# for comments) and copies every other routed signal net's wire into special
-# wires of the same shapes, marking the net special and clearing its route
+# for comments) and of every net whose wire runs up to M3 within 0.2 um of a
+# cell that the ECO adds or resizes against BASE.odb (those pins and
+# obstructions are fixed to the router, so a held wire there could not be
+# mended: runs/r33), which the router routes again from their guides. It
+# copies every other routed signal net's wire, its patches included, into
+# special wires of the same shapes, marking the net special and clearing its route
 # guides: the detailed router takes special wires as fixed, so it can neither
 # rip up nor move them. The held net's own wire is detached from it and kept
 # in the block, out of the router's sight: the router wrote no regular wire
@@ -27,6 +31,10 @@ import sys
 import odb
 
 SUPPLY = ("POWER", "GROUND")
+WOP_RECT = 14  # the opcode of a patch in the wire's stream (dbWireOpcode.h)
+# How far around a new or resized cell the wires of other nets are routed
+# again: more than the spacing rules that a held wire meets there (0.2 um).
+MARGIN = 200
 
 
 def fail(message):
@@ -63,7 +71,9 @@ def signature(wire):
         elif op == odb.dbWireDecoder.RULE:
             words.append(decoder.getRule().getName())
     # The decoder gives no values of a patch (RECT) here, so the shapes that
-    # the wire draws are part of the signature too.
+    # the wire draws, its patches among them, are part of the signature too.
+    for layer, x1, y1, x2, y2 in patches(wire):
+        words.append(f"patch {layer.getName()}:{x1},{y1},{x2},{y2}")
     for item in shapes(wire):
         if item.isVia():
             via = item.getTechVia() or item.getVia()
@@ -72,6 +82,63 @@ def signature(wire):
             box = item.getBox()
             words.append(f"{item.getTechLayer().getName()}:{box.xMin()},{box.yMin()},{box.xMax()},{box.yMax()}")
     return hashlib.sha1(" ".join(words).encode()).hexdigest()
+
+
+def patches(wire):
+    """The wire's patches (RECT), which the path iterator does not give, as
+    (layer, x1, y1, x2, y2): the decoder gives their layer and the point that
+    they are drawn from, the raw stream their four offsets."""
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == WOP_RECT:
+            offsets.append([wire.getData(index + k) for k in range(4)])
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    found = []
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer()
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = None
+        elif op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            if layer is None or point is None or len(found) >= len(offsets):
+                fail(f"{wire.getNet().getName()}: a patch without its layer or point")
+            dx1, dy1, dx2, dy2 = offsets[len(found)]
+            x, y = point[0], point[1]
+            found.append((layer, x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2)))
+    if len(found) != len(offsets):
+        fail(f"{wire.getNet().getName()}: {len(offsets)} patches in the stream, {len(found)} decoded")
+    return found
+
+
+def near(box, areas):
+    x1, y1, x2, y2 = box
+    return any(x1 <= ax2 and x2 >= ax1 and y1 <= ay2 and y2 >= ay1 for ax1, ay1, ax2, ay2 in areas)
+
+
+def crosses(wire, areas):
+    """Whether a shape of the wire up to M3 (vias up to V2) reaches into an area."""
+    for item in shapes(wire):
+        if item.isVia():
+            via = item.getTechVia() or item.getVia()
+            if via.getBottomLayer().getRoutingLevel() > 2:
+                continue
+        elif item.getTechLayer().getRoutingLevel() > 3:
+            continue
+        box = item.getBox()
+        if near((box.xMin(), box.yMin(), box.xMax(), box.yMax()), areas):
+            return True
+    return any(layer.getRoutingLevel() <= 3 and near(box, areas)
+               for layer, *box in patches(wire))
 
 
 def shapes(wire):
@@ -91,8 +158,25 @@ def load(path):
     return db, block
 
 
-def hold(placed, nets_file, held, signatures_file):
+def changed_cells(block, base_path):
+    """The areas of the cells that the ECO adds or resizes, with MARGIN."""
+    _, base = load(base_path)
+    masters = {inst.getName(): inst.getMaster().getName() for inst in base.getInsts()}
+    areas = []
+    for inst in block.getInsts():
+        if masters.get(inst.getName()) == inst.getMaster().getName():
+            continue
+        if inst.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        box = inst.getBBox()
+        areas.append((box.xMin() - MARGIN, box.yMin() - MARGIN, box.xMax() + MARGIN, box.yMax() + MARGIN))
+    return areas
+
+
+def hold(placed, base_path, nets_file, held, signatures_file):
     db, block = load(placed)
+    areas = changed_cells(block, base_path)
+    print(f"hold: {len(areas)} cells added or resized against the base")
     touched = []
     with open(nets_file) as source:
         for line in source:
@@ -106,6 +190,7 @@ def hold(placed, nets_file, held, signatures_file):
     destroyed = 0
     held_nets = 0
     boxes = 0
+    ripped = []
     with open(signatures_file, "w") as out:
         out.write("# generated by eco/droop_seen_hold.py: the wire signature and detached wire id of each held net\n")
         for net in block.getNets():
@@ -125,6 +210,15 @@ def hold(placed, nets_file, held, signatures_file):
                 if pins > 1:
                     fail(f"{name} has {pins} pins but no wire, and the ECO does not touch it")
                 continue
+            # A wire that runs over a new or resized cell meets its pins and
+            # obstructions, which the router cannot mend on a held wire: the
+            # net is routed again from its guides.
+            if crosses(wire, areas):
+                if not net.getGuides():
+                    fail(f"{name} crosses a changed cell but has no route guide")
+                odb.dbWire_destroy(wire)
+                ripped.append(name)
+                continue
             swire = odb.dbSWire_create(net, "ROUTED")
             for item in shapes(wire):
                 if item.isVia():
@@ -135,6 +229,10 @@ def hold(placed, nets_file, held, signatures_file):
                     box = item.getBox()
                     odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(),
                                       box.xMax(), box.yMax(), "NONE")
+                boxes += 1
+            # The path iterator leaves out the wire's patches.
+            for layer, x1, y1, x2, y2 in patches(wire):
+                odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
                 boxes += 1
             # The router reads route guides of special nets too, and stops on
             # them (DRT-0218), so a held net loses its guides; only routing
@@ -167,7 +265,10 @@ def hold(placed, nets_file, held, signatures_file):
                 cleared += 1
     print(f"hold: access points of {patterns} instance patterns and {cleared} port pins cleared")
     print(f"hold: {len(touched)} touched nets, {destroyed} of their wires destroyed; "
+          f"{len(ripped)} nets over changed cells to route again; "
           f"{held_nets} nets held as {boxes} special shapes")
+    for name in ripped:
+        print(f"hold: routed again: {name}")
     odb.write_db(db, held)
 
 
@@ -207,9 +308,9 @@ def release(routed, signatures_file, out_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "hold":
+    if len(sys.argv) == 7 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "release":
         release(*sys.argv[2:])
     else:
-        fail("usage: hold PLACED.odb NETS.txt HELD.odb SIGNATURES.txt | release ROUTED.odb SIGNATURES.txt OUT.odb")
+        fail("usage: hold PLACED.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt | release ROUTED.odb SIGNATURES.txt OUT.odb")
