@@ -344,9 +344,14 @@ patched register unit) and gave findings 24 to 27.
      - Route guides only on the new and changed nets, every other net taken
        as routed, tried on the base's database with its time, memory and
        violations recorded.
-     - r30 (the method stopped on DRT-1231); r31 routes the block again
-       from its guides, ``routing`` passes, and the goal on rerouted nets
-       fails (48,396 against 35), a row of ``signoff/pending``
+     - r30 (the method stopped on DRT-1231); r31 routed the block again
+       from its guides and failed the goal on rerouted nets (48,396 against
+       35). r32 held every untouched wire as a special wire and routed the
+       35 touched nets alone (2 min 25 s, 6.2 GB, 0 violations in six
+       passes), but r33's first ECO sign-off found 26 violations and 4
+       shorts around the new cells; the stage now also routes again the 78
+       nets whose wires cross the new cells, and the goal of 35 is a row of
+       ``signoff/pending`` (r33)
    * - 23
      - A thirteenth bench run breaks the limit of twelve, ``design.json``
        names the base RTL, and naming fillers in ``[frozen]`` fails.

@@ -1136,5 +1136,14 @@ cell is replaced and only the pins that the new gates drive or load change.
 - Scan: the new flops join the scan chain whose flops are nearest. The
   synchronizer's first stage is followed directly by its second, and no new
   flop ends a chain, so the chain outputs keep their flops.
-- Routing: only the new and changed nets get route guides, and every other net
-  is taken as routed.
+- Routing: the detailed router routes the new and changed nets, and again
+  from their guides the nets whose wires run up to M3 within 0.2 um of a new
+  or resized cell, whose pins and obstructions a held wire there would meet.
+  Every other routed signal net is held as special wires of the same shapes,
+  its patches included, which the router takes as fixed and can neither rip
+  up nor move; its own wire is detached for the route and attached again
+  after it, and the stage fails if any held wire differs from its signature
+  before the route (``eco/droop_seen_hold.py``, runs r32 and r33). Route
+  guides only on the touched nets, with the other nets as regular wires, did
+  not route this block (r30): the router ripped up untouched nets and
+  stopped.

@@ -370,6 +370,18 @@ The ECO stage checks itself:
 * The insertion session stops on a master or pin it cannot find, a new pin
   left unconnected, a leaf of ``clk_regs`` that a clock gate drives, and
   when no ungated leaf keeps 10 ps of sink slack.
+* ``eco/droop_seen_hold.py`` writes a signature of each wire that the route
+  holds (its decoded opcodes, points, layers, vias and pins, and the shapes
+  that it draws) before the route, and its release step fails when the router
+  wrote a wire on a held net, when a held wire is gone, and when a signature
+  differs. Seen to fail twice: on the route of commit 61b9093, whose held nets
+  had lost their wires (``hold: FAIL 117491 held nets have a changed wire``,
+  r32's fourth try), and on the routed database of r32's fifth try with one
+  signature of its signature file replaced by zeros (``hold: FAIL 1 held nets have a changed
+  wire, such as _000000_``). The route session itself fails on a touched net
+  without route guide or with a wire left, on a signal net that is neither
+  touched nor held, and when the number of nets that it releases differs
+  from the number held.
 * ``make eco-leaves`` (``eco/droop_seen_leaves.tcl`` and ``.py``) compares
   the clock arrival and slack of every sink of the joined leaves on the
   base and the ECO database, and fails when a sink's slack in the base is

@@ -31,3 +31,4 @@ r28-clean-signoff,2026-12-23,a892f3b (a fresh clone with an empty build folder),
 r29-release-1.1,2026-12-23,45f156e (r28's clone and build folder),release run of r28's final database (SIGNOFF PASS; release),2.1,0.0,1.8,0,0,16627
 r30-eco-route-trial,2026-12-24,e731bb3 insertion and bb049ad route session (r28's final database),ECO droop_seen: insertion and route trial with guides on the 35 touched nets (stopped by DRT-1231 at 45% of pass 0; 90 violations at 30%),,,,,90,
 r31-eco-droop-seen,2026-12-24,e731bb3 stage scripts with eco/droop_seen_names.py (r28's final database),ECO droop_seen to GDS and its sign-off (SIGNOFF FAIL on goals: 48396 nets rerouted against 35; with that goal pending SIGNOFF OPEN 29 passed),1.1,0.0,1.1,0,0,16630
+r32-eco-held-route-trial,2026-12-24,a02a005 to 7681d66 (stage scripts; r31's and then r33's placed ECO database),ECO droop_seen: route with every untouched wire held as special wires (35 nets routed to 0 router violations; from the fifth try on the release finds every held wire unchanged; not signed off),,,,,,
