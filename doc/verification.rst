@@ -397,9 +397,11 @@ Not yet run, or weak
   The specification's case of an alarm that spans no rising edge (finding 24
   of doc/design_review.rst) has no bench case of its own: in the RTL such an
   alarm is never sampled, and the bench does not stretch the clock.
-* ECO droop_seen: ``make signoff`` from a clean checkout, which rebuilds the
-  base and the ECO and runs both sign-offs, has not been run. Run r31 ran the
-  ECO's make targets on the final database of r28.
+* ECO droop_seen: ``make signoff`` from a clean checkout (r33) signed off
+  the base, but the ECO's sign-off fails routing and DRC on corner spacing
+  between rerouted and held wires, which the router does not report against
+  special wires; no check of our own reads the routed ECO database for
+  them before sign-off.
 * ECO droop_seen: the ECO's sign-off times the patched bench's twelve runs at
   67 s, over the 40 s that the tool asks for (a note; release 1.1's runs took
   51 to 66 s under load).

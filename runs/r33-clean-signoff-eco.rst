@@ -95,5 +95,41 @@ again from its guides. ``make eco-signoff`` in the same clone:
    hold: 117413 held nets released, every wire as before the route
    eco before: setup 2.1 ps, hold 2.3 ps; 0 swaps
 
-The ECO's second sign-off was running when this part of the record was
-committed; its result follows in the next section once it is read.
+Its sign-off (``make eco-signoff`` at eight threads, beside ``make views``
+at two):
+
+.. code-block:: text
+
+   SIGNOFF FAIL afs_droop_seen (not signed off): 27 passed; failed: routing, drc;
+   open: goals; not applicable: antenna, rebuilt, levels, faults
+   FAIL  routing   5 of 7: 19 corner-spacing violations, 8 on M2 and 11 on M3,
+                   each between a rerouted net and a held one, such as
+                   _000001_ and _000002_ at 196.081 35.235 um
+   FAIL  drc       3 of 5: M2.S.6 (5) and M3.S.6 (2) corner-to-corner spacing
+   OPEN  goals     6 of 7: nets_rerouted 103 (at most 35), pending
+   PASS  lvs 7 of 7, equiv, rtl, bench 15 of 15, gatesim 24 of 24, crossings 6 of 6,
+         frozen 6 of 6, slack 36 of 36, ir, record 18 of 18 and the rest
+   figures: setup_slack_ns=0.002083 hold_slack_ns=0.001844 cell_area_um2=16630
+            wire_length_um=9.9663e+05 power_mw=152.08
+
+The shorts, the end-of-line violations and the short with the new flop are
+gone, and LVS passes. What is left is corner spacing, on the rerouted nets'
+side of a held wire: 15 in the region of the records (x 165 to 184 um,
+y 111 to 133 um), 3 in that of the synchronizer and its clock leaf (x 188
+to 197 um, y 35 to 47 um), and one at (81.8, 122.5) um. The router counted none of them; it reports
+no corner-spacing violation against the held special wires, so the held
+route cannot be judged by the router's count alone. Timing is the base's to
+0.01 ps. Sign-off counts 103 rerouted nets, 10 fewer than the 113 that the
+route session routed.
+
+``make views`` ran on this database beside the sign-off (27 min 25 s); its
+last step, the figures, failed at first on the static drop that sign-off had
+not yet written, and passed when run again after it.
+
+Outcome
+-------
+
+The base of release 1.1 is rebuilt and signed off from a fresh clone with
+every figure of r28. The ECO's held route leaves far fewer nets rerouted
+than r31 (103 against 48,396) and closes shorts and LVS, but not corner
+spacing against the held wires. Release 1.2 is not signed off.

@@ -8,12 +8,14 @@ per frame. It is one flat ASAP7 block, `afs_top`, at 900 MHz (1111 ps at SS),
 with twenty SRAM macros and the temperature and droop sensor `td_sensor` as a
 black box.
 
-![Final layout of the ECO droop_seen (run r31), the new cells framed](runs/layout_droop_seen.png)
+![Final layout of the ECO droop_seen (run r33), the new cells framed](runs/layout_droop_seen.png)
 
-The picture is the ECO droop_seen's final database (run r31, `make
-eco-picture`), its new cells highlighted and framed: the synchronizer north
-of the sensor's halo on the south edge, the records beside STATUS. Release
-1.1's database is `runs/layout.png` (r25, `make picture`).
+The picture is the ECO droop_seen's final database of run r33's first ECO
+stage (`make eco-picture`), its new cells highlighted and framed: the
+synchronizer north of the sensor's halo on the south edge, the records
+beside STATUS. It is the same file, byte for byte, as r31's: the cells stand
+where they stood, and the picture does not draw the wires. Release 1.1's
+database is `runs/layout.png` (r25, `make picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan, of the
@@ -27,7 +29,7 @@ and what the top needs to place the block is
 |---|---|---|---|
 | 1.0 | 81839a3 | the block as first signed off | r25 (`make final` from an empty build folder), r26 (`make signoff`: SIGNOFF PASS afs: 28 passed), r27 (release run) |
 | 1.1 | 45f156e | 1.0, with shift timing models and early views in the hand-off | r28 (`make signoff` in a fresh clone with an empty build folder: SIGNOFF PASS afs: 29 passed), r29 (release run) |
-| 1.2, not signed off | not released; r31's stage scripts are those of 1a614b1 | 1.1 with the ECO droop_seen: STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP (doc/plan.rst, section After release) | r30 (route trial), r31 (ECO stage on r28's database and its sign-off) |
+| 1.2, not signed off | not released; r33's ECO stage scripts are those of 8c0bec5 | 1.1 with the ECO droop_seen: STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP (doc/plan.rst, section After release) | r30 (route trial), r31 (ECO stage routing the block again, on r28's database), r32 (route with the untouched wires held), r33 (`make signoff` in a fresh clone: base and ECO) |
 
 **Release 1.1 is signed off.** Run r28 rebuilt it from a clean checkout
 and read **SIGNOFF PASS afs: 29 passed**, with `make check`, `make
@@ -35,31 +37,48 @@ targets`, `make scanshift` and `make fourstate` passing
 ([runs/r28](runs/r28-clean-signoff.rst)); its release run is r29
 ([runs/r29](runs/r29-release-1.1.rst)). Its RTL, bench, model,
 constraints and flow settings are unchanged since, and `make final` still
-builds its database.
+builds its database. Run r33 did it again with `make signoff` in a fresh
+clone on a new machine: **SIGNOFF PASS afs: 29 passed**, record 18 of 18,
+every figure as r28's, and our own checks passing
+([runs/r33](runs/r33-clean-signoff-eco.rst)).
 
 **Release 1.2 is not signed off.** The ECO droop_seen is a patch
 (`eco/droop_seen.patch`) applied to a copy of the sources and a scripted
-stage on release 1.1's final database. Run r31 carried it out on r28's
-database: 17 cells added, none moved or removed, two resized, every other
-sign-off check passed (equivalence with the patched RTL, the patched bench on
-RTL and netlists, crossings, the frozen database, setup and hold at every
-corner, DRC, LVS, IR drop), and our own checks passed on it. Its sign-off
-read **SIGNOFF FAIL afs_droop_seen: 28 passed; failed: goals**, on the one
-goal of at most 35 rerouted nets: the detailed router could not route the
-touched nets alone on this block (r30, as r24), so the stage routes the block
-again from its guides and 48,396 nets changed wires. That goal is now a row
-of `signoff/pending`, and the same run again reads **SIGNOFF OPEN
-afs_droop_seen: 29 passed; open: goals** ([runs/r30](runs/r30-eco-route-trial.rst),
-[runs/r31](runs/r31-eco-droop-seen.rst)).
+stage on release 1.1's final database. Two routing methods have run to
+sign-off:
+
+* r31 routed the block again from its guides: every sign-off check passed
+  but the goal of at most 35 rerouted nets (48,396), SIGNOFF OPEN with that
+  goal pending ([runs/r31](runs/r31-eco-droop-seen.rst)). Route guides on
+  the touched nets alone had not routed (r30).
+* The stage now holds every untouched wire as special wires, which the
+  router cannot move, and routes the 35 touched nets and the 78 nets whose
+  wires cross the new cells; every held wire is checked unchanged after the
+  route ([runs/r32](runs/r32-eco-held-route-trial.rst)). In r33 (commit
+  8c0bec5) its database passes LVS, equivalence, the patched bench on RTL
+  and netlists, crossings, the frozen base, timing (setup +2.1 ps at SS and
+  hold +1.8 ps at FF, the base's figures), IR drop and the record, but
+  **routing fails on 19 corner-spacing violations on M2 and M3 and DRC on 7
+  corner-to-corner markers**, each between a rerouted net and a held one,
+  which the router did not report; sign-off counts 103 rerouted nets against
+  the goal of 35, a row of `signoff/pending`. It read **SIGNOFF FAIL
+  afs_droop_seen: 27 passed; failed: routing, drc; open: goals**
+  ([runs/r33](runs/r33-clean-signoff-eco.rst)).
 
 What is open:
 
-* Release 1.2: the goal on rerouted nets (above), and `make signoff` from a
-  clean checkout, which now rebuilds the base and the ECO and signs off both,
-  has not been run; r31 ran the ECO stage by its make targets on r28's
-  database.
-* The ECO meets setup at SS with +1.1 ps and hold at FF with +1.1 ps (the
-  base: +2.1 and +1.8 ps).
+* Release 1.2: routing and DRC of the held route (above). The router counts
+  0 violations of its own and reports none against the held special wires'
+  corners, so a next step is a check of the routed database after the
+  release and a second route of the nets that a marker names; none has run.
+  `make signoff` from a clean checkout builds and signs off the base (r33)
+  and then the ECO, whose sign-off fails.
+* The goal of at most 35 rerouted nets counted the nets that the ECO adds or
+  changes and not those whose wires cross the new cells (103 in r33).
+* The hand-off views and the integration note's figures are r31's database.
+  `make views` ran on r33's ECO database (its last step again once the ECO's
+  sign-off had written the static drop), but doc/integration.rst was not
+  brought to it, since that database fails routing and DRC.
 * The clock tree's register skew is 78.2 ps against the plan's 50 ps (r25,
   as r22 and r23). It is a row of `signoff/pending`, with its figure and
   cause; it is a target of the plan, and sign-off's own clock checks (clock
@@ -68,9 +87,11 @@ What is open:
 * The ID register is unchanged by the ECO, so firmware cannot tell release
   1.2 from 1.1 by it.
 
-Every row of the table below comes from the ECO's database (run r31, stage
-scripts of 1a614b1 on r28's database) and its sign-off run unless it
-names another run.
+Every row of the table below comes from the ECO's database of run r31
+(stage scripts of 1a614b1 on r28's database, the block routed again) and
+its sign-off run unless it names another run. It is the last ECO database
+whose routing, DRC and LVS pass; r33's, from the stage as it is now, fails
+routing and DRC, and its figures are in its record.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
