@@ -122,6 +122,14 @@ route cannot be judged by the router's count alone. Timing is the base's to
 0.01 ps. Sign-off counts 103 rerouted nets, 10 fewer than the 113 that the
 route session routed.
 
+Our own checks on this database (``make eco-checks``, run by ``make
+eco-signoff`` after the sign-off): the floorplan and scan targets 34 passed,
+0 failed; ``make targets`` all passed (alarm path 41.3 ps at SS, 0 cells and
+0 M1 to M4 wires in the keep-out, nearest wire 5.07 um, 0 of 879 M7 signal
+nets on a reserved track, SLVT 10.9%, utilization 50.7%); SCANSHIFT PASS
+(4,470 shift cycles, longest chain 2,203 flops); FOURSTATE PASS on the
+patched RTL (6,039 cycles). The command exited 2, on the sign-off.
+
 ``make views`` ran on this database beside the sign-off (27 min 25 s); its
 last step, the figures, failed at first on the static drop that sign-off had
 not yet written, and passed when run again after it.
