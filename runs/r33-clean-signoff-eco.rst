@@ -134,6 +134,12 @@ patched RTL (6,039 cycles). The command exited 2, on the sign-off.
 last step, the figures, failed at first on the static drop that sign-off had
 not yet written, and passed when run again after it.
 
+The two misses then got rows of ``signoff/pending`` with their figures.
+``signoff run signoff/afs_droop_seen.toml --only routing,drc,goals`` on the
+same database, with its own output folder, read ``OPEN drc`` and ``OPEN
+routing`` on those rows (19 and 7 as before), and ``goals`` could not be
+judged: a run of those checks alone measures no cell or bench figure.
+
 Outcome
 -------
 

@@ -63,7 +63,11 @@ sign-off:
   which the router did not report; sign-off counts 103 rerouted nets against
   the goal of 35, a row of `signoff/pending`. It read **SIGNOFF FAIL
   afs_droop_seen: 27 passed; failed: routing, drc; open: goals**
-  ([runs/r33](runs/r33-clean-signoff-eco.rst)).
+  ([runs/r33](runs/r33-clean-signoff-eco.rst)). Both misses now have rows
+  of `signoff/pending` with their figures; run again alone on the same
+  database (`--only routing,drc,goals`), routing and drc read OPEN on those
+  rows (goals could not be judged without the other checks' figures). No
+  whole sign-off run has been made with the rows.
 
 What is open:
 
