@@ -426,25 +426,55 @@ $(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum 
 # The detailed router routes the nets that the ECO adds or changes, while
 # eco/droop_seen_hold.py holds every other wire as a special wire that the
 # router cannot move (eco/droop_seen_route.tcl) and gives it back unchanged
-# afterwards; the base's timing repair by threshold-voltage swaps (flow/eco.tcl,
+# afterwards. The router reports no corner-spacing violation against a held
+# wire (runs/r33), so the router's checker then reads the released database
+# around the routed nets (eco/droop_seen_check.tcl), and the next round,
+# starting from that database, routes again the nets on both sides of each
+# confirmed marker, every other wire held; at most ECO_ROUNDS rounds. The
+# base's timing repair by threshold-voltage swaps (flow/eco.tcl,
 # flow/eco_apply.py) mends what the new wires cost.
-eco_route_INPUTS := eco/droop_seen_hold.py eco/droop_seen_route.tcl flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
+ECO_ROUNDS ?= 12
+eco_route_INPUTS := eco/droop_seen_hold.py eco/droop_seen_route.tcl eco/droop_seen_check.tcl \
+	flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
 eco_route_SECTIONS := ECO|ROUTING
 .PHONY: eco-route
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route.sum
 	rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb \
-	  $(ECO_RESULTS)/5_4_eco_swaps.txt
-	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py hold $(ECO_RESULTS)/6_2_eco_placed.odb \
-	  $(ECO_RESULTS)/6_0_base.odb $(ECO_RESULTS)/6_2_eco_nets.txt $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/6_3_eco_held.txt \
-	  > $(ECO)/logs/6_3_eco_hold.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_hold.log; exit 1; }
-	grep '^hold:' $(ECO)/logs/6_3_eco_hold.log
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route
-	test -f $(ECO_RESULTS)/5_route_held.odb
-	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py release $(ECO_RESULTS)/5_route_held.odb \
-	  $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/5_route.odb \
-	  > $(ECO)/logs/6_3_eco_release.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_release.log; exit 1; }
-	grep '^hold:' $(ECO)/logs/6_3_eco_release.log
+	  $(ECO_RESULTS)/5_4_eco_swaps.txt $(ECO_RESULTS)/6_3_eco_markers_*.txt $(ECO_RESULTS)/6_3_eco_again_*.txt \
+	  $(ECO_RESULTS)/6_3_eco_round_*.odb
+	set -e; round=1; start=$(ECO_RESULTS)/6_2_eco_placed.odb; nets=$(ECO_RESULTS)/6_2_eco_nets.txt; placed=; \
+	while :; do \
+	  echo "eco-route: round $$round"; \
+	  rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb; \
+	  $(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py hold $$start \
+	    $(ECO_RESULTS)/6_0_base.odb $$nets $(ECO_RESULTS)/6_3_eco_held.odb \
+	    $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/6_3_eco_routed.txt $$placed \
+	    > $(ECO)/logs/6_3_eco_hold_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_hold_$$round.log; exit 1; }; \
+	  grep '^hold:' $(ECO)/logs/6_3_eco_hold_$$round.log | grep -v 'routed again'; \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route_$$round; \
+	  test -f $(ECO_RESULTS)/5_route_held.odb; \
+	  $(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py release $(ECO_RESULTS)/5_route_held.odb \
+	    $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/5_route.odb \
+	    > $(ECO)/logs/6_3_eco_release_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_release_$$round.log; exit 1; }; \
+	  grep '^hold:' $(ECO)/logs/6_3_eco_release_$$round.log; \
+	  ECO_CHECK_DB=$(ECO_RESULTS)/5_route.odb ECO_CHECK_ROUTED=$(ECO_RESULTS)/6_3_eco_routed.txt \
+	  ECO_CHECK_NEXT=$(ECO_RESULTS)/6_3_eco_again_$$((round + 1)).txt \
+	  ECO_CHECK_OUT=$(ECO_RESULTS)/6_3_eco_markers_$$round.txt ECO_CHECK_REPORTS=$(ECO)/reports \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/droop_seen_check.tcl \
+	    > $(ECO)/logs/6_3_eco_check_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_check_$$round.log; exit 1; }; \
+	  grep '^check:' $(ECO)/logs/6_3_eco_check_$$round.log; \
+	  markers=$$(sed -n 's/^markers \([0-9][0-9]*\)$$/\1/p' $(ECO_RESULTS)/6_3_eco_markers_$$round.txt); \
+	  test -n "$$markers"; \
+	  if [ "$$markers" -eq 0 ]; then break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "eco-route: $$markers markers remain after $$round rounds"; exit 1; \
+	  fi; \
+	  mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_3_eco_round_$$round.odb; \
+	  start=$(ECO_RESULTS)/6_3_eco_round_$$round.odb; \
+	  round=$$((round + 1)); nets=$(ECO_RESULTS)/6_3_eco_again_$$round.txt; \
+	  placed=$(ECO_RESULTS)/6_2_eco_placed.odb; \
+	done
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_4_eco_swaps
 	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(ECO_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/5_4_eco_swaps.txt $@ > $(ECO)/logs/6_5_eco_apply.log 2>&1 \

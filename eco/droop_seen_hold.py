@@ -1,23 +1,33 @@
 # ECO droop_seen: hold every wire that the ECO does not touch while the
 # detailed router routes the touched nets.
 #
-#   hold    PLACED.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt
+#   hold    START.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt ROUTED.txt [PLACED.odb]
 #   release ROUTED.odb SIGNATURES.txt OUT.odb
 #
-# hold destroys the wires of the touched nets (NETS.txt, one net a line, '#'
-# for comments) and of every net whose wire runs up to M3 within 0.2 um of a
-# cell that the ECO adds or resizes against BASE.odb (those pins and
-# obstructions are fixed to the router, so a held wire there could not be
-# mended: runs/r33), which the router routes again from their guides. It
-# copies every other routed signal net's wire, its patches included, into
-# special wires of the same shapes, marking the net special and clearing its route
-# guides: the detailed router takes special wires as fixed, so it can neither
-# rip up nor move them. The held net's own wire is detached from it and kept
-# in the block, out of the router's sight: the router wrote no regular wire
-# back for a special net, so a wire left on it was lost (runs/r32). hold
-# writes each held net's wire signature (its decoded opcodes, points, layers
-# and vias, and the shapes that it draws) and the detached wire's id into
-# SIGNATURES.txt.
+# The route stage runs in rounds (Makefile, eco-route). The first round's
+# hold starts from the placed database: it destroys the wires of the touched
+# nets (NETS.txt, one net a line, '#' for comments) and of every net whose
+# wire runs up to M3 within 0.2 um of a cell that the ECO adds or resizes
+# against BASE.odb (those pins and obstructions are fixed to the router, so a
+# held wire there could not be mended: runs/r33), which the router routes
+# again from their guides. A later round's hold starts from the previous
+# round's routed database and destroys only the wires of the nets that its
+# markers named (eco/droop_seen_check.tcl), both sides of each, giving a net
+# that has none the placed database's guides (PLACED.odb): the router
+# reports no corner-spacing violation against a held special wire (runs/r33,
+# r34), so the nets on both sides are routed again with each other in sight.
+# ROUTED.txt lists the nets that the round routes ('net NAME') and the cells
+# that the ECO adds or resizes ('cell NAME') for that check.
+#
+# Every other routed signal net is held: its wire, patches included, is
+# copied into special wires of the same shapes, the net marked special and its
+# route guides cleared. The detailed router takes special wires as fixed, so
+# it can neither rip up nor move them. The held net's own wire is detached
+# from it and kept in the block, out of the router's sight: the router wrote
+# no regular wire back for a special net, so a wire left on it was lost
+# (runs/r32). hold writes each held net's wire signature (its decoded
+# opcodes, points, layers and vias, and the shapes that it draws) and the
+# detached wire's id into SIGNATURES.txt.
 #
 # release takes off any special wire that a held net still has (the route
 # session takes them off itself before it places the fillers), makes the nets
@@ -159,9 +169,10 @@ def load(path):
 
 
 def changed_cells(block, base_path):
-    """The areas of the cells that the ECO adds or resizes, with MARGIN."""
+    """The cells that the ECO adds or resizes, and their areas with MARGIN."""
     _, base = load(base_path)
     masters = {inst.getName(): inst.getMaster().getName() for inst in base.getInsts()}
+    names = []
     areas = []
     for inst in block.getInsts():
         if masters.get(inst.getName()) == inst.getMaster().getName():
@@ -169,25 +180,54 @@ def changed_cells(block, base_path):
         if inst.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
             continue
         box = inst.getBBox()
+        names.append(inst.getName())
         areas.append((box.xMin() - MARGIN, box.yMin() - MARGIN, box.xMax() + MARGIN, box.yMax() + MARGIN))
-    return areas
+    return names, areas
 
 
-def hold(placed, base_path, nets_file, held, signatures_file):
-    db, block = load(placed)
-    areas = changed_cells(block, base_path)
-    print(f"hold: {len(areas)} cells added or resized against the base")
-    touched = []
-    with open(nets_file) as source:
+def read_nets(block, path):
+    """The net names of a list, one a line, '#' for comments; each must exist."""
+    names = []
+    with open(path) as source:
         for line in source:
             name = line.strip()
             if not name or name.startswith("#"):
                 continue
             if block.findNet(name) is None:
-                fail(f"no net {name} in {placed}")
-            touched.append(name)
-    touched = set(touched)
+                fail(f"no net {name} of {path} in the database")
+            names.append(name)
+    return set(names)
+
+
+def copy_guides(net, source):
+    """Give the net the route guides that its namesake in the source block has."""
+    other = source.findNet(net.getName())
+    if other is None or not other.getGuides():
+        fail(f"{net.getName()} has no route guide in the placed database")
+    for guide in other.getGuides():
+        tech = net.getBlock().getTech()
+        layer = tech.findLayer(guide.getLayer().getName())
+        via_layer = guide.getViaLayer()
+        if via_layer is not None:
+            via_layer = tech.findLayer(via_layer.getName())
+        copy = odb.dbGuide.create(net, layer, via_layer, guide.getBox(), guide.isCongested())
+        copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+        copy.setIsJumper(guide.isJumper())
+
+
+def hold(start, base_path, nets_file, held, signatures_file, routed_file, placed=None):
+    """The first round (placed None) starts from the placed database and also
+    routes again the nets whose wires run over a changed cell; a later round
+    starts from the previous round's routed database, routes only the nets of
+    NETS.txt (named by the previous round's markers) and takes their guides
+    from the placed database where they have none."""
+    db, block = load(start)
+    cells, areas = changed_cells(block, base_path)
+    print(f"hold: {len(areas)} cells added or resized against the base")
+    touched = read_nets(block, nets_file)
+    source = load(placed)[1] if placed else None
     destroyed = 0
+    guided = 0
     held_nets = 0
     boxes = 0
     ripped = []
@@ -202,6 +242,11 @@ def hold(placed, base_path, nets_file, held, signatures_file):
                 if wire is not None:
                     odb.dbWire_destroy(wire)
                     destroyed += 1
+                if not net.getGuides():
+                    if source is None:
+                        fail(f"touched net {name} has no route guide")
+                    copy_guides(net, source)
+                    guided += 1
                 continue
             if net.isSpecial():
                 fail(f"{name} is a special signal net already")
@@ -211,9 +256,9 @@ def hold(placed, base_path, nets_file, held, signatures_file):
                     fail(f"{name} has {pins} pins but no wire, and the ECO does not touch it")
                 continue
             # A wire that runs over a new or resized cell meets its pins and
-            # obstructions, which the router cannot mend on a held wire: the
-            # net is routed again from its guides.
-            if crosses(wire, areas):
+            # obstructions, which the router cannot mend on a held wire: in
+            # the first round the net is routed again from its guides.
+            if source is None and crosses(wire, areas):
                 if not net.getGuides():
                     fail(f"{name} crosses a changed cell but has no route guide")
                 odb.dbWire_destroy(wire)
@@ -264,11 +309,19 @@ def hold(placed, base_path, nets_file, held, signatures_file):
                 odb.dbAccessPoint_destroy(point)
                 cleared += 1
     print(f"hold: access points of {patterns} instance patterns and {cleared} port pins cleared")
-    print(f"hold: {len(touched)} touched nets, {destroyed} of their wires destroyed; "
+    print(f"hold: {len(touched)} nets to route, {destroyed} of their wires destroyed, "
+          f"{guided} given the placed database's guides; "
           f"{len(ripped)} nets over changed cells to route again; "
           f"{held_nets} nets held as {boxes} special shapes")
     for name in ripped:
         print(f"hold: routed again: {name}")
+    with open(routed_file, "w") as out:
+        out.write("# generated by eco/droop_seen_hold.py: the nets that this round routes "
+                  "and the cells that the ECO adds or resizes\n")
+        for name in sorted(touched | set(ripped)):
+            out.write(f"net {name}\n")
+        for name in sorted(cells):
+            out.write(f"cell {name}\n")
     odb.write_db(db, held)
 
 
@@ -279,8 +332,10 @@ def release(routed, signatures_file, out_path):
         for line in source:
             if line.startswith("#") or not line.strip():
                 continue
-            name, digest, wire_id = line.split()
-            expected[name] = (digest, int(wire_id))
+            words = line.split()
+            if len(words) != 3:
+                fail(f"unread line of {signatures_file}: {line.strip()}")
+            expected[words[0]] = (words[1], int(words[2]))
     changed = []
     for name, (digest, wire_id) in expected.items():
         net = block.findNet(name)
@@ -308,9 +363,9 @@ def release(routed, signatures_file, out_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 7 and sys.argv[1] == "hold":
+    if len(sys.argv) in (8, 9) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "release":
         release(*sys.argv[2:])
     else:
-        fail("usage: hold PLACED.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt | release ROUTED.odb SIGNATURES.txt OUT.odb")
+        fail("usage: hold START.odb BASE.odb NETS.txt HELD.odb SIGNATURES.txt ROUTED.txt [PLACED.odb] | release ROUTED.odb SIGNATURES.txt OUT.odb")

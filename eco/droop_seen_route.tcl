@@ -13,14 +13,17 @@ load_design 6_3_eco_held.odb 6_0_base.sdc
 
 set block [ord::get_db_block]
 set touched {}
-set source [open $::env(RESULTS_DIR)/6_2_eco_nets.txt]
+# The nets that this round routes (eco/droop_seen_hold.py): each has lost its
+# wire and has route guides.
+set source [open $::env(RESULTS_DIR)/6_3_eco_routed.txt]
 foreach line [split [read $source] "\n"] {
-    if {$line eq "" || [string match "#*" $line]} continue
-    set net [$block findNet $line]
-    if {$net eq "NULL"} { error "eco: no net $line" }
-    if {[llength [$net getGuides]] == 0} { error "eco: touched net $line has no route guide" }
-    if {[$net getWire] ne "NULL"} { error "eco: touched net $line still has a wire" }
-    dict set touched $line 1
+    if {$line eq "" || [string match "#*" $line] || [string match "cell *" $line]} continue
+    if {![regexp {^net\s+(\S+)$} $line -> name]} { error "eco: unread line of 6_3_eco_routed.txt: $line" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    if {[llength [$net getGuides]] == 0} { error "eco: net $name to route has no route guide" }
+    if {[$net getWire] ne "NULL"} { error "eco: net $name to route still has a wire" }
+    dict set touched $name 1
 }
 close $source
 
@@ -37,10 +40,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} {
         incr held
     } elseif {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-        error "eco: [$net getName] is neither touched nor held"
+        error "eco: [$net getName] is neither routed nor held"
     }
 }
-puts "eco: [dict size $touched] touched nets to route, $held nets held"
+puts "eco: [dict size $touched] nets to route, $held nets held"
 
 # FILLERS
 # The base was routed before its fillers were placed, and so is the ECO.
