@@ -351,7 +351,13 @@ patched register unit) and gave findings 24 to 27.
        passes), but r33's first ECO sign-off found 26 violations and 4
        shorts around the new cells; the stage now also routes again the 78
        nets whose wires cross the new cells, and the goal of 35 is a row of
-       ``signoff/pending`` (r33)
+       ``signoff/pending`` (r33). r33's sign-off then failed routing and DRC
+       on 19 corner-spacing violations between rerouted and held wires, which
+       the router does not report; the route now runs in rounds, each checked
+       by the router's checker, the next routing again both sides of each
+       marker. r34 reached 0 markers in six rounds (44 minutes, 9.5 GB
+       peak), and its sign-off passed routing (0 violations) and DRC but for
+       the stale pending rows; 139 nets rerouted against 35, pending
    * - 23
      - A thirteenth bench run breaks the limit of twelve, ``design.json``
        names the base RTL, and naming fillers in ``[frozen]`` fails.

@@ -1143,7 +1143,14 @@ cell is replaced and only the pins that the new gates drive or load change.
   its patches included, which the router takes as fixed and can neither rip
   up nor move; its own wire is detached for the route and attached again
   after it, and the stage fails if any held wire differs from its signature
-  before the route (``eco/droop_seen_hold.py``, runs r32 and r33). Route
-  guides only on the touched nets, with the other nets as regular wires, did
-  not route this block (r30): the router ripped up untouched nets and
-  stopped.
+  before the route (``eco/droop_seen_hold.py``, runs r32 and r33). The
+  router reports no corner-spacing violation between a held wire and one
+  that it routes (r33), so the route runs in rounds: after each, the
+  router's checker reads the released database on 30 um tiles around the
+  round's nets, and confirms each marker on a box centred on it
+  (``eco/droop_seen_check.tcl``); the next round starts from that database
+  and routes again the nets on both sides of each confirmed marker, with
+  every other wire held, until a round leaves none (at most twelve rounds;
+  six in r34). Route guides only on the touched nets, with the other nets
+  as regular wires, did not route this block (r30): the router ripped up
+  untouched nets and stopped.

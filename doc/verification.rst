@@ -382,6 +382,20 @@ The ECO stage checks itself:
   without route guide or with a wire left, on a signal net that is neither
   touched nor held, and when the number of nets that it releases differs
   from the number held.
+* ``eco/droop_seen_check.tcl`` runs the router's checker on the routed
+  database of each round of the ECO's route, on 30 um tiles around the
+  round's nets and the new cells, counts the markers that name a routed net
+  or a new cell, and confirms each on a 6 um box centred on it. On the first
+  round of r34, whose route repeated r33's (the same 2,597,509 held shapes
+  and the same violations per pass, 266 down to 0), it counted 25 markers
+  and confirmed 19: the 19 corner-spacing violations of r33's sign-off, each
+  at the same place. The 6 it did not confirm (four on ``net18096``, a
+  minimum-width and an end-of-line marker beside ``_081265_``) are not in
+  sign-off's list; it sets them apart. That filter can hide a real marker
+  that the checker reports in one box and not in another; sign-off's own
+  routing check stands behind it. It stops on a line of its inputs that it
+  cannot read: seen on ``tests/cases/droop_check_bad_routed.txt`` (``check:
+  unread line of ...: bogus line here``).
 * ``make eco-leaves`` (``eco/droop_seen_leaves.tcl`` and ``.py``) compares
   the clock arrival and slack of every sink of the joined leaves on the
   base and the ECO database, and fails when a sink's slack in the base is
@@ -398,10 +412,10 @@ Not yet run, or weak
   of doc/design_review.rst) has no bench case of its own: in the RTL such an
   alarm is never sampled, and the bench does not stretch the clock.
 * ECO droop_seen: ``make signoff`` from a clean checkout (r33) signed off
-  the base, but the ECO's sign-off fails routing and DRC on corner spacing
-  between rerouted and held wires, which the router does not report against
-  special wires; no check of our own reads the routed ECO database for
-  them before sign-off.
+  the base, and its ECO sign-off failed routing and DRC on corner spacing
+  between rerouted and held wires. The route stage now checks each round
+  and routes again what the markers name (r34); no clean-checkout
+  ``make signoff`` has run with that stage yet.
 * ECO droop_seen: the ECO's sign-off times the patched bench's twelve runs at
   67 s, over the 40 s that the tool asks for (a note; release 1.1's runs took
   51 to 66 s under load).
