@@ -356,8 +356,8 @@ patched register unit) and gave findings 24 to 27.
        the router does not report; the route now runs in rounds, each checked
        by the router's checker, the next routing again both sides of each
        marker. r34 reached 0 markers in six rounds (44 minutes, 9.5 GB
-       peak), and its sign-off passed routing (0 violations) and DRC but for
-       the stale pending rows; 139 nets rerouted against 35, pending
+       peak); its sign-off passed routing (0 violations) and DRC, and read
+       SIGNOFF OPEN with 139 nets rerouted against 35, pending
    * - 23
      - A thirteenth bench run breaks the limit of twelve, ``design.json``
        names the base RTL, and naming fillers in ``[frozen]`` fails.

@@ -9,17 +9,19 @@ its M8 grid on the block's M7 straps and merges the sensor's layout.
 
 Release 1.2 (``README.md``, release table) is release 1.1's design with the
 ECO droop_seen, two records of the droop alarm for firmware (section Droop
-records below). Its hand-off comes from the ECO's final database, run r31,
-which the ECO stage made from release 1.1's database of run r28 and whose
-sign-off passed every check but the ECO's goal on rerouted nets (48,396
-against 35), so release 1.2 is not signed off. Release 1.1 is commit 45f156e
-and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
+records below). Its hand-off comes from the ECO's final database of run
+r34. The ECO stage made that database from release 1.1's database as run r33
+rebuilt it in a fresh clone, and its route now runs in rounds. Release 1.2
+is not signed off. The ECO's goal of at most 35 rerouted nets is open (139 in
+r34), and no ``make signoff`` from a clean checkout has run with the new
+route stage. Release 1.1 is commit 45f156e and release 1.0 commit 81839a3,
+both signed off (runs r29 and r27).
 
-Unless a figure names another run, it comes from ``make views`` on r31's
+Unless a figure names another run, it comes from ``make views`` on r34's
 database (``reports/figures.txt``), the keep-out and M7 figures from ``make
 targets`` with its SPEF, the scan chains from ``make scanshift``, and the
 static drop, the workload power and the skew among the port registers from
-r31's sign-off run. The clock-tree figures (``make clockreport``) are r25's,
+r34's sign-off run. The clock-tree figures (``make clockreport``) are r25's,
 whose tree the ECO keeps. Each is refreshed by running the same targets on a
 later run.
 
@@ -251,7 +253,7 @@ The alarm runs from the sensor's ``droop_alarm`` pin through one buffer to
 ``droop_alarm_o``, with no register. The keep-out is the sensor with its 5 um
 halo.
 
-.. list-table:: Sensor figures, r25 final database and SPEF
+.. list-table:: Sensor figures, r34 final database and SPEF
    :header-rows: 1
    :widths: 50 25 25
 
@@ -262,7 +264,7 @@ halo.
      - 41.3 ps
      - 150 ps
    * - Alarm path at TT
-     - 29.0 ps
+     - 29.1 ps
      -
    * - Alarm path at FF
      - 21.9 ps
@@ -277,7 +279,7 @@ halo.
      - 0
      - 0
    * - Nearest M1 to M4 signal wire to the sensor
-     - 5.08 um
+     - 5.07 um
      - 5 um
 
 The alarm figures are the latest arrival under the functional constraints,
@@ -399,7 +401,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r31 (ps)
+.. list-table:: Models against the block, r34 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -410,70 +412,70 @@ pin, and clock to output is read at 10 fF.
      - Block as constrained
    * - SS
      - setup at ``pd_cell_i[43]``
-     - -126.6
-     - -126.6
-     - -79.6
+     - -126.8
+     - -126.8
+     - -79.8
    * - SS
      - ``clk`` to ``af_valid_o``, latest
-     - 596.0
-     - 596.0
-     - 641.4
+     - 596.7
+     - 596.7
+     - 642.1
    * - SS
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 565.7
-     - 565.6
-     - 548.7
+     - 566.3
+     - 566.2
+     - 549.2
    * - SS
      - hold at ``reg_addr_i[10]``
-     - 186.1
-     - 186.0
-     - 211.5
+     - 185.1
+     - 185.1
+     - 210.5
    * - TT
      - setup at ``pd_cell_i[43]``
-     - -124.3
-     - -124.4
-     - -81.4
+     - -124.6
+     - -124.6
+     - -81.6
    * - TT
      - ``clk`` to ``af_valid_o``, latest
-     - 454.9
-     - 454.9
-     - 487.9
+     - 455.4
+     - 455.4
+     - 488.5
    * - TT
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 437.2
-     - 437.2
-     - 422.9
+     - 437.7
+     - 437.7
+     - 423.4
    * - TT
-     - hold at ``reg_addr_i[10]``
-     - 157.7
-     - 157.7
-     - 179.2
+     - hold at ``reg_wdata_i[2]``
+     - 157.2
+     - 157.2
+     - 186.4
    * - FF
      - setup at ``pd_cell_i[43]``
-     - -120.7
-     - -120.8
-     - -80.0
+     - -121.1
+     - -121.1
+     - -80.3
    * - FF
      - ``clk`` to ``af_valid_o``, latest
-     - 376.0
-     - 376.0
-     - 402.1
+     - 376.5
+     - 376.5
+     - 402.6
    * - FF
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 364.0
-     - 363.9
-     - 351.3
+     - 364.4
+     - 364.4
+     - 351.7
    * - FF
-     - hold at ``reg_addr_i[10]``
-     - 145.7
-     - 145.7
-     - 165.0
+     - hold at ``reg_wdata_i[2]``
+     - 145.9
+     - 145.9
+     - 170.5
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
 with the worst hold at each corner (``reports/figures.txt``). The models equal
 the bare block within 0.1 ps for setup, hold and clock to output. The block as
 constrained reads 41 to 47 ps more setup, 26 to 45 ps more clock to output
-and 19 to 25 ps more hold, from the 5% derates, the uncertainty (30 ps for
+and 25 to 29 ps more hold, from the 5% derates, the uncertainty (30 ps for
 setup, 8 ps for hold) and the constraints' ``BUFx2`` drivers on ``clk`` and
 the inputs.
 
@@ -506,7 +508,7 @@ top reads the model with ``read_liberty -max`` and the early view with
 ``read_liberty -min`` at each corner. ``make earlyview`` shows the method on
 a small block (doc/verification.rst, section Checks of our own).
 
-.. list-table:: Latest minus earliest clock to output, r31 (ps, as the models are written)
+.. list-table:: Latest minus earliest clock to output, r34 (ps, as the models are written)
    :header-rows: 1
    :widths: 16 16 20 28 20
 
@@ -519,12 +521,12 @@ a small block (doc/verification.rst, section Checks of our own).
      - 138
      - 22.1
      - ``af_result_o[89]``, rise
-     - 19.6
+     - 19.7
    * - TT
      - 138
-     - 16.2
+     - 16.1
      - ``af_result_o[89]``, rise
-     - 14.6
+     - 14.7
    * - FF
      - 138
      - 12.5
@@ -550,7 +552,7 @@ MHz, in the same way, except that ``scan_en`` is left free where the shift
 constraints hold it high: the top times ``scan_en`` as it switches between
 shift and capture, and held it would have no arc. They give:
 
-.. list-table:: Shift models, r31 (ps; worse of rise and fall, clock to output at 5 fF)
+.. list-table:: Shift models, r34 (ps; worse of rise and fall, clock to output at 5 fF)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -562,32 +564,32 @@ shift and capture, and held it would have no arc. They give:
      - ``scan_out[0]``, latest
      - ``scan_out[0]``, earliest
    * - SS
-     - 821.7
-     - 175.7
-     - -133.0
-     - 175.6
-     - 539.0
-     - 514.6
+     - 821.3
+     - 174.1
+     - -132.8
+     - 175.5
+     - 538.8
+     - 514.3
    * - TT
-     - 583.9
-     - 155.8
-     - -116.4
+     - 580.3
+     - 154.8
+     - -116.3
      - 146.3
-     - 410.9
-     - 392.3
+     - 410.7
+     - 392.1
    * - FF
-     - 463.5
-     - 148.0
+     - 459.2
+     - 147.0
      - -106.7
      - 132.1
-     - 339.2
-     - 324.1
+     - 339.0
+     - 323.9
 
 ``make views-check`` times the block's own shift mode as signed off
 (``scan_en`` held high, derates, uncertainty, ``BUFx2`` drivers) and compares
 it with the shift models, bit by bit (``reports/shift_models.txt``):
 
-.. list-table:: Shift models against the block's shift timing, r31 (ps; model minus block over the eight bits)
+.. list-table:: Shift models against the block's shift timing, r34 (ps; model minus block over the eight bits)
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -596,11 +598,11 @@ it with the shift models, bit by bit (``reports/shift_models.txt``):
      - ``scan_in`` hold
      - clock to ``scan_out`` at 5 fF
    * - SS
-     - -48.7 to -43.1
-     - -41.6 to -36.0
+     - -48.6 to -43.1
+     - -41.5 to -36.1
      - -42.5 to -37.9
    * - TT
-     - -44.2 to -40.3
+     - -44.1 to -40.4
      - -32.4 to -28.5
      - -30.8 to -27.0
    * - FF
@@ -613,7 +615,7 @@ functional models: the derates, the uncertainty and the drivers on ``clk`` and
 the inputs. Sign-off holds ``scan_en`` in both modes, so no block figure
 stands beside the models' ``scan_en`` arcs. The same target compares the
 hand-off SDC with the block's own constraints port by port in plain OpenSTA:
-on r31's views every input and output (255 timed for setup, 253 for hold)
+on r34's views every input and output (255 timed for setup, 253 for hold)
 reads the block's slack within 0.01 ps in both modes at SS, TT and FF, with
 ``afs_corner`` set.
 
@@ -624,23 +626,29 @@ Flops are ``SDFHx1`` with only a QN output, stitched by location and clock
 leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
 100 MHz with ``scan_en`` high.
 
-.. list-table:: Scan chains, r25 (chain trace of ``make scanshift``)
+.. list-table:: Scan chains, r34 (chain trace of ``make scanshift``)
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains
-     - Flops each
+   * - Chain
+     - Flops
      - ``scan_out`` against the bit shifted in
    * - 0
      - 2,199
      - inverted
-   * - 1 to 7
+   * - 1 to 4, 7
      - 2,200
      - equal
+   * - 5
+     - 2,203
+     - inverted
+   * - 6
+     - 2,202
+     - equal
 
-In r25 the chains hold all 17,599 flops and were stitched again leaf by leaf
-after the clock tree, and every ``scan_in`` and ``scan_out`` has a buffer at
-its pin. A shift through all of them takes 4,464 cycles.
+In r34 the chains hold all 17,604 flops, the ECO's five new flops among them
+(chains 5 and 6), and every ``scan_in`` and ``scan_out`` has a buffer at its
+pin. A shift through all of them takes 4,470 cycles.
 
 Resets at the ports
 -------------------
@@ -668,12 +676,12 @@ What is open
   sign-off's clock checks pass (port-register skew and clock pin slew
   above). The top balances against the mean insertion, so the skew stays
   inside the block.
-* Release 1.2 is not signed off: the ECO's sign-off (r31) fails its goal of
-  at most 35 rerouted nets (48,396), and ``make signoff`` from a clean
-  checkout has not been run on it.
-* Hold at FF is +1.1 ps and setup at SS +1.1 ps in r31 (release 1.1: +1.8
-  and +2.1 ps), so the top must not count on hold margin at the block's
-  inputs beyond what its own timing of the models shows.
+* Release 1.2 is not signed off. The ECO's goal of at most 35 rerouted nets
+  is open (139 in r34's sign-off), and no ``make signoff`` from a clean
+  checkout has run with the ECO's new route stage.
+* Hold at FF is +1.8 ps and setup at SS +2.1 ps in r34, as in release 1.1
+  (r28), so the top must not count on hold margin at the block's inputs
+  beyond what its own timing of the models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.

@@ -77,9 +77,23 @@ Sign-off
             wire_length_um=996,646 power_mw=152.08 cell_area_um2=16630
 
 Routing and DRC failed only on their own pending rows, which had nothing
-left under them, so both rows were taken out. The DRC deck ran on 114 of the
-die's 570 windows, as sign-off draws them. The rerouted-nets row now gives
-r34's count.
+left under them, so both rows were taken out (commit d72dd5e), and the
+rerouted-nets row now gives r34's count. The same sign-off then ran again
+on the same database (``signoff run signoff/afs_droop_seen.toml`` with its
+usual output folder, at eight threads beside ``make views-check``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN afs_droop_seen (not signed off): 29 passed; open: goals;
+   not applicable: antenna, rebuilt, levels, faults
+   PASS  routing  6 of 6: 0 violations, 0 opens of 117,557 signal nets, 0 shorts
+   PASS  drc      3 of 3: the deck ran 258 rules and passed
+   OPEN  goals    6 of 7: nets_rerouted 139 (at most 35), pending
+   slack          setup +2.1, +196.8, +259.5 ps and hold +24.3, +11.7, +1.8 ps
+                  at SS, TT, FF (func)
+
+The DRC deck ran on 114 of the die's 570 windows, as sign-off draws them
+(a note of the check), so DRC is clean on those windows.
 
 Our own checks (``make eco-checks``, run by ``make eco-signoff``): the
 floorplan and scan targets 34 passed, 0 failed; ``make targets`` all passed
@@ -115,6 +129,16 @@ chain 2,203 flops); FOURSTATE PASS.
    * - alarm path at SS
      - 41.3 ps
      - 41.3 ps
+
+Hand-off views
+--------------
+
+``make views`` on this database wrote every model and view; its last step,
+the figures, stopped on the static drop that the sign-off had not yet
+written, and was run again by hand (``flow/views/figures.py``, the same
+command) once it had. ``make views-check`` then passed (port slacks of the
+hand-off constraints equal to the block's, shift models compared at SS, TT
+and FF). doc/integration.rst gives these figures.
 
 Not done in this run
 --------------------

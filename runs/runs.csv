@@ -33,4 +33,4 @@ r30-eco-route-trial,2026-12-24,e731bb3 insertion and bb049ad route session (r28'
 r31-eco-droop-seen,2026-12-24,e731bb3 stage scripts with eco/droop_seen_names.py (r28's final database),ECO droop_seen to GDS and its sign-off (SIGNOFF FAIL on goals: 48396 nets rerouted against 35; with that goal pending SIGNOFF OPEN 29 passed),1.1,0.0,1.1,0,0,16630
 r32-eco-held-route-trial,2026-12-24,a02a005 to 7681d66 (stage scripts; r31's and then r33's placed ECO database),ECO droop_seen: route with every untouched wire held as special wires (35 nets routed to 0 router violations; from the fifth try on the release finds every held wire unchanged; not signed off),,,,,,
 r33-clean-signoff-eco,2026-12-24,a02a005 to afd273e (make signoff) and 8c0bec5 (make eco-signoff) in a fresh clone with an empty build folder,make signoff: base SIGNOFF PASS (every figure as r28); ECO held route SIGNOFF FAIL on routing (19 corner-spacing violations) and drc (7 markers) with goals open (103 nets rerouted against 35),2.1,0.0,1.8,0,19,16630
-r34-eco-route-rounds,2026-12-24,efa1af3 (make eco-signoff on r33's base and placed ECO databases),ECO droop_seen: route in six rounds each checked by the router's checker (0 markers left); sign-off routing 0 violations and DRC clean; 139 nets rerouted against 35 (pending),2.1,0.0,1.8,0,0,16630
+r34-eco-route-rounds,2026-12-24,efa1af3 (make eco-signoff on r33's base and placed ECO databases),ECO droop_seen: route in six rounds each checked by the router's checker (0 markers left); sign-off routing 0 violations and DRC clean; 139 nets rerouted against 35 (pending); second sign-off with the stale rows removed SIGNOFF OPEN 29 passed (goals),2.1,0.0,1.8,0,0,16630
