@@ -405,10 +405,13 @@ ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*RVT_TT*.lib*)
-eco_stage_INPUTS = eco/droop_seen_plan.py eco/droop_seen_insert.tcl $(ECO_SRC)/flow/afs_flow.sdc \
+eco_stage_INPUTS = eco/droop_seen_plan.py eco/droop_seen_hold.py eco/droop_seen_insert.tcl $(ECO_SRC)/flow/afs_flow.sdc \
 	$(wildcard $(ECO_SRC)/constraints/*.sdc) $(ECO_SRC)/flow/config.mk
 eco_stage_SECTIONS := ECO
 
+# The plan (eco/droop_seen_plan.py), the base's wire shapes around its places
+# (eco/droop_seen_hold.py wires), then the insertion and placement on sites
+# whose surround holds no other net's wire (eco/droop_seen_insert.tcl).
 .PHONY: eco-place
 eco-place: $(ECO_RESULTS)/6_2_eco_placed.odb
 $(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum | $(ECO_SRC)/applied
@@ -419,6 +422,10 @@ $(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum 
 	  $(ECO_RESULTS)/6_1_plan.json $(ECO_LIBERTY) > $(ECO)/logs/6_1_plan.log 2>&1 \
 	  || { tail -5 $(ECO)/logs/6_1_plan.log; exit 1; }
 	grep '^plan:' $(ECO)/logs/6_1_plan.log
+	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py wires $(ECO_RESULTS)/6_0_base.odb \
+	  $(ECO_RESULTS)/6_1_plan.json $(ECO_RESULTS)/6_1_wires.txt > $(ECO)/logs/6_1_wires.log 2>&1 \
+	  || { tail -5 $(ECO)/logs/6_1_wires.log; exit 1; }
+	grep '^hold:' $(ECO)/logs/6_1_wires.log
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_insert.tcl RUN_LOG_NAME_STEM=6_2_eco_insert \
 	  ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	test -f $@

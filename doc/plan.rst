@@ -1104,18 +1104,24 @@ logic function of every net it reuses before it connects to it:
      - North of the sensor halo, near the alarm pin
      - The alarm net from the sensor pin (one more input pin and a stub)
    * - STATUS[3]: a scan flop, ``AO21`` and ``AOI21``, as the base's STATUS[0]
-     - Beside STATUS[0] to [2]
+     - Within 20 um of STATUS[0] to [2]
      - The base's STATUS write strobe, write data bit 3, the register reset
    * - Frame record: two scan flops, ``NOR2`` for ``af_taken``, an inverter,
        ``AND2``, ``NOR3`` and ``AOI221``
-     - Beside STATUS
+     - Within 20 um of STATUS
      - The QN nets of ``af_ready_port`` and ``af_valid_last``
    * - Read path: one ``OA21`` before each of the read multiplexers of
        ``reg_rdata_o[3]`` and ``[17]``, and a ``NAND3`` for the STATUS select
-     - Beside the multiplexers
+     - Within 20 um of the multiplexers
      - The base's LIST_INFO select and address decode
 
-That is five flops and twelve gates. The base's cells keep their places. A
+That is five flops and twelve gates. Each takes the free site nearest its
+planned place, within 20 um, whose surround of 0.2 um holds no wire up to M3
+of a net that the ECO does not connect to it (``eco/droop_seen_insert.tcl``
+on the shapes that ``eco/droop_seen_hold.py wires`` lists from the base), so
+that the route holds every other wire as it is. Placed among the base's
+wires, as the records' cells were up to r34, they met the wires of 78 other
+nets, which the route then had to reroute. The base's cells keep their places. A
 multiplexer gains an input by a new gate in front of its last stage, so no base
 cell is replaced and only the pins that the new gates drive or load change.
 
@@ -1138,7 +1144,8 @@ cell is replaced and only the pins that the new gates drive or load change.
   flop ends a chain, so the chain outputs keep their flops.
 - Routing: the detailed router routes the new and changed nets, and again
   from their guides the nets whose wires run up to M3 within 0.2 um of a new
-  or resized cell, whose pins and obstructions a held wire there would meet.
+  or resized cell, whose pins and obstructions a held wire there would meet
+  (none once the cells stand on such free sites: r36).
   Every other routed signal net is held as special wires of the same shapes,
   its patches included, which the router takes as fixed and can neither rip
   up nor move; its own wire is detached for the route and attached again

@@ -188,8 +188,17 @@ foreach {bit record_n select_n} [list 3 eco_droop_status3_n $status_n 17 eco_dro
 }
 
 # PLACES
-# Near the alarm pin north of the halo, beside STATUS, and beside each read
-# multiplexer. Fillers in these windows make room and come back after routing.
+# Planned places: near the alarm pin north of the halo, beside STATUS, and
+# beside each read multiplexer. Each new cell takes the site nearest its
+# planned place, within the radius of 6_1_wires.txt, that fillers alone
+# cover, that no other new cell takes, and whose surround of the file's margin
+# holds no wire shape up to M3 of a net that the ECO leaves unconnected to it
+# (eco/droop_seen_hold.py wires; the nets of the clock leaves and scan links,
+# connected below, still count). The route's first round then holds every
+# other wire as it is: placed among the base's wires, the records' cells met
+# those of 78 other nets (runs/r34). A cell with no such site takes the one
+# whose surround meets the fewest nets, and the route's first round routes
+# those nets again.
 proc at {point dx dy} {
     lassign $point x y
     return [list [expr {$x + $dx}] [expr {$y + $dy}]]
@@ -207,31 +216,211 @@ if {[dict get $plan data3] eq "null"} { dict set places eco_droop_data3_inv [at 
 dict set places eco_droop_read3 [dict get $plan read3_at]
 dict set places eco_droop_read17 [dict get $plan read17_at]
 if {[dict get $plan status_n] eq "null"} { dict set places eco_droop_status_select [dict get $plan read3_at] }
+foreach cell $new_cells {
+    if {![dict exists $places $cell]} { error "eco: no planned place for $cell" }
+}
 
+# Wire shapes of the base, in a grid of 2 um cells
+set grid_step 2000
+proc grid_keys {x1 y1 x2 y2} {
+    global grid_step
+    set keys {}
+    for {set gx [expr {$x1 / $grid_step}]} {$gx <= $x2 / $grid_step} {incr gx} {
+        for {set gy [expr {$y1 / $grid_step}]} {$gy <= $y2 / $grid_step} {incr gy} {
+            lappend keys "$gx,$gy"
+        }
+    }
+    return $keys
+}
+set touched_now [lsort -unique [concat $new_nets $changed_nets]]
+set source [open $::env(RESULTS_DIR)/6_1_wires.txt]
+set margin ""
+set radius ""
+set shapes 0
+set wire_grid [dict create]
+while {[gets $source line] >= 0} {
+    if {[string index $line 0] eq "#" || $line eq ""} continue
+    if {[regexp {^margin (\d+)$} $line -> margin]} continue
+    if {[regexp {^radius (\d+)$} $line -> radius]} continue
+    if {![regexp {^shape (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name x1 y1 x2 y2]} {
+        error "eco: unread line of 6_1_wires.txt: $line"
+    }
+    incr shapes
+    if {$name in $touched_now} continue
+    foreach key [grid_keys $x1 $y1 $x2 $y2] {
+        dict lappend wire_grid $key [list $name $x1 $y1 $x2 $y2]
+    }
+}
+close $source
+if {$margin eq "" || $radius eq "" || $shapes == 0} { error "eco: 6_1_wires.txt gives no margin, radius or shape" }
+puts "eco: $shapes wire shapes read, margin [expr {$margin / double($dbu)}] um, radius [expr {$radius / double($dbu)}] um"
+
+proc nets_near {x1 y1 x2 y2} {
+    global wire_grid margin
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    set found {}
+    foreach key [grid_keys $x1 $y1 $x2 $y2] {
+        if {![dict exists $wire_grid $key]} continue
+        foreach shape [dict get $wire_grid $key] {
+            lassign $shape name sx1 sy1 sx2 sy2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { lappend found $name }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Rows within reach of a planned place, with the spans of their fillers
+# (merged) and of every other cell
 set fill_masters $::env(FILL_CELLS)
-set removed 0
-foreach point [lsort -unique [dict values $places]] {
-    lassign $point x y
-    set x0 [expr {round(($x - 4.0) * $dbu)}]
-    set x1 [expr {round(($x + 4.0) * $dbu)}]
-    set y0 [expr {round(($y - 2.0) * $dbu)}]
-    set y1 [expr {round(($y + 2.0) * $dbu)}]
-    foreach cell [$block getInsts] {
-        set box [$cell getBBox]
-        if {[[$cell getMaster] getName] in $fill_masters && [$box xMax] > $x0 && [$box xMin] < $x1
-            && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            odb::dbInst_destroy $cell
-            incr removed
+set reach [expr {$radius + 5000}]
+set row_list {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set near 0
+    foreach point [dict values $places] {
+        lassign $point px py
+        if {abs([$box yMin] - round($py * $dbu)) <= $reach} { set near 1 }
+    }
+    if {$near} {
+        lappend row_list [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+}
+set windows {}
+foreach point [dict values $places] {
+    lassign $point px py
+    set px [expr {round($px * $dbu)}]
+    set py [expr {round($py * $dbu)}]
+    lappend windows [list [expr {$px - $reach}] [expr {$py - $reach}] [expr {$px + $reach}] [expr {$py + $reach}]]
+}
+set row_heights [dict create]
+foreach row $row_list {
+    dict set row_heights [lindex $row 0] [expr {[lindex $row 1] - [lindex $row 0]}]
+}
+set fills [dict create]
+set others [dict create]
+foreach cell [$block getInsts] {
+    set box [$cell getBBox]
+    set inside 0
+    foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {[$box xMax] > $wx1 && [$box xMin] < $wx2 && [$box yMax] > $wy1 && [$box yMin] < $wy2} { set inside 1; break }
+    }
+    if {!$inside || [$cell getName] in $new_cells} continue
+    set filler [expr {[[$cell getMaster] getName] in $fill_masters}]
+    if {[dict exists $row_heights [$box yMin]] && [dict get $row_heights [$box yMin]] == [$box yMax] - [$box yMin]} {
+        set rows_of_cell [list [list [$box yMin] [$box yMax]]]
+    } else {
+        set rows_of_cell $row_list
+    }
+    foreach row $rows_of_cell {
+        lassign $row ry1 ry2
+        if {[$box yMax] > $ry1 && [$box yMin] < $ry2} {
+            if {$filler} {
+                dict lappend fills $ry1 [list [$box xMin] [$box xMax]]
+            } else {
+                dict lappend others $ry1 [list [$box xMin] [$box xMax]]
+            }
         }
     }
 }
-puts "eco: $removed fillers removed around the new cells"
-
-foreach cell $new_cells {
-    lassign [dict get $places $cell] x y
-    [inst $cell] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    [inst $cell] setPlacementStatus PLACED
+proc merged {spans} {
+    set out {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span a b
+        if {[llength $out] > 0 && $a <= [lindex $out end 1]} {
+            lset out end 1 [expr {max([lindex $out end 1], $b)}]
+        } else {
+            lappend out [list $a $b]
+        }
+    }
+    return $out
 }
+foreach ry [dict keys $fills] { dict set fills $ry [merged [dict get $fills $ry]] }
+
+proc site_free {ry x1 x2} {
+    global fills others chosen_spans
+    set covered 0
+    foreach span [dict get $fills $ry] {
+        if {[lindex $span 0] <= $x1 && [lindex $span 1] >= $x2} { set covered 1; break }
+    }
+    if {!$covered} { return 0 }
+    foreach table [list $others $chosen_spans] {
+        if {![dict exists $table $ry]} continue
+        foreach span [dict get $table $ry] {
+            if {[lindex $span 0] < $x2 && [lindex $span 1] > $x1} { return 0 }
+        }
+    }
+    return 1
+}
+
+set chosen_spans [dict create]
+set chosen [dict create]
+foreach cell [lsort $new_cells] {
+    lassign [dict get $places $cell] px py
+    set px [expr {round($px * $dbu)}]
+    set py [expr {round($py * $dbu)}]
+    set master [[inst $cell] getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set candidates {}
+    foreach row $row_list {
+        lassign $row ry1 ry2 rx1 rx2 orient site
+        if {$ry2 - $ry1 != $height || abs($ry1 - $py) > $radius || ![dict exists $fills $ry1]} continue
+        set x [expr {$rx1 + (max($px - $radius, $rx1) - $rx1) / $site * $site}]
+        while {$x <= $px + $radius && $x + $width <= $rx2} {
+            set distance [expr {hypot($x - $px, $ry1 - $py)}]
+            if {$distance <= $radius} { lappend candidates [list $distance $x $ry1 $orient] }
+            incr x $site
+        }
+    }
+    set best ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance x y orient
+        if {![site_free $y $x [expr {$x + $width}]]} continue
+        set met [nets_near $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        if {$best eq "" || [llength $met] < [llength [lindex $best 4]]} {
+            set best [list $distance $x $y $orient $met]
+        }
+        if {[llength $met] == 0} break
+    }
+    if {$best eq ""} { error "eco: no free site for $cell within [expr {$radius / double($dbu)}] um" }
+    lassign $best distance x y orient met
+    dict lappend chosen_spans $y [list $x [expr {$x + $width}]]
+    dict set chosen $cell [list $x $y]
+    [inst $cell] setOrient $orient
+    [inst $cell] setLocation $x $y
+    [inst $cell] setPlacementStatus PLACED
+    if {[llength $met] == 0} {
+        puts [format "eco: %-44s site %.2f um from its planned place; no other wire within the margin" $cell [expr {$distance / $dbu}]]
+    } else {
+        puts [format "eco: %-44s site %.2f um from its planned place; wires of %d other nets within the margin: %s" \
+            $cell [expr {$distance / $dbu}] [llength $met] [join $met { }]]
+    }
+}
+
+# The fillers under the new cells go; the fill step puts them back around them
+# after routing.
+set removed 0
+foreach cell [$block getInsts] {
+    if {[[$cell getMaster] getName] ni $fill_masters} continue
+    set box [$cell getBBox]
+    foreach name $new_cells {
+        set new_box [[inst $name] getBBox]
+        if {[$box xMax] > [$new_box xMin] && [$box xMin] < [$new_box xMax]
+            && [$box yMax] > [$new_box yMin] && [$box yMin] < [$new_box yMax]} {
+            odb::dbInst_destroy $cell
+            incr removed
+            break
+        }
+    }
+}
+puts "eco: $removed fillers removed under the new cells"
+
+# The detailed placer checks the sites with every base cell locked; it must
+# leave each new cell where it stands.
 set locked {}
 foreach cell [$block getInsts] {
     if {[$cell getPlacementStatus] eq "PLACED" && [$cell getName] ni $new_cells} {
@@ -244,11 +433,13 @@ foreach cell $locked {
     $cell setPlacementStatus PLACED
 }
 foreach cell $new_cells {
-    lassign [dict get $places $cell] x0 y0
+    lassign [dict get $chosen $cell] x0 y0
     set box [[inst $cell] getBBox]
-    puts [format "eco: %-44s %-22s at (%.3f, %.3f) um, %.2f um from its planned place" $cell \
-        [[[inst $cell] getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {hypot([$box xMin] / double($dbu) - $x0, [$box yMin] / double($dbu) - $y0)}]]
+    if {[$box xMin] != $x0 || [$box yMin] != $y0} {
+        error "eco: the detailed placer moved $cell from its site ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}])"
+    }
+    puts [format "eco: %-44s %-22s at (%.3f, %.3f) um" $cell \
+        [[[inst $cell] getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 check_placement -verbose
 
