@@ -1158,6 +1158,12 @@ cell is replaced and only the pins that the new gates drive or load change.
   (``eco/droop_seen_check.tcl``); the next round starts from that database
   and routes again the nets on both sides of each confirmed marker, with
   every other wire held, until a round leaves none (at most twelve rounds;
-  six in r34). Route guides only on the touched nets, with the other nets
+  six in r34, five in r36). A base net that a round routed again keeps its
+  new wire only where the touched nets' final wires need it: once no marker
+  is left, each such net gets its base wire back, checked by its signature,
+  the router's checker reads the result around the restored nets, the nets
+  that its markers name keep their new wires and the rest are restored
+  again, until no marker is left (``eco/droop_seen_hold.py restore``; in
+  r36 the rounds routed 23 base nets again). Route guides only on the touched nets, with the other nets
   as regular wires, did not route this block (r30): the router ripped up
   untouched nets and stopped.
