@@ -396,6 +396,20 @@ The ECO stage checks itself:
   routing check stands behind it. It stops on a line of its inputs that it
   cannot read: seen on ``tests/cases/droop_check_bad_routed.txt`` (``check:
   unread line of ...: bogus line here``).
+* ``eco/droop_seen_hold.py restore`` gives a base net that the route's
+  rounds routed again its base wire, and fails when the copy's signature
+  differs from the base wire's, when an untouched net has lost its wire or
+  gained one that the base lacks. Tried on the flow's ``gcd`` design routed
+  for ASAP7: 431 wires copied between two databases with equal signatures;
+  three changed wires, of which one was listed to keep, gave two restored and
+  one kept, and a second pass found nothing left to restore; a database with
+  one untouched net's wire removed fails (``hold: FAIL _000_ has lost its
+  wire, and the ECO does not touch it``). On this block it ran in r37.
+* ``eco/droop_seen_insert.tcl`` stops on a line of the wire-shape list that
+  it cannot read, on a list without margin, radius or shapes, when a new
+  cell finds no free site within the radius, and when the detailed placer
+  moves a new cell from its site. Only the first was seen to fail, on
+  ``tests/cases/droop_wires_bad.txt``.
 * ``make eco-leaves`` (``eco/droop_seen_leaves.tcl`` and ``.py``) compares
   the clock arrival and slack of every sink of the joined leaves on the
   base and the ECO database, and fails when a sink's slack in the base is
