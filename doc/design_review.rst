@@ -357,7 +357,13 @@ patched register unit) and gave findings 24 to 27.
        by the router's checker, the next routing again both sides of each
        marker. r34 reached 0 markers in six rounds (44 minutes, 9.5 GB
        peak); its sign-off passed routing (0 violations) and DRC, and read
-       SIGNOFF OPEN with 139 nets rerouted against 35, pending
+       SIGNOFF OPEN with 139 nets rerouted against 35, pending. r36 placed
+       the new cells on sites that no other net's wire reaches, so the first
+       round routed the 35 touched nets alone (58 distinct nets in five
+       rounds); r37, ``make signoff`` from a clean checkout, added a restore
+       step that gives a base net its base wire back where the checker finds
+       no marker: 8 of 22 restored, SIGNOFF OPEN with 49 nets rerouted
+       against 35, pending
    * - 23
      - A thirteenth bench run breaks the limit of twelve, ``design.json``
        names the base RTL, and naming fillers in ``[frozen]`` fails.

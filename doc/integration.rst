@@ -9,13 +9,18 @@ its M8 grid on the block's M7 straps and merges the sensor's layout.
 
 Release 1.2 (``README.md``, release table) is release 1.1's design with the
 ECO droop_seen, two records of the droop alarm for firmware (section Droop
-records below). Its hand-off comes from the ECO's final database of run
-r34. The ECO stage made that database from release 1.1's database as run r33
-rebuilt it in a fresh clone, and its route now runs in rounds. Release 1.2
-is not signed off. The ECO's goal of at most 35 rerouted nets is open (139 in
-r34), and no ``make signoff`` from a clean checkout has run with the new
-route stage. Release 1.1 is commit 45f156e and release 1.0 commit 81839a3,
-both signed off (runs r29 and r27).
+records below). Run r37, ``make signoff`` from a clean checkout of commit
+fe0fc77, built release 1.1's database (SIGNOFF PASS) and the ECO's
+database from it. Release 1.2 is not signed off: the ECO's goal of at most
+35 rerouted nets is open (49 in r37's sign-off). Release 1.1 is commit
+45f156e and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
+
+The figures below come from ``make views`` on r34's ECO database unless
+they name another run. r37's ECO database places the new cells elsewhere
+and reroutes fewer nets; its views were built (on a copy equal by checksum)
+and ``make views-check`` passed on them, and in the table Models against
+the block six of 36 values differ from r34's by 0.1 ps. The other tables
+were not yet compared with r37's views.
 
 Unless a figure names another run, it comes from ``make views`` on r34's
 database (``reports/figures.txt``), the keep-out and M7 figures from ``make
@@ -677,10 +682,10 @@ What is open
   above). The top balances against the mean insertion, so the skew stays
   inside the block.
 * Release 1.2 is not signed off. The ECO's goal of at most 35 rerouted nets
-  is open (139 in r34's sign-off), and no ``make signoff`` from a clean
-  checkout has run with the ECO's new route stage.
-* Hold at FF is +1.8 ps and setup at SS +2.1 ps in r34, as in release 1.1
-  (r28), so the top must not count on hold margin at the block's inputs
+  is open (49 in r37's sign-off, a clean-checkout ``make signoff``; 139 in
+  r34's).
+* Hold at FF is +1.3 ps and setup at SS +2.1 ps in r37 (+1.8 and +2.1 ps
+  in r34 and in release 1.1, r28), so the top must not count on hold margin at the block's inputs
   beyond what its own timing of the models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.

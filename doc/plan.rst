@@ -1164,6 +1164,7 @@ cell is replaced and only the pins that the new gates drive or load change.
   the router's checker reads the result around the restored nets, the nets
   that its markers name keep their new wires and the rest are restored
   again, until no marker is left (``eco/droop_seen_hold.py restore``; in
-  r36 the rounds routed 23 base nets again). Route guides only on the touched nets, with the other nets
+  r36 the rounds routed 23 base nets again; in r37 the restore step gave 8 of 22
+  their base wire back, and 14 keep a new wire). Route guides only on the touched nets, with the other nets
   as regular wires, did not route this block (r30): the router ripped up
   untouched nets and stopped.

@@ -425,11 +425,13 @@ Not yet run, or weak
   The specification's case of an alarm that spans no rising edge (finding 24
   of doc/design_review.rst) has no bench case of its own: in the RTL such an
   alarm is never sampled, and the bench does not stretch the clock.
-* ECO droop_seen: ``make signoff`` from a clean checkout (r33) signed off
-  the base, and its ECO sign-off failed routing and DRC on corner spacing
-  between rerouted and held wires. The route stage now checks each round
-  and routes again what the markers name (r34); no clean-checkout
-  ``make signoff`` has run with that stage yet.
+* ECO droop_seen: ``make signoff`` from a clean checkout of fe0fc77 (r37)
+  signed off the base and left the ECO's sign-off open on the goal of at
+  most 35 rerouted nets (49). The restore step's check names the base nets
+  that a marker names; a base net whose restored wire breaks a rule that
+  the router's checker does not report would stay restored, and only
+  sign-off's own routing and DRC checks stand behind it (both passed in
+  r37).
 * ECO droop_seen: the ECO's sign-off times the patched bench's twelve runs at
   67 s, over the 40 s that the tool asks for (a note; release 1.1's runs took
   51 to 66 s under load).

@@ -66,7 +66,7 @@ WOP_RECT = 14  # the opcode of a patch in the wire's stream (dbWireOpcode.h)
 # again: more than the spacing rules that a held wire meets there (0.2 um).
 MARGIN = 200
 # How far from a planned place eco/droop_seen_insert.tcl looks for a site
-# (runs/r36: the farthest site that met no wire lay 15.4 um away).
+# (runs/r36 and r37: the farthest site that met no wire lay 16.75 um away).
 RADIUS = 20000
 
 

@@ -36,10 +36,10 @@ All 17 new cells found a site with no other net's wire within 0.2 um:
 
 .. code-block:: text
 
-   synchronizer (two flops)        at its planned place (0 um)
-   records (three flops, gates)    11 to 15.5 um from their planned places
-   read path, reg_rdata_o[3]       12.4 um
-   read path, reg_rdata_o[17]      4.2 um
+   distance from the planned place  synchronizer about 0 um, read path 12.4
+                                    and 4.2 um, the records' cells up to 15.5 um
+                                    (as noted from the log; r37's record lists
+                                    each cell's distance from its own run)
    clock leaves                    clkbuf_leaf_530 (synchronizer),
                                    clkbuf_leaf_402 (records: 3.1 um away, worst
                                    sink slack 12.1 ps)

@@ -36,3 +36,4 @@ r33-clean-signoff-eco,2026-12-24,a02a005 to afd273e (make signoff) and 8c0bec5 (
 r34-eco-route-rounds,2026-12-24,efa1af3 (make eco-signoff on r33's base and placed ECO databases),ECO droop_seen: route in six rounds each checked by the router's checker (0 markers left); sign-off routing 0 violations and DRC clean; 139 nets rerouted against 35 (pending); second sign-off with the stale rows removed SIGNOFF OPEN 29 passed (goals),2.1,0.0,1.8,0,0,16630
 r35-clean-signoff-rounds,2026-12-24,b18c5aa (make signoff in a fresh clone with an empty build folder),make signoff: base SIGNOFF PASS afs 29 passed (figures as r28); stopped with the machine in the ECO's fourth route round (no ECO sign-off),,,,0,0,
 r36-eco-free-sites,2026-12-25,b18c5aa with the change of fa90dd5 uncommitted (make eco-route on r33's base database),ECO droop_seen: new cells on sites that no other net's wire reaches; route in five rounds to 0 markers routing 58 distinct nets (35 touched and 23 base nets); sign-off stopped with the machine,,,,,,
+r37-clean-signoff-restore,2026-12-25,fe0fc77 (make signoff in a fresh clone with an empty build folder),make signoff: base SIGNOFF PASS afs 29 passed (figures as r28); ECO on free sites with the route in five rounds and four restore passes: SIGNOFF OPEN afs_droop_seen 29 passed (goals: 49 nets rerouted against 35; routing 0 violations; DRC and LVS clean),2.1,0.0,1.3,0,0,16630
