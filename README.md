@@ -90,7 +90,8 @@ What is open:
 Every row of the table below comes from the ECO's database of run r37
 (`make signoff` in a fresh clone of commit fe0fc77, which built the base
 and the ECO) and its sign-off run, or from `make eco-checks` on it, unless
-it names another run.
+it names another run. The commits after fe0fc77 change documents, records
+and one comment line of `eco/droop_seen_hold.py`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
