@@ -15,12 +15,11 @@ database from it. Release 1.2 is not signed off: the ECO's goal of at most
 35 rerouted nets is open (49 in r37's sign-off). Release 1.1 is commit
 45f156e and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
 
-The figures below come from ``make views`` on r34's ECO database unless
-they name another run. r37's ECO database places the new cells elsewhere
-and reroutes fewer nets; its views were built (on a copy equal by checksum)
-and ``make views-check`` passed on them, and in the table Models against
-the block six of 36 values differ from r34's by 0.1 ps. The other tables
-were not yet compared with r37's views.
+r37's ECO database places the new cells elsewhere than r34's and reroutes
+fewer nets; its views were built (on a copy equal by checksum) and ``make
+views-check`` passed on them, and in the table Models against the block six
+of 36 values differ from r34's by 0.1 ps. The other tables were not yet
+compared with r37's views.
 
 Unless a figure names another run, it comes from ``make views`` on r34's
 database (``reports/figures.txt``), the keep-out and M7 figures from ``make
