@@ -151,8 +151,8 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/afs.toml --early $(RESULTS)/3_place.odb
 
 # The whole sign-off on the final database, then the project's own checks of
-# what the command does not measure, then the same for the ECO droop_seen on
-# its own database. Every step runs; the target fails if any of them failed.
+# what the command does not measure. Every step runs; the target fails if any
+# of them failed.
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv
 # after a change that moves them.
 SIGNOFF_FLAGS ?=
@@ -163,7 +163,6 @@ signoff: final
 	$(MAKE) --no-print-directory targets TARGETS_DB=$(RESULTS)/6_final.odb TARGETS_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory scanshift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -267,12 +266,9 @@ picture:
 # The hand-off views of a final database, written outside the repository. GDS,
 # netlist and SPEF are the flow's own. The kit has one set of extraction rules,
 # so that one SPEF serves SS, TT and FF.
-# The hand-off of release 1.2 is the ECO droop_seen's database with the
-# patched copy's constraints. Release 1.1's views come from VIEWS_FROM=$(RESULTS)
-# VIEWS_ROOT=$(CURDIR) VIEWS_SIGNOFF=build/signoff/afs.
-VIEWS_FROM ?= $(ECO_RESULTS)
-VIEWS_ROOT ?= $(CURDIR)/$(ECO_SRC)
-VIEWS_SIGNOFF ?= build/signoff/afs_droop_seen
+VIEWS_FROM ?= $(RESULTS)
+VIEWS_ROOT ?= $(CURDIR)
+VIEWS_SIGNOFF ?= build/signoff/afs
 VIEWS_OUT ?= build/views
 VIEWS_THREADS ?= 2
 
@@ -347,225 +343,3 @@ views: earlyview
 	@echo "views: shift model at FF"; $(call views_model,FF,shift,FF_shift)
 	python3 -B $(VIEWS_ROOT)/flow/views/figures.py $(VIEWS_OUT) --source $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
 	  > $(VIEWS_OUT)/reports/figures.txt; status=$$?; cat $(VIEWS_OUT)/reports/figures.txt; exit $$status
-
-# ECO DROOP_SEEN
-# Release 1.1's RTL and scripts stay as they are, so that the targets above still
-# build its database. The ECO's RTL, bench, model and constraints are
-# eco/droop_seen.patch applied to a copy under $(ECO), and its stage edits the
-# base's final database.
-ECO := build/droop_seen
-ECO_SRC := $(ECO)/src
-ECO_RESULTS := $(ECO)/results
-eco_src_INPUTS := eco/droop_seen.patch $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*.py \
-	constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk views/td_sensor* tests/cases/* \
-	tests/fourstate/* tests/scanshift/* flow/views/* design.json)
-eco_src_SECTIONS := ECO
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(SUMS)/eco_src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model constraints flow views design.json $(ECO_SRC)/
-	cp -r tests/cases tests/fourstate tests/scanshift $(ECO_SRC)/tests/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < eco/droop_seen.patch
-	touch $@
-
-# The patched RTL synthesized as the base was, for equivalence and the goals
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(ECO)/synth \
-	RESULTS_DIR=$(CURDIR)/$(ECO)/synth/results \
-	LOG_DIR=$(CURDIR)/$(ECO)/synth/logs \
-	REPORTS_DIR=$(CURDIR)/$(ECO)/synth/reports \
-	OBJECTS_DIR=$(CURDIR)/$(ECO)/synth/objects \
-	AFS_BUILD=$(CURDIR)/$(ECO)/synth \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)'
-
-# Later stages follow the content of the copy's files, not the time of the copy.
-eco_synth_INPUTS = $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/flow/afs_flow.sdc $(ECO_SRC)/constraints/afs_func.sdc
-eco_synth_SECTIONS := ECO
-$(SUMS)/eco_synth.sum $(SUMS)/eco_stage.sum: | $(ECO_SRC)/applied
-eco-synth: $(ECO)/synth/results/1_2_yosys.v
-$(ECO)/synth/results/1_2_yosys.v: $(SUMS)/eco_synth.sum | $(ECO_SRC)/applied
-	$(ECO_ORFS) do-yosys-canonicalize do-yosys
-
-# The ECO's stage runs the flow's scripts with the patched copy's settings on
-# the base's final database.
-ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(ECO) \
-	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
-	LOG_DIR=$(CURDIR)/$(ECO)/logs \
-	REPORTS_DIR=$(CURDIR)/$(ECO)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(ECO)/objects \
-	AFS_BUILD=$(CURDIR)/$(BUILD) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)' \
-	MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
-ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*RVT_TT*.lib*)
-eco_stage_INPUTS = eco/droop_seen_plan.py eco/droop_seen_hold.py eco/droop_seen_insert.tcl $(ECO_SRC)/flow/afs_flow.sdc \
-	$(wildcard $(ECO_SRC)/constraints/*.sdc) $(ECO_SRC)/flow/config.mk
-eco_stage_SECTIONS := ECO
-
-# The plan (eco/droop_seen_plan.py), the base's wire shapes around its places
-# (eco/droop_seen_hold.py wires), then the insertion and placement on sites
-# whose surround holds no other net's wire (eco/droop_seen_insert.tcl).
-.PHONY: eco-place
-eco-place: $(ECO_RESULTS)/6_2_eco_placed.odb
-$(ECO_RESULTS)/6_2_eco_placed.odb: $(RESULTS)/6_final.odb $(SUMS)/eco_stage.sum | $(ECO_SRC)/applied
-	mkdir -p $(ECO_RESULTS) $(ECO)/logs
-	ln -sf $(CURDIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(ECO_SRC)/flow/afs_flow.sdc $(ECO_RESULTS)/6_0_base.sdc
-	$(OPENROAD) -no_init -exit -python eco/droop_seen_plan.py $(ECO_RESULTS)/6_0_base.odb \
-	  $(ECO_RESULTS)/6_1_plan.json $(ECO_LIBERTY) > $(ECO)/logs/6_1_plan.log 2>&1 \
-	  || { tail -5 $(ECO)/logs/6_1_plan.log; exit 1; }
-	grep '^plan:' $(ECO)/logs/6_1_plan.log
-	$(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py wires $(ECO_RESULTS)/6_0_base.odb \
-	  $(ECO_RESULTS)/6_1_plan.json $(ECO_RESULTS)/6_1_wires.txt > $(ECO)/logs/6_1_wires.log 2>&1 \
-	  || { tail -5 $(ECO)/logs/6_1_wires.log; exit 1; }
-	grep '^hold:' $(ECO)/logs/6_1_wires.log
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_insert.tcl RUN_LOG_NAME_STEM=6_2_eco_insert \
-	  ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	test -f $@
-
-# The detailed router routes the nets that the ECO adds or changes, while
-# eco/droop_seen_hold.py holds every other wire as a special wire that the
-# router cannot move (eco/droop_seen_route.tcl) and gives it back unchanged
-# afterwards. The router reports no corner-spacing violation against a held
-# wire (runs/r33), so the router's checker then reads the released database
-# around the routed nets (eco/droop_seen_check.tcl), and the next round,
-# starting from that database, routes again the nets on both sides of each
-# confirmed marker, every other wire held; at most ECO_ROUNDS rounds. The
-# Once no marker is left, each base net that the rounds routed again gets its
-# base wire back (eco/droop_seen_hold.py restore) unless the router's checker
-# then finds a marker naming it; such nets keep their new wire, and the rest
-# are restored again, until no marker is left. The
-# base's timing repair by threshold-voltage swaps (flow/eco.tcl,
-# flow/eco_apply.py) mends what the new wires cost.
-ECO_ROUNDS ?= 12
-eco_route_INPUTS := eco/droop_seen_hold.py eco/droop_seen_route.tcl eco/droop_seen_check.tcl \
-	flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
-eco_route_SECTIONS := ECO|ROUTING
-.PHONY: eco-route
-eco-route: $(ECO_RESULTS)/6_1_fill.odb
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_placed.odb $(SUMS)/eco_route.sum
-	rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb \
-	  $(ECO_RESULTS)/5_4_eco_swaps.txt $(ECO_RESULTS)/6_3_eco_markers_*.txt $(ECO_RESULTS)/6_3_eco_again_*.txt \
-	  $(ECO_RESULTS)/6_3_eco_round_*.odb $(ECO_RESULTS)/6_3_eco_restore*.txt $(ECO_RESULTS)/6_3_eco_restored*
-	set -e; round=1; start=$(ECO_RESULTS)/6_2_eco_placed.odb; nets=$(ECO_RESULTS)/6_2_eco_nets.txt; placed=; \
-	while :; do \
-	  echo "eco-route: round $$round"; \
-	  rm -f $(ECO_RESULTS)/6_3_eco_held.odb $(ECO_RESULTS)/5_route_held.odb $(ECO_RESULTS)/5_route.odb; \
-	  $(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py hold $$start \
-	    $(ECO_RESULTS)/6_0_base.odb $$nets $(ECO_RESULTS)/6_3_eco_held.odb \
-	    $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/6_3_eco_routed.txt $$placed \
-	    > $(ECO)/logs/6_3_eco_hold_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_hold_$$round.log; exit 1; }; \
-	  grep '^hold:' $(ECO)/logs/6_3_eco_hold_$$round.log | grep -v 'routed again'; \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route_$$round; \
-	  test -f $(ECO_RESULTS)/5_route_held.odb; \
-	  $(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py release $(ECO_RESULTS)/5_route_held.odb \
-	    $(ECO_RESULTS)/6_3_eco_held.txt $(ECO_RESULTS)/5_route.odb \
-	    > $(ECO)/logs/6_3_eco_release_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_release_$$round.log; exit 1; }; \
-	  grep '^hold:' $(ECO)/logs/6_3_eco_release_$$round.log; \
-	  ECO_CHECK_DB=$(ECO_RESULTS)/5_route.odb ECO_CHECK_ROUTED=$(ECO_RESULTS)/6_3_eco_routed.txt \
-	  ECO_CHECK_NEXT=$(ECO_RESULTS)/6_3_eco_again_$$((round + 1)).txt \
-	  ECO_CHECK_OUT=$(ECO_RESULTS)/6_3_eco_markers_$$round.txt ECO_CHECK_REPORTS=$(ECO)/reports \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/droop_seen_check.tcl \
-	    > $(ECO)/logs/6_3_eco_check_$$round.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_check_$$round.log; exit 1; }; \
-	  grep '^check:' $(ECO)/logs/6_3_eco_check_$$round.log; \
-	  markers=$$(sed -n 's/^markers \([0-9][0-9]*\)$$/\1/p' $(ECO_RESULTS)/6_3_eco_markers_$$round.txt); \
-	  test -n "$$markers"; \
-	  if [ "$$markers" -eq 0 ]; then break; fi; \
-	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
-	    echo "eco-route: $$markers markers remain after $$round rounds"; exit 1; \
-	  fi; \
-	  mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_3_eco_round_$$round.odb; \
-	  start=$(ECO_RESULTS)/6_3_eco_round_$$round.odb; \
-	  round=$$((round + 1)); nets=$(ECO_RESULTS)/6_3_eco_again_$$round.txt; \
-	  placed=$(ECO_RESULTS)/6_2_eco_placed.odb; \
-	done
-	set -e; keep=$(ECO_RESULTS)/6_3_eco_keep.txt; pass=1; \
-	echo "# generated by make eco-route: the base nets that keep their new wire" > $$keep; \
-	while :; do \
-	  echo "eco-route: restore $$pass"; \
-	  rm -f $(ECO_RESULTS)/6_3_eco_restored.odb; \
-	  $(OPENROAD) -no_init -exit -python eco/droop_seen_hold.py restore $(ECO_RESULTS)/5_route.odb \
-	    $(ECO_RESULTS)/6_0_base.odb $(ECO_RESULTS)/6_2_eco_nets.txt $$keep \
-	    $(ECO_RESULTS)/6_3_eco_restored.odb $(ECO_RESULTS)/6_3_eco_restored.txt \
-	    > $(ECO)/logs/6_3_eco_restore_$$pass.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_restore_$$pass.log; exit 1; }; \
-	  grep '^hold: restore' $(ECO)/logs/6_3_eco_restore_$$pass.log; \
-	  if ! grep -q '^net ' $(ECO_RESULTS)/6_3_eco_restored.txt; then \
-	    echo "eco-route: no base net to restore"; rm -f $(ECO_RESULTS)/6_3_eco_restored.odb; break; \
-	  fi; \
-	  ECO_CHECK_DB=$(ECO_RESULTS)/6_3_eco_restored.odb ECO_CHECK_ROUTED=$(ECO_RESULTS)/6_3_eco_restored.txt \
-	  ECO_CHECK_NEXT=$(ECO_RESULTS)/6_3_eco_restore_named_$$pass.txt \
-	  ECO_CHECK_OUT=$(ECO_RESULTS)/6_3_eco_restore_markers_$$pass.txt ECO_CHECK_REPORTS=$(ECO)/reports \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/droop_seen_check.tcl \
-	    > $(ECO)/logs/6_3_eco_restore_check_$$pass.log 2>&1 || { tail -5 $(ECO)/logs/6_3_eco_restore_check_$$pass.log; exit 1; }; \
-	  grep '^check:' $(ECO)/logs/6_3_eco_restore_check_$$pass.log | grep -v 'check: counted'; \
-	  markers=$$(sed -n 's/^markers \([0-9][0-9]*\)$$/\1/p' $(ECO_RESULTS)/6_3_eco_restore_markers_$$pass.txt); \
-	  test -n "$$markers"; \
-	  if [ "$$markers" -eq 0 ]; then mv $(ECO_RESULTS)/6_3_eco_restored.odb $(ECO_RESULTS)/5_route.odb; break; fi; \
-	  sed -n 's/^net //p' $(ECO_RESULTS)/6_3_eco_restored.txt > $(ECO_RESULTS)/6_3_eco_restored_names.txt; \
-	  named=$$(grep -v '^#' $(ECO_RESULTS)/6_3_eco_restore_named_$$pass.txt \
-	    | grep -Fx -f $(ECO_RESULTS)/6_3_eco_restored_names.txt || true); \
-	  if [ -z "$$named" ]; then echo "eco-route: $$markers markers after restore $$pass name no restored net"; exit 1; fi; \
-	  echo "$$named" >> $$keep; \
-	  pass=$$((pass + 1)); \
-	done
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_4_eco_swaps
-	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(ECO_RESULTS)/5_route.odb \
-	  $(ECO_RESULTS)/5_4_eco_swaps.txt $@ > $(ECO)/logs/6_5_eco_apply.log 2>&1 \
-	  || { tail -5 $(ECO)/logs/6_5_eco_apply.log; exit 1; }
-	tail -4 $(ECO)/logs/6_5_eco_apply.log
-	test -f $@
-
-# The flow's final report and GDS on the routed ECO database
-.PHONY: eco-final
-eco-final: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb eco/droop_seen_names.py
-	$(OPENROAD) -no_init -exit -python eco/droop_seen_names.py $<
-	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
-
-# The ECO's sign-off, and the project's own checks on its database: the
-# floorplan and scan targets, the targets that sign-off does not measure, a
-# shift through every chain, and the four-state run of the patched RTL.
-.PHONY: eco-signoff eco-checks
-eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/results/1_2_yosys.v
-	@status=0; \
-	signoff run signoff/afs_droop_seen.toml --out build/signoff/afs_droop_seen -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-eco-checks:
-	@status=0; \
-	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py $(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
-	$(MAKE) --no-print-directory targets TARGETS_DB=$(ECO_RESULTS)/6_final.odb TARGETS_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
-	(cd $(ECO_SRC) && tests/scanshift/run.sh $(CURDIR)/$(ECO_RESULTS)/6_final.odb) || status=1; \
-	(cd $(ECO_SRC) && tests/fourstate/run.sh) || status=1; \
-	exit $$status
-
-# The layout picture of the ECO's database, the new cells highlighted and framed
-.PHONY: eco-picture
-eco-picture:
-	test -f $(ECO_RESULTS)/6_final.odb
-	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_RAW=$(ECO)/layout_raw.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash eco/droop_seen_picture.tcl
-	python3 flow/shrink_png.py $(ECO)/layout_raw.png runs/layout_droop_seen.png \
-	  "generated by make eco-picture (eco/droop_seen_picture.tcl) from the ECO's 6_final.odb"
-
-# Clock arrival and slack of the sinks of the leaves that the ECO joins, on the
-# base's and the ECO's final databases (eco/droop_seen_leaves.tcl), compared
-# by eco/droop_seen_leaves.py
-.PHONY: eco-leaves
-eco-leaves: $(ECO_RESULTS)/6_final.gds
-	leaves="$$(cat $(ECO_RESULTS)/6_2_eco_leaves.txt)"; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves_base \
-	  LEAVES_DB=6_final.odb LEAVES_SDC=6_final.sdc LEAVES_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
-	  LEAVES="$$leaves" LEAVES_OUT=$(CURDIR)/$(ECO)/leaves_base.txt && \
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/droop_seen_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves \
-	  LEAVES_DB=6_final.odb LEAVES_SDC=6_final.sdc LEAVES_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
-	  LEAVES="$$leaves" LEAVES_OUT=$(CURDIR)/$(ECO)/leaves_eco.txt
-	python3 -B eco/droop_seen_leaves.py $(ECO)/leaves_base.txt $(ECO)/leaves_eco.txt

@@ -83,3 +83,9 @@ set_false_path -hold -from [get_pins {u_sensor/temp_code[*] u_sensor/droop_code[
 # throttle and has no clock. Its delay from the sensor pin to the port is
 # bounded instead of a port budget, so that repair keeps the path short.
 set_max_delay 150 -from [get_pins u_sensor/droop_alarm] -to [get_ports droop_alarm_o]
+
+# The alarm also reaches the first stage of the droop synchronizer in u_regs,
+# to which it is asynchronous. That path is bounded to one core period from
+# the pin and its hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_pins u_sensor/droop_alarm] -to [all_registers -data_pins]
+set_false_path -hold -from [get_pins u_sensor/droop_alarm] -to [all_registers -data_pins]

@@ -38,6 +38,8 @@ ID_VALUE = 0x41465301
 STATUS_FLAG_ERROR = 1
 STATUS_LABEL_OVERFLOW = 2
 STATUS_LIST_OVERFLOW = 4
+STATUS_DROOP_SEEN = 8
+LIST_INFO_FRAME_DROOP = 1 << 17
 
 MASK32 = 0xFFFFFFFF
 
@@ -729,6 +731,7 @@ class FrameResult:
 class AfsModel:
     def __init__(self, num_slots=NUM_SLOTS):
         self.tracker = Tracker(num_slots)
+        self.alarm_level = 0               # the sensor's alarm pin, kept through resets
         self.reset()
 
     def reset(self):
@@ -747,11 +750,29 @@ class AfsModel:
         self.list_count = 0
         self.list_bank = 0
         self.list_frame = 0
+        self.frame_droop = 0
         self.tracker.reset()
 
+        # An alarm still high when the reset ends is recorded in both records.
+        self.droop_window = 0
+        if self.alarm_level:
+            self.droop()
+
     def soft_reset(self):
-        # slots and the frame number restart, the registers stay
+        # slots and the frame number restart, the registers and the droop records stay
         self.tracker.reset()
+
+    # DROOP RECORDS
+    # droop() is an alarm seen in one cycle. The window gathers the alarms for
+    # the list that becomes readable at the next handshake.
+    def droop(self):
+        self.status |= STATUS_DROOP_SEEN
+        self.droop_window = 1
+
+    def alarm(self, level):
+        self.alarm_level = level
+        if level:
+            self.droop()
 
     WIDTHS = {
         ADDR_CONTROL: 1,
@@ -767,7 +788,9 @@ class AfsModel:
         if addr in self.WIDTHS:
             self.registers[addr] = data & ((1 << self.WIDTHS[addr]) - 1)
         elif addr == ADDR_STATUS:
-            self.status &= ~data & 7
+            self.status &= ~data & 0xF
+            if self.alarm_level:
+                self.droop()
         elif addr == ADDR_OVERFLOW_COUNT:
             self.overflow_count = 0
 
@@ -783,7 +806,8 @@ class AfsModel:
         if addr == ADDR_FRAME_COUNT:
             return self.frame_count
         if addr == ADDR_LIST_INFO:
-            return self.list_count | (self.list_bank << 16) | (self.list_frame << 24)
+            return (self.list_count | (self.list_bank << 16) | (self.frame_droop * LIST_INFO_FRAME_DROOP)
+                    | (self.list_frame << 24))
         return 0
 
     def config(self):
@@ -814,3 +838,5 @@ class AfsModel:
         self.list_count = result.listed
         self.list_bank ^= 1
         self.list_frame = result.frame_number
+        self.frame_droop = self.droop_window
+        self.droop_window = self.alarm_level

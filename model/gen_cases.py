@@ -1,4 +1,5 @@
 import argparse
+import contextlib
 import os
 import random
 import sys
@@ -46,14 +47,40 @@ class Script:
         self.lines.extend(spec.lines())
         return index
 
-    def write(self, addr, data):
-        self.emit('write', f'{addr:04x}', f'{data & m.MASK32:08x}')
-        self.model.write(addr, data)
+    # A droop is (offset, length): the alarm is seen in the cycles offset to
+    # offset + length - 1 counted from the anchor of the command it is given to.
+    # ('ack', length) starts it in the acknowledge cycle of a register access.
+    # The model takes the alarm's cycles before the anchor ahead of the command
+    # and the rest after it.
+    def arm(self, droop):
+        if droop is None:
+            return False, False
+        if droop[0] == 'ack':
+            self.emit('droop_ack', droop[1])
+            return False, True
+        offset, length = droop
+        self.emit('droop_at', offset, length)
+        return offset < 0, offset + length > 0
 
-    def read(self, addr, mask=m.MASK32, value=None):
-        if value is None:
-            value = self.model.read(addr)
-        self.emit('read', f'{addr:04x}', f'{value & mask:08x}', f'{mask:08x}')
+    @contextlib.contextmanager
+    def timed(self, droop):
+        before, after = self.arm(droop)
+        if before:
+            self.model.droop()
+        yield
+        if after:
+            self.model.droop()
+
+    def write(self, addr, data, droop=None):
+        with self.timed(droop):
+            self.emit('write', f'{addr:04x}', f'{data & m.MASK32:08x}')
+            self.model.write(addr, data)
+
+    def read(self, addr, mask=m.MASK32, value=None, droop=None):
+        with self.timed(droop):
+            if value is None:
+                value = self.model.read(addr)
+            self.emit('read', f'{addr:04x}', f'{value & mask:08x}', f'{mask:08x}')
 
     def send(self, map_index, rows, gap=0, flags=(), measure=MEASURE_BOTH):
         self.emit('send', map_index, rows, gap, measure, len(flags))
@@ -95,9 +122,20 @@ class Script:
         self.accepted += 1
         return result
 
-    def accept(self):
-        self.emit('accept')
-        return self.taken()
+    def accept(self, droop=None):
+        with self.timed(droop):
+            self.emit('accept')
+            result = self.taken()
+        return result
+
+    def swap_info(self, offset, droop=None):
+        # LIST_INFO read that starts offset cycles from the handshake
+        with self.timed(droop):
+            old = self.model.read(m.ADDR_LIST_INFO)
+            result = self.taken()
+            value = old if offset < 0 else self.model.read(m.ADDR_LIST_INFO)
+            self.emit('swap_info', offset, f'{value:08x}', f'{m.MASK32:08x}')
+        return result
 
     def swap_read(self, offset, record, word):
         self.emit('swap_read', offset, record, word)
@@ -138,15 +176,37 @@ class Script:
     def wait_cycles(self, cycles):
         self.emit('wait_cycles', cycles)
 
-    def soft_reset(self, cycles):
-        self.emit('soft_reset', cycles)
-        self.model.soft_reset()
+    def first_access(self, addr):
+        # read in the first cycle after a reset, ID unless told
+        if addr is None:
+            return ()
+        return f'{addr:04x}', f'{self.model.read(addr):08x}', f'{m.MASK32:08x}'
 
-    def reset(self, cycles):
-        self.emit('reset', cycles)
-        self.model.reset()
+    def soft_reset(self, cycles, first=None):
+        self.model.soft_reset()
+        self.emit('soft_reset', cycles, *self.first_access(first))
+
+    def reset(self, cycles, first=None, droop=None):
+        # The anchor is the last cycle of the reset, the second after rst_n rises.
+        with self.timed(droop):
+            self.model.reset()
+        self.emit('reset', cycles, *self.first_access(first))
         self.pending = []
         self.last_accepted = None
+
+    # SENSOR PINS
+    def sensor(self, phase, temp, droop, alarm):
+        self.emit('sensor', phase, temp, droop, alarm)
+        self.model.alarm(alarm)
+
+    def alarm(self, level):
+        self.emit('alarm', level)
+        self.model.alarm(level)
+
+    def pulse(self, length):
+        # alarm seen in this cycle and the next length - 1
+        self.emit('pulse', length)
+        self.model.droop()
 
     def watchdog(self, cycles):
         self.emit('watchdog', cycles)
@@ -1098,6 +1158,15 @@ def gen_registers():
 
 # SENSOR
 
+def row_bars(count):
+    # one-row map with count bars of 80 cells, one per stripe
+    spec = MapSpec()
+    for k in range(count):
+        x0 = x_of(k, 100 + 40 * k)
+        spec.paint(x0, 0, x0 + 79, 0, 12 * k - 20, 36)
+    return spec
+
+
 def gen_sensor():
     s = Script()
     s.watchdog(300_000)
@@ -1105,22 +1174,145 @@ def gen_sensor():
     configure(s, map_height=6)
     index = s.add_map(stripe_interiors())
     rng = random.Random(5)
-    s.emit('sensor', -1, 0x155, 0xA5, 0)
+    s.sensor(-1, 0x155, 0xA5, 0)
     s.wait_cycles(120)
     s.emit('sensor_check')
+
+    # The alarm changes in the first 700 cycles of this 3200-cycle frame and is
+    # left high across its handshake, so both lists around it see the alarm.
     s.frame(index)
     for k in range(6):
         temp = rng.randrange(1024)
         droop = rng.randrange(256)
-        s.emit('sensor', -1, temp, droop, k & 1)
+        s.sensor(-1, temp, droop, k & 1)
         s.wait_cycles(60 + 17 * k)
         s.emit('sensor_check')
     s.auto()
     s.list_check()
+    s.read(m.ADDR_STATUS)
+    s.read(m.ADDR_LIST_INFO)
     for value in (0x3FF, 0x000):
-        s.emit('sensor', -1, value, value & 0xFF, 1)
+        s.sensor(-1, value, value & 0xFF, 1)
         s.wait_cycles(90)
         s.emit('sensor_check')
+
+    # DROOP RECORDS
+    # One-row frames with handshakes from the script, so every alarm has a
+    # known cycle against the register requests and the handshakes.
+    s.comment('droop records')
+    s.alarm(0)
+    s.af_mode(0)
+    configure(s, map_height=1)
+    bars = [s.add_map(row_bars(count)) for count in (1, 2, 3)]
+    s.wait_cycles(4)
+    s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+    s.read(m.ADDR_STATUS)
+
+    s.comment('reads and clears of DROOP_SEEN against single-edge alarms')
+    s.frame(bars[0])
+    s.read(m.ADDR_STATUS, droop=(0, 1))
+    s.read(m.ADDR_STATUS)
+    s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+    s.read(m.ADDR_STATUS)
+    s.read(m.ADDR_STATUS, droop=(-1, 1))
+    s.write(m.ADDR_STATUS, 7)
+    s.read(m.ADDR_STATUS)
+    for droop in ((-2, 1), (-1, 1), (0, 1), (1, 1), (-3, 3), (-3, 4), ('ack', 1)):
+        s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN, droop=droop)
+        s.read(m.ADDR_STATUS)
+        if s.model.status & m.STATUS_DROOP_SEEN:
+            s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+            s.read(m.ADDR_STATUS)
+    s.wait_af_valid()
+    s.swap_info(-1)
+    s.read(m.ADDR_LIST_INFO)
+
+    s.comment('alarms in the handshake cycle and the cycle before')
+    s.frame(bars[1])
+    s.wait_af_valid()
+    s.accept(droop=(0, 1))
+    s.read(m.ADDR_LIST_INFO)
+    s.frame(bars[2])
+    s.wait_af_valid()
+    s.swap_info(-1)
+    s.read(m.ADDR_LIST_INFO)
+    s.frame(bars[0])
+    s.wait_af_valid()
+    s.accept(droop=(-1, 1))
+    s.read(m.ADDR_LIST_INFO)
+    s.frame(bars[1])
+    s.wait_af_valid()
+    s.swap_info(0)
+    s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+    s.read(m.ADDR_STATUS)
+
+    s.comment('shortest alarm that is always recorded, then one merged by the clear')
+    s.frame(bars[2])
+    s.wait_row(0)
+    s.pulse(2)
+    s.read(m.ADDR_STATUS)
+    s.read(m.ADDR_LIST_INFO)
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+    s.frame(bars[0])
+    s.wait_row(0)
+    s.pulse(2)
+    s.wait_cycles(3)
+    s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+    s.read(m.ADDR_STATUS)
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+    s.read(m.ADDR_STATUS)
+
+    s.comment('soft reset cuts a frame that saw the alarm')
+    s.send(bars[1], 1, measure=0)
+    s.wait_row(0)
+    s.wait_cycles(100)
+    s.pulse(2)
+    s.wait_cycles(20)
+    s.read(m.ADDR_STATUS)
+    s.soft_reset(10, first=m.ADDR_STATUS)
+    s.read(m.ADDR_LIST_INFO)
+    s.wait_idle()
+    s.frame(bars[2])
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+
+    s.comment('rst_n in mid-frame, the alarm quiet around it')
+    s.send(bars[0], 1, measure=0)
+    s.wait_row(0)
+    s.wait_cycles(100)
+    s.pulse(2)
+    s.wait_cycles(50)
+    s.reset(5, first=m.ADDR_STATUS)
+    s.read(m.ADDR_LIST_INFO)
+    s.wait_idle()
+    configure(s, map_height=1)
+    s.frame(bars[1])
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+
+    s.comment('alarm across rst_n, ending in the cycle before its last and in its last')
+    s.reset(6, first=m.ADDR_LIST_INFO, droop=(-12, 12))
+    s.read(m.ADDR_STATUS)
+    configure(s, map_height=1)
+    s.frame(bars[2])
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+    s.reset(6, first=m.ADDR_STATUS, droop=(-12, 13))
+    s.read(m.ADDR_LIST_INFO)
+    configure(s, map_height=1)
+    s.frame(bars[0])
+    s.wait_af_valid()
+    s.accept()
+    s.read(m.ADDR_LIST_INFO)
+    s.write(m.ADDR_STATUS, m.STATUS_DROOP_SEEN)
+    s.status_reads()
     return s
 
 

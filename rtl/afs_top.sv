@@ -468,6 +468,7 @@ module afs_top
     .temp_value          (temp_value),
     .droop_value         (droop_value),
     .sensor_valid        (sensor_valid),
+    .droop_alarm         (droop_alarm),
     .list_req            (list_req),
     .list_addr           (list_addr),
     .list_ack            (list_ack),

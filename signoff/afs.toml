@@ -65,6 +65,12 @@ scheme = "qualified"
 from = ["u_sensor.temp_code", "u_sensor.droop_code"]
 reason = "codes held stable from 5 ns after each strobe, captured on the synchronized strobe no earlier than 6.2 ns after it"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.droop_alarm"]
+stages = 2
+reason = "the sensor's droop alarm, asynchronous to clk, taken for the droop records by a two-stage synchronizer; the port droop_alarm_o keeps the unregistered alarm"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

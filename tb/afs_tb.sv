@@ -135,6 +135,12 @@ module afs_tb;
   int     last_beat_job = -1;
   bit     outputs_judged = 1'b0;               // set once the first reset has acted
 
+  // ALARM PULSES FOR THE NEXT TIMED COMMAND
+  bit     droop_armed = 1'b0;
+  bit     droop_on_ack = 1'b0;
+  int     droop_offset = 0;
+  int     droop_length = 0;
+
   // MAP RENDERING
   function automatic void render_row(int index, int y);
     for (int x = 0; x < WIDTH; x++) begin
@@ -471,6 +477,60 @@ module afs_tb;
     reg_access(1'b0, addr, 32'd0, data, limit);
   endtask
 
+  // SENSOR ALARM
+  // The alarm rises at a falling edge, so it is seen in the cycle under way and
+  // in the next length - 1.
+  task automatic alarm_pulse(int delay, int length);
+    repeat (delay) @(negedge clk);
+    alarm_check = 1'b1;
+    sensor_alarm = 1'b1;
+    repeat (length) @(negedge clk);
+    sensor_alarm = 1'b0;
+  endtask
+
+  // The anchor is the number of falling edges from now to the anchor cycle.
+  // An alarm armed before the anchor delays the command by the returned lead.
+  function automatic int droop_lead(int anchor);
+    if (!droop_armed || droop_on_ack || anchor + droop_offset >= 0)
+      return 0;
+    return -(anchor + droop_offset);
+  endfunction
+
+  task automatic droop_fire(int anchor);
+    int waited;
+    if (!droop_armed)
+      return;
+    if (!droop_on_ack) begin
+      alarm_pulse(anchor + droop_offset, droop_length);
+      return;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!reg_ack_o && waited < 16);
+    if (reg_ack_o)
+      alarm_pulse(0, droop_length);
+    else
+      fail("no acknowledge to time the alarm on");
+  endtask
+
+  task automatic timed_access(input bit write, input logic [13:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    int          lead;
+    logic [31:0] value;
+    lead = droop_lead(0);
+    fork
+      droop_fire(lead);
+      begin
+        repeat (lead) @(negedge clk);
+        reg_access(write, addr, data, value);
+      end
+    join
+    droop_armed = 1'b0;
+    rdata = value;
+  endtask
+
   // REGION LIST CHECK
   logic [31:0] list_words[LIST_RECORDS * 4];
   logic [31:0] list_words_before[LIST_RECORDS * 4];
@@ -549,15 +609,42 @@ module afs_tb;
       @(negedge clk);
   endtask
 
-  task automatic accept_result();
-    int accepted_before;
+  // With a read, a LIST_INFO request starts read_offset cycles from the handshake cycle.
+  task automatic handshake(bit with_read, int read_offset, logic [31:0] want, logic [31:0] mask);
+    int          accepted_before;
+    int          anchor;
+    logic [31:0] value;
     accepted_before = af_accepted;
+    if (droop_armed && droop_on_ack) begin
+      fail("an alarm on the acknowledge needs a register access");
+      droop_armed = 1'b0;
+    end
     wait_af_valid();
-    af_ready_i = 1'b1;
-    @(negedge clk);
-    af_ready_i = 1'b0;
+    anchor = with_read && read_offset < 0 ? -read_offset : 0;
+    anchor += droop_lead(anchor);
+    fork
+      droop_fire(anchor);
+      begin
+        repeat (anchor) @(negedge clk);
+        af_ready_i = 1'b1;
+        @(negedge clk);
+        af_ready_i = 1'b0;
+      end
+      if (with_read) begin
+        repeat (anchor + read_offset) @(negedge clk);
+        reg_read(ADDR_LIST_INFO, value);
+        if ((value & mask) !== want)
+          fail($sformatf("LIST_INFO read %0d cycles from the handshake reads %08h, expected %08h under mask %08h",
+                         read_offset, value, want, mask));
+      end
+    join
+    droop_armed = 1'b0;
     if (af_accepted != accepted_before + 1)
       fail("accept did not complete a handshake");
+  endtask
+
+  task automatic accept_result();
+    handshake(1'b0, 0, '0, '0);
   endtask
 
   // The request starts in cycle T + offset, where T is the cycle of the AF
@@ -584,7 +671,36 @@ module afs_tb;
   endtask
 
   // RESETS
-  task automatic pulse_reset(int cycles);
+  // The first access after a reset reads first_addr and is compared with want
+  // under mask.
+  task automatic first_access(logic [31:0] value, logic [13:0] first_addr, logic [31:0] want,
+                              logic [31:0] mask, string which);
+    if ((value & mask) !== want)
+      fail($sformatf("register %04h reads %08h in the first access after %s, expected %08h under mask %08h",
+                     first_addr, value, which, want, mask));
+  endtask
+
+  // An armed alarm is timed from the last cycle of the reset, the second after
+  // the one in which rst_n rises.
+  task automatic pulse_reset(int cycles, logic [13:0] first_addr = ADDR_ID, logic [31:0] want = ID_VALUE,
+                             logic [31:0] mask = '1);
+    int lead;
+    if (droop_armed && droop_on_ack) begin
+      fail("an alarm on the acknowledge needs a register access");
+      droop_armed = 1'b0;
+    end
+    lead = droop_lead(cycles + 1);
+    fork
+      droop_fire(lead + cycles + 1);
+      begin
+        repeat (lead) @(negedge clk);
+        reset_body(cycles, first_addr, want, mask);
+      end
+    join
+    droop_armed = 1'b0;
+  endtask
+
+  task automatic reset_body(int cycles, logic [13:0] first_addr, logic [31:0] want, logic [31:0] mask);
     logic [31:0] value;
     #(period_ns * (0.1 + 0.3 * real'($urandom_range(1000)) / 1000.0));
     rst_n = 1'b0;
@@ -600,12 +716,12 @@ module afs_tb;
 
     // The request is up before the synchronizer lets go, so it starts in the
     // first cycle after the reset.
-    reg_read(ADDR_ID, value, 12);
-    if (value != ID_VALUE)
-      fail($sformatf("ID reads %08h in the first access after rst_n", value));
+    reg_read(first_addr, value, 12);
+    first_access(value, first_addr, want, mask, "rst_n");
   endtask
 
-  task automatic pulse_soft_reset(int cycles);
+  task automatic pulse_soft_reset(int cycles, logic [13:0] first_addr = ADDR_ID, logic [31:0] want = ID_VALUE,
+                                  logic [31:0] mask = '1);
     logic [31:0] value;
     reset_events++;
     reg_write(ADDR_CONTROL, 32'd1);
@@ -613,9 +729,8 @@ module afs_tb;
     repeat (cycles) @(negedge clk);
     soft_active = 1'b0;
     reg_write(ADDR_CONTROL, 32'd0);
-    reg_read(ADDR_ID, value);
-    if (value != ID_VALUE)
-      fail($sformatf("ID reads %08h in the first access after the soft reset", value));
+    reg_read(first_addr, value);
+    first_access(value, first_addr, want, mask, "the soft reset");
   endtask
 
   // SCRIPT
@@ -645,6 +760,10 @@ module afs_tb;
       if (line.len() == 0 || line.substr(0, 0) == "#")
         continue;
       void'($sscanf(line, "%s", command));
+      if (droop_armed && !(command inside {"read", "write", "accept", "swap_info", "reset"})) begin
+        fail($sformatf("alarm armed before %s, which has no anchor", command));
+        droop_armed = 1'b0;
+      end
 
       case (command)
         "map": begin
@@ -669,12 +788,12 @@ module afs_tb;
 
         "write": begin
           void'($sscanf(line, "write %h %h", address, data));
-          reg_write(address[13:0], data);
+          timed_access(1'b1, address[13:0], data, value);
         end
 
         "read": begin
           void'($sscanf(line, "read %h %h %h", address, data, mask));
-          reg_read(address[13:0], value);
+          timed_access(1'b0, address[13:0], 32'd0, value);
           if ((value & mask) !== data)
             fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, value, data, mask));
         end
@@ -767,13 +886,48 @@ module afs_tb;
         end
 
         "soft_reset": begin
-          void'($sscanf(line, "soft_reset %d", a));
-          pulse_soft_reset(a);
+          if ($sscanf(line, "soft_reset %d %h %h %h", a, address, data, mask) == 4)
+            pulse_soft_reset(a, address[13:0], data, mask);
+          else
+            pulse_soft_reset(a);
         end
 
         "reset": begin
-          void'($sscanf(line, "reset %d", a));
-          pulse_reset(a);
+          if ($sscanf(line, "reset %d %h %h %h", a, address, data, mask) == 4)
+            pulse_reset(a, address[13:0], data, mask);
+          else
+            pulse_reset(a);
+        end
+
+        "swap_info": begin
+          void'($sscanf(line, "swap_info %d %h %h", a, data, mask));
+          handshake(1'b1, a, data, mask);
+        end
+
+        "droop_at": begin
+          void'($sscanf(line, "droop_at %d %d", a, b));
+          droop_armed = 1'b1;
+          droop_on_ack = 1'b0;
+          droop_offset = a;
+          droop_length = b;
+        end
+
+        "droop_ack": begin
+          void'($sscanf(line, "droop_ack %d", b));
+          droop_armed = 1'b1;
+          droop_on_ack = 1'b1;
+          droop_length = b;
+        end
+
+        "alarm": begin
+          void'($sscanf(line, "alarm %d", a));
+          alarm_check = 1'b1;
+          sensor_alarm = a[0];
+        end
+
+        "pulse": begin
+          void'($sscanf(line, "pulse %d", a));
+          alarm_pulse(0, a);
         end
 
         "watchdog": begin
@@ -809,6 +963,7 @@ module afs_tb;
   // MAIN
   initial begin : main
     string test;
+    string cases;
     int    seed;
     int    file;
     string line;
@@ -818,7 +973,10 @@ module afs_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
-    file = $fopen({"tests/cases/", test, ".txt"}, "r");
+    // The ECO's bench runs from the project's root on the patched copy's cases.
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases/";
+    file = $fopen({cases, test, ".txt"}, "r");
     if (file == 0) begin
       $display("ERROR: no case file for test %s", test);
       $display("BENCH FAIL");
