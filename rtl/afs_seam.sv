@@ -148,13 +148,11 @@ module afs_seam
   logic [PARTS-1:0][PART_W-1:0] group_map;
   logic [PARTS-1:0]             solo;          // the part is alone in its group
 
-  logic                         read_drop;     // union steps
-  logic                         read_keep;
+  logic                         read_union;    // union steps: both map reads, then the write
   logic                         write_valid;
   logic [PART_W-1:0]            op_keep;
   logic [PART_W-1:0]            op_drop;
   logic                         op_leave;      // op_drop is a loser and leaves
-  logic                         drop_solo;
   logic [PART_W-1:0]            write_keep;
   logic [PART_W-1:0]            write_drop;
   logic                         write_leave;
@@ -175,9 +173,7 @@ module afs_seam
   logic [STRIPES-1:0][LABEL_W-1:0] held_root;
   logic                         grant_any;
   logic [1:0]                   grant_stripe;
-  logic                         held_solo;
   logic [1:0]                   join_index;
-  logic                         union_skip;
   logic                         union_start;
   logic                         join_start;
   logic                         op_idle;
@@ -201,7 +197,6 @@ module afs_seam
         grant_stripe = 2'(stripe);
       end
     end
-    held_solo = |(part_bit({grant_stripe, held_loser[grant_stripe]}) & solo);
   end
 
   assign union_ready = ~held_valid;
@@ -212,7 +207,7 @@ module afs_seam
         held_valid[stripe] <= 1'b0;
       end else if (union_valid[stripe] && union_ready[stripe]) begin
         held_valid[stripe] <= 1'b1;
-      end else if ((union_skip || union_start) && grant_stripe == 2'(stripe)) begin
+      end else if (union_start && grant_stripe == 2'(stripe)) begin
         held_valid[stripe] <= 1'b0;
       end
       if (union_valid[stripe] && union_ready[stripe]) begin
@@ -222,16 +217,15 @@ module afs_seam
     end
   end
 
-  assign op_idle = !read_drop && !read_keep && !write_valid;
+  assign op_idle = !read_union && !write_valid;
   assign blank_start = phase == IDLE && (&blank_ready) && !(|union_valid) && !(|held_valid) && op_idle;
   assign join_index = join_todo[0] ? 2'd0 : (join_todo[1] ? 2'd1 : 2'd2);
 
-  // A loser alone in its group leaves nothing to rename, so its union ends here, one a cycle.
-  // The solo flags are read only while no union is writing them. Any other union enters while the
-  // one before reads its keep side, so one starts every two cycles.
-  assign union_skip = phase == IDLE && grant_any && held_solo && !read_keep && !write_valid;
-  assign union_start = phase == IDLE && grant_any && !held_solo && !read_drop;
-  assign join_start = phase == JOIN && !read_drop && (|join_todo);
+  // The map has a read port for each side of a union, so a union or a join starts every cycle:
+  // both sides are read in the cycle after the start and the map is written in the next. A loser
+  // alone in its group takes the same steps; its write renames only its own entry.
+  assign union_start = phase == IDLE && grant_any;
+  assign join_start = phase == JOIN && (|join_todo);
 
   // GROUP SEARCH
 
@@ -330,26 +324,32 @@ module afs_seam
 
   // MAP READ
 
+  // The first port reads the drop side of a union and, in phase C, the head's group. The second
+  // reads the keep side. Both are read while the union before is written, so a side in the group
+  // being renamed takes the new group.
   logic [PART_W-1:0]            read_index;
   logic [PART_W-1:0]            read_group;
   logic                         read_solo;
   logic                         read_renamed;
+  logic [PARTS-1:0]             keep_select;
+  logic [PART_W-1:0]            keep_read;
+  logic                         keep_renamed;
+  logic                         drop_solo_read;
 
   always_comb begin
-    if (read_drop) begin
-      read_index = op_drop;
-    end else if (read_keep) begin
-      read_index = op_keep;
-    end else begin
-      read_index = head_part;
-    end
+    read_index = read_union ? op_drop : head_part;
     read_select = part_bit(read_index);
+    keep_select = part_bit(op_keep);
     read_group = '0;
+    keep_read = '0;
     for (int part = 0; part < PARTS; part++) begin
       read_group = read_group | (read_select[part] ? group_map[part] : '0);
+      keep_read = keep_read | (keep_select[part] ? group_map[part] : '0);
     end
     read_solo = |(read_select & solo);
     read_renamed = write_valid && |(read_select & match);
+    keep_renamed = write_valid && |(keep_select & match);
+    drop_solo_read = read_solo && !read_renamed;
   end
 
   // UNION PIPELINE
@@ -363,13 +363,11 @@ module afs_seam
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
-      read_drop <= 1'b0;
-      read_keep <= 1'b0;
+      read_union <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      read_drop <= union_start || join_start;
-      read_keep <= read_drop;
-      write_valid <= read_keep;
+      read_union <= union_start || join_start;
+      write_valid <= read_union;
     end
 
     if (union_start) begin
@@ -382,18 +380,16 @@ module afs_seam
       op_leave <= 1'b0;
     end
 
-    // The drop side is read while the union before is written, so its rename is forwarded.
-    if (read_drop) begin
+    if (read_union) begin
       key <= read_renamed ? write_group : read_group;
-      drop_solo <= read_solo && !read_renamed;
     end else if (fold_start) begin
       key <= fold_key;
     end else if (phase == CLOSE && key_advance) begin
       key <= read_group;
     end
 
-    if (read_keep) begin
-      keep_group <= read_group;
+    if (read_union) begin
+      keep_group <= keep_renamed ? write_group : keep_read;
       write_keep <= op_keep;
       write_drop <= op_drop;
       write_leave <= op_leave;
@@ -417,7 +413,7 @@ module afs_seam
     end
     for (int part = 0; part < PARTS; part++) begin
       write_enable[part] = alloc_hit[part / LABELS][part % LABELS] || (match[part] && (write_valid || (rename && open_parts[part])));
-      solo_clear[part] = (write_valid && match[part]) || (read_keep && read_select[part] && !(op_leave && drop_solo));
+      solo_clear[part] = (write_valid && match[part]) || (read_union && keep_select[part] && !(op_leave && drop_solo_read));
     end
   end
 
@@ -604,7 +600,7 @@ module afs_seam
           end
         end
         JOIN: begin
-          if (!(|join_todo) && !read_drop && !read_keep) begin
+          if (!(|join_todo) && !read_union) begin
             phase <= CLOSE;
           end
         end

@@ -9,8 +9,7 @@ module afs_seam_props #(
   input logic                     in_close,
   input logic                     group_valid,
   input logic [PARTS-1:0]         group_members,
-  input logic                     read_drop,
-  input logic                     read_keep,
+  input logic                     read_union,
   input logic                     write_valid,
   input logic                     rename,
   input logic                     fold_block,
@@ -63,7 +62,7 @@ module afs_seam_props #(
   always @* begin
     if (!first) begin
       if (closing_steps) begin
-        assert (!read_drop && !read_keep && !write_valid);
+        assert (!read_union && !write_valid);
       end
       if (rename) begin
         assert (in_close);
@@ -85,8 +84,7 @@ bind afs_seam afs_seam_props u_props (
   .in_close    (phase == CLOSE),
   .group_valid (group_valid),
   .group_members (group_members),
-  .read_drop   (read_drop),
-  .read_keep   (read_keep),
+  .read_union  (read_union),
   .write_valid (write_valid),
   .rename      (rename),
   .fold_block  (fold_block),
