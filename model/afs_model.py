@@ -337,6 +337,7 @@ class LabelResult:
     max_closing: int = 0
     row_merges: list = field(default_factory=list)
     row_closing: list = field(default_factory=list)
+    row_folds: list = field(default_factory=list)
 
 
 def label_frame(disp, conf, cfg, probe=None):
@@ -376,6 +377,7 @@ def label_frame(disp, conf, cfg, probe=None):
     max_closing = 0
     row_merges = []
     row_closing = []
+    row_folds = []
     for y in range(height):
         last_row = y == height - 1
         for stripe in stripes:
@@ -416,11 +418,13 @@ def label_frame(disp, conf, cfg, probe=None):
         max_closing = max(max_closing, len(closing))
         row_merges.append(sum(len(stripe.losers) for stripe in stripes))
         row_closing.append(len(closing))
+        row_folds.append(0)
         for gid in sorted({group_of[part] for part in closing}):
             parts = sorted(members[gid])
             open_parts = [p for p in parts if p not in closing]
             closed_parts = [p for p in parts if p in closing]
             if open_parts:
+                row_folds[-1] += 1
                 target = open_parts[0]
                 for part in closed_parts:
                     fold(stripes[target[0]].stats[target[1]], stripes[part[0]].stats[part[1]])
@@ -451,7 +455,7 @@ def label_frame(disp, conf, cfg, probe=None):
             probe(stripes, y, None, 'row_end')
 
     overflow = sum(s.overflow for s in stripes)
-    return LabelResult(regions, overflow, labeled, max_closing, row_merges, row_closing)
+    return LabelResult(regions, overflow, labeled, max_closing, row_merges, row_closing, row_folds)
 
 
 # FLOOD FILL CROSS-CHECK
@@ -722,6 +726,7 @@ class FrameResult:
     picked: int = None
     row_merges: list = field(default_factory=list)
     row_closing: list = field(default_factory=list)
+    row_folds: list = field(default_factory=list)
 
     @property
     def listed(self):
@@ -831,7 +836,7 @@ class AfsModel:
             self.status |= STATUS_LIST_OVERFLOW
         self.overflow_count = min(0xFFFF, self.overflow_count + result.overflow)
         return FrameResult(af, regions, records, result.overflow, (af >> 88) & 0xFF, cfg,
-                           result.max_closing, picked, result.row_merges, result.row_closing)
+                           result.max_closing, picked, result.row_merges, result.row_closing, result.row_folds)
 
     def accept(self, result):
         self.frame_count = (self.frame_count + 1) & MASK32

@@ -19,14 +19,21 @@ def x_of(stripe, column):
     return stripe * COLUMNS + column
 
 
+def row_bound(result, row):
+    # Every row but the frame's last: 32 + 2L + C + 6F cycles of blanking
+    return 32 + 2 * result.row_merges[row] + result.row_closing[row] + 6 * result.row_folds[row]
+
+
 # SCRIPT WRITER
 # Every command that the testbench executes is written here, and the model
 # follows the same sequence so that each expectation is computed from the
 # state the block will be in.
 
 class Script:
+    slots = m.NUM_SLOTS
+
     def __init__(self):
-        self.model = m.AfsModel()
+        self.model = m.AfsModel(self.slots)
         self.lines = [HEADER]
         self.maps = []
         self.pending = []
@@ -89,7 +96,6 @@ class Script:
             self.emit('flag', row, column, name, value)
 
     def expect(self, map_index, first_row=0):
-        # Each row but the frame's last gets its blanking bound 32 + 2L + C.
         spec = self.maps[map_index]
         height = self.model.config().height
         disp, conf = spec.render(first_row + height)
@@ -98,10 +104,22 @@ class Script:
         for record in result.records:
             self.emit('rec', f'{record:032x}')
         for row in range(height - 1):
-            self.emit('bound', first_row + row, 32 + 2 * result.row_merges[row] + result.row_closing[row])
+            self.emit('bound', first_row + row, row_bound(result, row))
         self.pending.append(result)
         self.frames.append(result)
         return result
+
+    def partial(self, map_index, rows, gap=0):
+        # A frame that a reset will cut has no result. Its rows before the cut
+        # are labeled as in a frame of the rows sent, which gives their bounds.
+        self.send(map_index, rows, gap, measure=0)
+        cfg = self.model.config()
+        cfg.map_height = min(rows, cfg.height)
+        disp, conf = self.maps[map_index].render(cfg.map_height)
+        result = m.label_frame(disp, conf, cfg)
+        self.emit('bounds', cfg.map_height - 1)
+        for row in range(cfg.map_height - 1):
+            self.emit('bound', row, row_bound(result, row))
 
     def frame(self, map_index, rows=None, gap=0, flags=(), measure=MEASURE_BOTH):
         if rows is None:
@@ -227,6 +245,12 @@ def configure(script, **values):
     }
     for name, value in values.items():
         script.write(names[name], value)
+
+
+def configure_from_reset(script, **values):
+    # every frame register written, at its reset value unless given
+    values = dict(dict(conf_min=16, join_tol=8, depth_tol=32, min_size=64, max_age=4), **values)
+    configure(script, **values)
 
 
 # WORKLOAD SCENE
@@ -691,6 +715,16 @@ def gen_seam():
     check_paired_labels(spec, 8)
     result = run(spec)
     assert any(r.x_min == 479 and r.x_max == 485 and r.y_max == 3 for r in result.regions)
+
+    # In row 2k + 2 the stripe-0 parts of k arches close and fold into their
+    # open stripe-1 parts, with no merge: L = 0, C = k, F = k.
+    for k in (3, 63):
+        height = 2 * k + 5
+        configure_from_reset(s, map_height=height)
+        result = run(arches(MapSpec(), 0, k, -400, 2 * k + 1, height - 1))
+        row = 2 * k + 2
+        assert (result.row_merges[row], result.row_closing[row], result.row_folds[row]) == (0, k, k)
+        assert len(result.regions) == k
     s.status_reads()
     return s
 
@@ -789,6 +823,97 @@ def latency_map(height):
     return spec
 
 
+def arches(spec, seam, count, d0, left_end, right_end):
+    # Group g is an arch across the seam: a run in row 2g from column 479 - 2(count - g)
+    # of the stripe left of the seam to column 2(count - g) of the stripe right of it,
+    # with a line down its left end to row left_end and one down its right end to row
+    # right_end. Neighbouring arches differ by 12 in disparity and never touch.
+    for g in range(count):
+        d = d0 + 12 * g
+        x_left = x_of(seam, 479) - 2 * (count - g)
+        x_right = x_of(seam + 1, 0) + 2 * (count - g)
+        spec.paint(x_left, 2 * g, x_right, 2 * g, d, 40)
+        spec.paint(x_left, 2 * g, x_left, left_end, d, 40)
+        spec.paint(x_right, 2 * g, x_right, right_end, d, 40)
+    return spec
+
+
+def arch_bridges(spec, seam, count, d0, row, sides=('left', 'right')):
+    # One cell between the lines of arches g and g + 1 on each side, within the
+    # join tolerance of both, so row merges every line of a side into one root.
+    for g in range(count - 1):
+        d = d0 + 12 * g + 6
+        if 'left' in sides:
+            spec.cell(x_of(seam, 479) - 2 * (count - g) + 1, row, d, 40)
+        if 'right' in sides:
+            spec.cell(x_of(seam + 1, 0) + 2 * (count - g) - 1, row, d, 40)
+    return spec
+
+
+def closing_lines(spec, stripes, height):
+    # 64 lines a stripe that close at the frame's end
+    for s in stripes:
+        for i in range(64):
+            spec.paint(x_of(s, 100 + 2 * i), 0, x_of(s, 100 + 2 * i), height - 1, -300 + 9 * i, 40)
+    return spec
+
+
+def last_row_merges(height):
+    # 252 merges in the last row, each loser a part of a two-part group across seam 0 or 2
+    spec = MapSpec()
+    for seam, d0 in ((0, -400), (2, -395)):
+        arches(spec, seam, 64, d0, height - 1, height - 1)
+        arch_bridges(spec, seam, 64, d0, height - 1)
+    return spec
+
+
+def folded_pairs(height):
+    # stripe 0 folds 32 losers into 32 roots in the last row
+    spec = MapSpec()
+    for i in range(32):
+        d = -300 + 17 * i
+        spec.paint(20 + 4 * i, 0, 20 + 4 * i, height - 1, d, 40)
+        spec.paint(22 + 4 * i, 0, 22 + 4 * i, height - 1, d, 40)
+        spec.cell(21 + 4 * i, height - 1, d, 40)
+    return closing_lines(spec, (1, 2, 3), height)
+
+
+def comb(spec, stripe, height, bridged=False):
+    # 64 lines in columns 0 to 126; bridged, the last row merges them into one root
+    for i in range(64):
+        d = -300 + 9 * i
+        spec.paint(x_of(stripe, 2 * i), 0, x_of(stripe, 2 * i), height - 1, d, 40)
+        if bridged and i < 63:
+            spec.cell(x_of(stripe, 2 * i + 1), height - 1, d + 4, 40)
+    return spec
+
+
+def folded_comb(height):
+    # stripe 0 folds 63 lone losers into one root in the last row
+    spec = comb(MapSpec(), 0, height, bridged=True)
+    return closing_lines(spec, (1, 2, 3), height)
+
+
+def joined_comb(height):
+    # As folded_comb, with a comb in every stripe and the last row of stripes 0 to
+    # 2 running on from the last line to column 479, sloping down to the first
+    # line of the next stripe, so that the last row also joins all three seams.
+    spec = comb(MapSpec(), 0, height, bridged=True)
+    for stripe in (1, 2, 3):
+        comb(spec, stripe, height)
+    for stripe in (0, 1, 2):
+        spec.paint(x_of(stripe, 127), height - 1, x_of(stripe, 479), height - 1, -300 + 9 * 63 + 4, 40, sx=-26)
+    return spec
+
+
+def folded_arches(height):
+    # stripe 0 folds 63 losers, each a part of a group across seam 0, into one root
+    spec = MapSpec()
+    arches(spec, 0, 64, -400, height - 1, height - 1)
+    arch_bridges(spec, 0, 64, -400, height - 1, sides=('left',))
+    return closing_lines(spec, (2, 3), height)
+
+
 def slot_frames():
     # Slots A (columns 310-900) and B (100-300) both match pairs 1 and 2 of
     # the latency map, and A has the higher score. B is seen in every frame, so
@@ -815,7 +940,7 @@ def gen_latency():
         s.frame(index)
         s.auto()
         s.list_check()
-    assert all(slot.valid for slot in s.model.tracker.slots)
+    assert sum(slot.valid for slot in s.model.tracker.slots) == 6
 
     # Slot A takes pair 1, so slot B takes its second best, pair 2, which
     # reaches row 512. B is the AF area.
@@ -829,6 +954,26 @@ def gen_latency():
     assert result.row_closing[-1] == 256 and len(result.records) == 128
     assert slots[0].x_min == 2 and slots[1].x_min == 4 and slots[1].y_max == 512
     assert result.picked == 1
+
+    # Frames whose last row loads the seam unit's union steps and the labelers'
+    # folds ahead of the closing drains: (map, height, merges and closing parts
+    # of the last row, regions).
+    frames = (
+        (last_row_merges, 130, 252, 4, 2),
+        (folded_pairs, 20, 32, 224, 224),
+        (folded_comb, 20, 63, 193, 193),
+        (folded_arches, 130, 63, 193, 129),
+        (joined_comb, 20, 63, 193, 190),
+    )
+    for build, height, merges, closing, regions in frames:
+        configure_from_reset(s, map_height=height, min_size=1)
+        index = s.add_map(build(height))
+        result = s.frame(index)
+        assert result.row_merges[-1] == merges and result.row_closing[-1] == closing
+        assert len(result.records) == regions and result.overflow == 0
+        s.auto()
+        s.read(m.ADDR_LIST_INFO, mask=0xFF0003FF)
+        s.list_check()
     s.status_reads()
     return s
 
@@ -988,7 +1133,7 @@ def gen_soft_reset():
     s.comment('cut at row 96 of 1080, the correlator goes on without a frame start')
     configure(s, map_height=1080)
     big = s.add_map(workload_scene())
-    s.send(big, 126, measure=0)
+    s.partial(big, 126)
     s.wait_row(96)
     s.soft_reset(30)
     s.wait_idle()
@@ -999,7 +1144,7 @@ def gen_soft_reset():
 
     configure(s, map_height=16)
     heavy = s.add_map(dash_rows(16))
-    s.send(heavy, 16, measure=0)
+    s.partial(heavy, 16)
     s.wait_row(8)
     s.wait_cycles(490)
     s.soft_reset(3)
@@ -1008,7 +1153,7 @@ def gen_soft_reset():
     s.settle()
 
     configure(s, map_height=16)
-    s.send(small, 16, measure=0)
+    s.partial(small, 16)
     s.wait_row(7)
     s.soft_reset(1)
     s.frame(small)
@@ -1017,7 +1162,7 @@ def gen_soft_reset():
     s.comment('a soft reset while the last regions are reduced drops the frame')
     configure(s, map_height=12)
     closing = s.add_map(single_cells(12, [0, 3, 6, 11]))
-    s.send(closing, 12, measure=0)
+    s.partial(closing, 12)
     s.wait_last_beat()
     s.soft_reset(2)
     s.wait_cycles(500)
@@ -1039,7 +1184,7 @@ def gen_reset():
     s.auto()
     s.list_check()
 
-    s.send(small, 20, measure=0)
+    s.partial(small, 20)
     s.wait_row(9)
     s.reset(7)
     for addr in (m.ADDR_ID, m.ADDR_CONTROL, m.ADDR_MAP_HEIGHT, m.ADDR_CONF_MIN, m.ADDR_JOIN_TOL,
@@ -1062,7 +1207,7 @@ def gen_reset():
     configure(s, map_height=20, min_size=16)
     s.frame(small, gap=30)
     s.settle()
-    s.send(small, 20, measure=0)
+    s.partial(small, 20)
     s.wait_row(19)
     s.reset(3)
     s.read(m.ADDR_LIST_INFO)
@@ -1358,7 +1503,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('names', nargs='*')
     parser.add_argument('--out', default=CASES)
+    parser.add_argument('--slots', type=int, default=m.NUM_SLOTS, help="the DUT's NUM_SLOTS")
     args = parser.parse_args()
+    Script.slots = args.slots
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or GENERATORS:
         script = GENERATORS[name]()

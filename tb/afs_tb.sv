@@ -27,7 +27,13 @@ module afs_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // A build by hand may set the DUT's slot count with AFS_TB_NUM_SLOTS. The bench's own
+  // builds give no parameter, because the netlists of gate-level simulation have none.
+`ifdef AFS_TB_NUM_SLOTS
+  afs_top #(.NUM_SLOTS(`AFS_TB_NUM_SLOTS)) dut (
+`else
   afs_top dut (
+`endif
     .clk              (clk),
     .rst_n            (rst_n),
     .pd_valid_i       (pd_valid_i),
@@ -111,6 +117,7 @@ module afs_tb;
   // MEASUREMENTS
   longint frame_cycles_max = -1;
   longint row_cycles_max = -1;
+  localparam longint LATENCY_BOUND = 400;
   longint latency_max = -1;
   longint latency_start = 0;
   bit     latency_armed = 1'b0;
@@ -134,6 +141,27 @@ module afs_tb;
   bit     first_offer_checked = 1'b0;
   int     last_beat_job = -1;
   bit     outputs_judged = 1'b0;               // set once the first reset has acted
+
+  // ROW BLANKING WATCH
+  // The driver opens the watch in the cycle of a row's last beat, for rows with a bound.
+  bit     blank_watch = 1'b0;
+  int     blank_job = 0;
+  int     blank_row = 0;
+  longint blank_end = 0;
+  int     blank_bound = 0;
+  int     blank_resets = 0;
+  bit     blank_log = 1'b0;                    // +blank_log lists every judged row
+  int     blank_rows = 0;
+  int     blank_misses = 0;
+  longint blank_worst = -1;                    // longest blanking and its row
+  int     blank_worst_job = 0;
+  int     blank_worst_row = 0;
+  int     blank_worst_bound = 0;
+  longint blank_margin = 0;                    // least margin to the bound and its row
+  int     blank_margin_job = 0;
+  int     blank_margin_row = 0;
+  longint blank_margin_cycles = 0;
+  int     blank_margin_bound = 0;
 
   // ALARM PULSES FOR THE NEXT TIMED COMMAND
   bit     droop_armed = 1'b0;
@@ -235,14 +263,10 @@ module afs_tb;
         int     resets_at_start;
         longint first_cycle;
         longint row_start;
-        longint row_end;
-        longint offer_cycle;
-        int     blank_limit;
         bit     fire;
         j = job_next;
         rows = job_rows[j];
         resets_at_start = reset_events;
-        blank_limit = -1;
         for (int row = 0; row < rows; row++) begin
           render_row(job_map[j], row);
           for (int column = 0; column < COLUMNS; column++) begin
@@ -269,20 +293,12 @@ module afs_tb;
               first_offer_cycle = cycle;
               first_offer_checked = 1'b0;
             end
-            offer_cycle = cycle;
             forever begin
               fire = pd_ready_o;
               if (!fire && column > 0 && reset_events == resets_at_start)
                 fail($sformatf("pd_ready_o low inside row %0d at column %0d", row, column));
               if (fire) begin
                 last_progress = cycle;
-                // The blanking bound is judged when the next row's first beat is taken,
-                // because pd_ready_o may be high for a cycle after a row ends before the
-                // row's blanking work is done.
-                if (column == 0 && blank_limit >= 0 && reset_events == resets_at_start
-                    && cycle > (offer_cycle > row_end + blank_limit ? offer_cycle : row_end + blank_limit))
-                  fail($sformatf("row %0d taken %0d cycles after row %0d ended, bound %0d",
-                                 row, cycle - row_end, row - 1, blank_limit));
                 if (column == 0) begin
                   if (row == 0)
                     first_cycle = cycle;
@@ -291,9 +307,14 @@ module afs_tb;
                   row_start = cycle;
                   driver_row = row;
                 end
-                if (column == COLUMNS - 1) begin
-                  row_end = cycle;
-                  blank_limit = row_limit.exists(j * 2048 + row) ? row_limit[j * 2048 + row] : -1;
+                if (column == COLUMNS - 1 && row_limit.exists(j * 2048 + row)
+                    && reset_events == resets_at_start) begin
+                  blank_watch = 1'b1;
+                  blank_job = j;
+                  blank_row = row;
+                  blank_end = cycle;
+                  blank_bound = row_limit[j * 2048 + row];
+                  blank_resets = reset_events;
                 end
                 if (row == rows - 1 && column == COLUMNS - 1) begin
                   last_beat_job = j;
@@ -357,7 +378,18 @@ module afs_tb;
   logic        rst_n_seen = 1'b0;
   logic        reg_ack_seen = 1'b0;
 
+  // Latency is judged ahead of the consumer, which may take the result in its first cycle.
   always @(posedge clk) begin
+    if (latency_armed && af_valid_o) begin
+      $display("AF result %0d offered %0d cycles after its frame's last beat", expect_next, cycle - latency_start);
+      if (cycle - latency_start > LATENCY_BOUND)
+        fail($sformatf("AF result %0d offered %0d cycles after its frame's last beat, bound %0d",
+                       expect_next, cycle - latency_start, LATENCY_BOUND));
+      if (cycle - latency_start > latency_max)
+        latency_max = cycle - latency_start;
+      latency_armed = 1'b0;
+    end
+
     if (af_valid_o && af_ready_i && rst_n) begin
       check_result(af_result_o);
       af_taken_cycle = cycle;
@@ -398,12 +430,6 @@ module afs_tb;
       first_offer_checked = 1'b1;
     end
 
-    if (latency_armed && af_valid_o) begin
-      if (cycle - latency_start > latency_max)
-        latency_max = cycle - latency_start;
-      latency_armed = 1'b0;
-    end
-
     if (outputs_judged) begin
       if (reg_ack_o && !reg_outstanding && rst_n)
         fail("reg_ack_o without a request");
@@ -420,6 +446,52 @@ module afs_tb;
     af_result_seen <= af_result_o;
     rst_n_seen <= rst_n;
     reg_ack_seen <= reg_ack_o;
+  end
+
+  // ROW BLANKING
+  // pd_ready_o may stay high in the cycle after a row's last beat, so it is judged from
+  // the second cycle on. It must be high again by the row end plus the bound. A row that
+  // is late is still followed until it is high, so that its message gives the figure. A
+  // reset exempts a row that is not yet late.
+  function automatic void blank_done(longint cycles);
+    blank_rows++;
+    if (cycles > blank_bound) begin
+      blank_misses++;
+      fail($sformatf("row %0d of job %0d: pd_ready_o high again %0d cycles after its last beat, bound %0d",
+                     blank_row, blank_job, cycles, blank_bound));
+    end else if (blank_log) begin
+      $display("row %0d of job %0d: pd_ready_o high again %0d cycles after its last beat, bound %0d",
+               blank_row, blank_job, cycles, blank_bound);
+    end
+    if (blank_worst < 0 || blank_bound - cycles < blank_margin) begin
+      blank_margin = blank_bound - cycles;
+      blank_margin_job = blank_job;
+      blank_margin_row = blank_row;
+      blank_margin_cycles = cycles;
+      blank_margin_bound = blank_bound;
+    end
+    if (cycles > blank_worst) begin
+      blank_worst = cycles;
+      blank_worst_job = blank_job;
+      blank_worst_row = blank_row;
+      blank_worst_bound = blank_bound;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (blank_watch && reset_events != blank_resets) begin
+      if (cycle - blank_end >= blank_bound) begin
+        blank_rows++;
+        blank_misses++;
+        fail($sformatf("row %0d of job %0d: pd_ready_o still low %0d cycles after its last beat %s, bound %0d",
+                       blank_row, blank_job, cycle - blank_end, "when a reset came", blank_bound));
+      end
+      blank_watch = 1'b0;
+    end
+    if (blank_watch && cycle >= blank_end + 2 && pd_ready_o) begin
+      blank_done(cycle - blank_end);
+      blank_watch = 1'b0;
+    end
   end
 
   // WATCHDOG
@@ -741,6 +813,18 @@ module afs_tb;
     return line;
   endfunction
 
+  // The bounds belong to the last job sent.
+  function automatic void read_bounds(int count);
+    string line;
+    int    row;
+    int    bound;
+    for (int k = 0; k < count; k++) begin
+      line = next_line();
+      void'($sscanf(line, "bound %d %d", row, bound));
+      row_limit[(job_map.size() - 1) * 2048 + row] = bound;
+    end
+  endfunction
+
   task automatic run_script();
     string       line;
     string       command;
@@ -831,11 +915,13 @@ module afs_tb;
             void'($sscanf(line, "rec %s", record));
             expect_records.push_back(record);
           end
-          for (int k = 0; k < b; k++) begin
-            line = next_line();
-            void'($sscanf(line, "bound %d %d", c, d));
-            row_limit[(job_map.size() - 1) * 2048 + c] = d;
-          end
+          read_bounds(b);
+        end
+
+        // rows of a frame that a reset will cut
+        "bounds": begin
+          void'($sscanf(line, "bounds %d", b));
+          read_bounds(b);
         end
 
         "af_mode": begin
@@ -970,6 +1056,7 @@ module afs_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    blank_log = $test$plusargs("blank_log");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
@@ -1005,6 +1092,14 @@ module afs_tb;
       $display("FIGURE row_cycles %0d", row_cycles_max);
     if (latency_max >= 0)
       $display("FIGURE af_latency_cycles %0d", latency_max);
+    if (blank_watch)
+      fail($sformatf("row %0d of job %0d: pd_ready_o still low %0d cycles after its last beat %s, bound %0d",
+                     blank_row, blank_job, cycle - blank_end, "when the run ended", blank_bound));
+    if (blank_worst >= 0)
+      $display("row blanking: %0d rows judged, %0d missed; longest %0d cycles (row %0d of job %0d, bound %0d); %s",
+               blank_rows, blank_misses, blank_worst, blank_worst_row, blank_worst_job, blank_worst_bound,
+               $sformatf("least margin %0d cycles (row %0d of job %0d, %0d against %0d)", blank_margin,
+                         blank_margin_row, blank_margin_job, blank_margin_cycles, blank_margin_bound));
     $display("%0d AF results, %0d cycles, %0d errors", af_accepted, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
