@@ -420,3 +420,52 @@ patched register unit) and gave findings 24 to 27.
 The reader also estimated 318 ps of slew, against 320 ps, at the far end of the
 synchronizer's 110 um output net. A buffer after the second stage now drives
 that net.
+
+Latency and blanking
+--------------------
+
+After release 1.2's ECO, frames were worked through the seam unit's blanking
+sequence by hand and then run on the bench. They gave findings 28 to 30
+against the plan's latency and blanking derivations and against the bench's
+row check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - A last row with 252 merges whose losers belong to groups across seams
+       0 and 2 (MAP_HEIGHT = 130). The seam unit started such a union every
+       second cycle, because both sides were read through one map port, so
+       phase A took about 504 cycles and the AF result came 569 cycles after
+       the last beat (587 with 12 slots), against 400. The plan's argument
+       that a last-row merge adds to phase A no more than it takes off phase
+       C did not hold, and its named slowest frame was not the slowest.
+     - High
+     - The map has a second read port, so one union or join starts every
+       cycle. The slowest frame is derived again in ``plan.rst``, section
+       Throughput and latency, and the latency run holds it.
+     - ``test=latency``
+   * - 29
+     - The bench's row check was made only when the next row's first beat
+       was taken, which the driver offers 64 cycles after the row's end, so
+       it could not fail on a row whose bound is 65 cycles or less.
+     - Medium
+     - The bench judges ``pd_ready_o`` itself on every row, from the second
+       cycle after the row's last beat until it is high again.
+     - Every bench run, with a bad input seen to fail it
+   * - 30
+     - k groups across seam 0 whose left parts close in one row fold into
+       their open right parts (L = 0, C = k). ``pd_ready_o`` was high again
+       18 + 7 k cycles after the row's last beat, above the bound 32 + 2 L + C
+       from k = 3 on.
+     - Medium
+     - The bound has a term of six cycles for each region whose closing labels
+       fold into an open label (``interface.rst``, section Flow control). The
+       design is unchanged, since the requirements set no figure for one row.
+     - ``test=seam``

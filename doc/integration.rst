@@ -304,6 +304,9 @@ the register port, STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP
   complete only when the chip's clock throttle lets at least two rising edges
   of ``clk`` pass while the alarm is high. A throttle that holds the clock for
   the whole of an alarm leaves it unrecorded.
+* SENSOR holds a pair of codes from one strobe only while no period of
+  ``clk`` is longer than 2.3 ns. A throttle that stretches ``clk`` beyond that
+  can make a read return codes that are still settling.
 * The block's ID register is unchanged (0x41465301), so firmware cannot tell
   release 1.2 from release 1.1 by it. On release 1.1 both bits read 0.
 * Both modes' constraints bound the path from the sensor's alarm pin to the
@@ -667,7 +670,7 @@ specified in FUXIAN-AFS ports and registers, section Resets. In short:
   is dropped.
 * During the soft reset ``pd_ready_o`` is low, an offered AF result stays
   offered, and the register port works.
-* After either reset ``pd_ready_o`` is low for one cycle and beats are then
+* After either reset ``pd_ready_o`` is low for three cycles and beats are then
   discarded until one carries ``pd_frame_start_i``. A register request may
   start in the first cycle after ``rst_n``.
 * ``droop_alarm_o`` follows the sensor at all times, in reset and in shift.

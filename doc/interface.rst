@@ -5,7 +5,8 @@ FUXIAN-AFS ports and registers
 west edge and hands one AF result per frame to the lens-drive controller on its
 east edge. Firmware reads the frame's region list and the sensor codes through a
 request/acknowledge port on the north edge. Everything runs on ``clk``. The only
-parameter seen at the ports is ``NUM_SLOTS`` (target slots, 8).
+parameter seen at the ports is ``NUM_SLOTS`` (target slots, 6 to 12, 6 in this
+design).
 
 Every input except ``rst_n`` is sampled at the rising edge of ``clk`` by a port
 register that takes the pin with no logic in front of it, and every output
@@ -96,7 +97,7 @@ Ports
    * - ``reg_rdata_o``
      - out
      - 32
-     - Read data in the acknowledge cycle, 0 in every other cycle.
+     - Read data in the acknowledge cycle of a read, 0 in every other cycle.
    * - ``droop_alarm_o``
      - out
      - 1
@@ -174,19 +175,23 @@ correlator's row gap, no beat is offered in that cycle in normal operation.
 
 The correlator leaves at least 64 cycles between rows, so a row's blanking work
 costs throughput only when it takes longer than that. After the cycle in which a
-row's last beat is accepted, ``pd_ready_o`` falls and is high again within
+row's last beat is accepted, ``pd_ready_o`` falls, and it is high again at most
 
-   32 + 2 L + C cycles,
+   32 + 2 L + C + 6 F cycles
 
-where L is the number of merges in that row, summed over the four stripes, and C
-is the number of labels that close in its blanking, summed over the four stripes
-(both are defined under Labeling). This bound does not apply to the frame's last
-row, which is covered by the AF latency below. The testbench checks it on every
-row. A full 1920 x 1080 frame must take at most 590,000 cycles from its first to
+after that cycle. L is the number of merges in the row and C the number of
+labels that close in its blanking, both summed over the four stripes, and F is
+the number of regions whose closing labels are folded into a label of the same
+region that stays open (all three are defined under Labeling). The seam unit
+takes the row's merges and seam joins at one a cycle and drains the closing
+labels at one a cycle, and each folded region holds the next drains back for
+six cycles while its sum is folded. The bound does not apply to the frame's last row, which is
+covered by the AF latency below. The testbench checks it on every row. A full 1920 x 1080 frame must take at most 590,000 cycles from its first to
 its last accepted beat on the workload map.
 
 After the AF handshake of frame n, ``pd_ready_o`` is high no later than 4 cycles
-after the handshake cycle (3 in this design). No beat of frame n + 1 is accepted
+after the handshake cycle (3 in this design, 4 when the next frame's first beat
+waits in the skid buffer). No beat of frame n + 1 is accepted
 in the handshake cycle or before it, except one offered in the cycle right after
 frame n's last beat, which the skid buffer holds until then.
 
@@ -251,7 +256,10 @@ while another part of its region is still open frees its label like any other
 closing label.
 
 L in the flow-control bound counts the merges of the row over the four stripes,
-and C counts the labels that close in its blanking over the four stripes.
+and C counts the labels that close in its blanking over the four stripes. F
+counts the regions that span a seam and, in that row, have some labels closing
+and at least one label that stays open. The statistics of their closing labels
+are folded into the open one.
 
 Regions
 -------
@@ -521,8 +529,9 @@ and reads of unmapped addresses return 0. Bits not listed read as 0 and are igno
      - Record r, word w at 0x2000 + 4 r + w
 
 MAP_HEIGHT, CONF_MIN, JOIN_TOL, DEPTH_TOL, MIN_SIZE and MAX_AGE are latched for
-each frame in the cycle after the one in which its first beat is accepted (later
-if that beat waited in the skid buffer). A write whose acknowledge comes in or
+each frame in the cycle after the one in which its first beat is accepted (if
+that beat waited in the skid buffer, in the third cycle after the AF handshake
+cycle of the frame before). A write whose acknowledge comes in or
 before the latching cycle applies to the frame, and a later one applies from the
 next frame.
 
@@ -530,8 +539,14 @@ Sensor
 ------
 
 The sensor strobes its codes every 20 ns on ``sample_clk``, asynchronously to
-``clk``. Both codes are captured together between 6.2 ns and 15 ns after each
-strobe, so SENSOR always holds a pair from one strobe. With the sensor running,
+``clk``. Both codes are captured together on the sixth rising edge of ``clk``
+after the strobe synchronizer's first stage takes the strobe. At the rated
+clock that is between 6.2 ns and 15 ns after each strobe, except for the first capture after
+``rst_n`` when its reset ends while ``sample_clk`` is high, which can come later
+than 15 ns but still before the next strobe. So SENSOR always holds a pair from
+one strobe, provided that no period of ``clk`` is longer than 2.3 ns. Under a
+longer period, as the clock throttle may give, a read can return codes that are
+still settling. With the sensor running,
 SENSOR[31] is set within 40 cycles after the reset of ``rst_n`` ends. The codes
 are not affected by the soft reset.
 
@@ -685,7 +700,8 @@ Where requests meet
        Resets.
    * - STATUS is cleared in the same cycle as an event sets one of its bits
      - The bit stays set. For DROOP_SEEN the cases are given at the pin under
-       Droop records.
+       Droop records. Every event of a frame has set its bit by the cycle in
+       which the frame's AF result is offered.
    * - OVERFLOW_COUNT is written while cells overflow
      - The count restarts at 0 and the cells of the write's cycle are counted
        after the clear. The count of a frame is complete once its AF result is

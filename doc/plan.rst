@@ -275,11 +275,11 @@ After the last beat of a row the input unit lowers ``pd_ready_o`` until the seam
 unit signals row_done. The blanking work runs in four phases.
 
 A. Merge folds. The pipeline tail drains. Each labeler then adds every loser of
-   the row into its final root. For each receiving root the root's entry is read
-   once, the losers' entries are read and added one a cycle, and the sum is
-   written back. Each fold is also sent to the seam unit as a union event
-   (loser, root). The seam unit takes one union event a cycle from the four
-   stripes in turn.
+   the row into its final root, one loser at a time. The loser's entry is read
+   and its root looked up in one cycle, and the entry is added into the root's
+   in the next, so a stripe with k losers takes 2 k cycles. Each fold is also
+   sent to the seam unit as a union event (loser, root). The seam unit takes
+   one union event a cycle from the four stripes, the lowest stripe first.
 
 B. Seam joins. For s = 0 to 2 the seam unit tests the join rule between column
    479 of stripe s and column 0 of stripe s + 1 of the row just ended, using
@@ -319,6 +319,15 @@ in phase A or as a part folded into an open member in phase C, every entry equal
 to that label's own id is renamed to the receiving label's group, so no live
 label keeps the id of a freed label. The same 256 comparators serve the renames
 and the phase C lookups (which labels share a group, which of them are open).
+
+A union or a seam join takes three steps: the event is taken, the group ids of
+both sides are read from the map through two read ports, and every entry equal
+to the loser's group (for a join, the right side's) is renamed to the other
+side's group. The steps of successive unions overlap,
+so one union or join starts every cycle. A side that is read in the cycle in
+which the union before it renames its group takes the new id. A loser that is
+alone in its group takes the same steps, and its rename changes only its own
+entry.
 
 In phase C the group search runs three cycles ahead of the drains, with one
 priority search, one map read or one compare in each stage:
@@ -396,45 +405,49 @@ A full frame with the minimum blanking is
 from its first to its last accepted beat, against 590,000. That leaves 2,544
 cycles a frame for rows whose blanking work runs past 64 cycles.
 
-The blanking work of row y is about 21 + max(R, L) + C cycles. Here L is the
-number of merges of the row over the four stripes (the seam unit's union
-events), R is the largest number of fold reads in one stripe (its losers plus
-their receiving roots, at most 64) and C is the number of closing labels over
-the four stripes. The 21 cycles are the pipeline tail (11, of which 1 is the
-port register), phase B (2), the drain and fold tails (6) and phase D with
-row_done (2). A row therefore costs nothing beyond the 64 blanking cycles while
-max(R, L) + C stays within 43. The bound that the testbench checks, 32 + 2 L +
-C, covers R with 2 L and leaves 11 cycles for implementation. Each group that
-folds into an open member adds at least six cycles (see Seam unit), so the 11
-cycles cover one such group in a row. The seam-pairs case
-(``tests/cases/seam_pairs.txt``, run by hand and not among the bench's runs)
-closes 128 two-part groups in row 66. Its blanking there was 526 cycles against
-its bound of 288 while each group cost two cycles more than its parts, and is
-274 cycles with the pipelined group search. The workload map has a handful of
-subjects and far fewer merges and closings per row. A closure-heavy map (the
-second review's case 1 repeated over the frame) closes 256 labels every other
-row and runs about 276 cycles of blanking on those rows, about 702,000 cycles a
-frame. The closure run reports this beside the workload's figure.
+The blanking work of row y is about 21 + max(R, L) + C + 6 F cycles. Here L
+is the number of merges of the row over the four stripes (the seam unit's
+union events, one a cycle), R is twice the largest number of losers in one
+stripe (its labeler's fold steps, two cycles a loser), C is the number of
+closing labels over the four stripes and F the number of regions whose closing
+labels fold into an open label of the same region. The 21 cycles are the
+pipeline tail (11, of which 1 is the port register), phase B (2), the drain
+and fold tails (6) and phase D with row_done (2). A fold holds the next group
+back until the fold is taken, six cycles after its last part's drain request
+(see Seam unit). A row therefore costs nothing beyond the 64 blanking cycles
+while max(R, L) + C + 6 F stays within 43. The bound that the testbench
+checks, 32 + 2 L + C + 6 F, covers R with 2 L and leaves 11 cycles for
+implementation. The seam-pairs case (``tests/cases/seam_pairs.txt``, run by
+hand and not among the bench's runs) closes 128 two-part groups in row 66,
+and its blanking there is 275 cycles against its bound of 288. The workload
+map has a handful of subjects and far fewer merges and closings per row. A
+closure-heavy map (the second review's case 1 repeated over the frame) closes
+256 labels every other row and runs about 276 cycles of blanking on those
+rows, about 702,000 cycles a frame. The closure run reports this beside the
+workload's figure.
 
-The AF result is due at most 400 cycles after the frame's last beat. The
-slowest frame ends with every label of the four stripes open and closing at
-the end of the frame, each as one part of a two-part group across a seam (64
-pairs across seam 0 and 64 across seam 2), with every slot holding a best and a
-second region. No frame ends more slowly, for these reasons:
+The AF result is due at most 400 cycles after the frame's last beat, for
+every ``NUM_SLOTS`` from 6 to 12. After the last row's pipeline tail the
+blanking runs as in any row, except that every label closes, so no group
+folds:
 
-* Phase C drains one part a cycle whatever the grouping, after four cycles that
-  start the group search, and a stripe has 64 labels, so at most 256 parts can
-  close.
-* At the end of the frame every part closes, so no group folds.
-* A merge in the last row takes nothing off phase C without adding as much to
-  phase A. A loser whose group crosses a seam takes two cycles of the seam
-  unit's union steps and no cycle of phase C, and the labelers' fold reads run
-  beside the union steps.
-* A join in the last row between two parts of one group adds its phase B cycles
-  and changes no group, so the latency run joins the last pair of seams 0 and 2
-  in the last row.
+* Phase A takes the longer of the busiest stripe's fold steps (two cycles a
+  loser) and the seam unit's union steps (one a cycle over the four stripes).
+* Phase B joins at most three seams, one a cycle.
+* Phase C drains the closing parts at one a cycle, after four cycles that
+  start the group search.
 * The divider, the scoring and the tracker's frame-end sequence take the same
-  time whatever the number of regions and of valid slots.
+  time whatever the number of regions. The frame-end sequence takes three
+  cycles more for each slot beyond six.
+
+A stripe's losers and its closing labels share its 64 labels. With k losers
+in the busiest stripe and L over all four, phases A and C together take
+about max(2 k, L) + 256 - L cycles, which is largest, at 256 + k, when one
+stripe holds all the losers. So the slowest frame has 63 losers in one stripe
+and every other label of the frame closing. In the latency run's joined comb,
+stripe 0 holds 64 vertical lines that a run along the last row merges into one
+region, each other stripe holds 64 lines that close at the end of the frame,
+and the last row joins all three seams.
 
 .. list-table::
    :header-rows: 1
@@ -444,27 +457,28 @@ second region. No frame ends more slowly, for these reasons:
      - Cycles
    * - Pipeline tail of the last row, with the port register
      - 11
-   * - Last-row merge folds and seam joins (phases A and B)
-     - 70
-   * - Group search start and closing drains, up to 256 parts at one a cycle
-       (phase C)
-     - 260
+   * - Merge folds, 63 losers of one stripe at two cycles each, with the
+       labelers' start and settle (phase A)
+     - 129
+   * - Three seam joins (phase B)
+     - 5
+   * - Group search start and 193 closing drains (phase C)
+     - 197
    * - Divider and scoring
      - 20
-   * - Slot assignment, update and AF pick
+   * - Slot assignment, update and AF pick, six slots
      - 16
    * - Output register
      - 2
    * - Total
-     - 379
+     - 380
 
-This leaves 21 cycles against the bound. The split between phases A and C is
-an envelope. A stripe's losers and its closing roots share its 64 labels, so
-phases A and C together take at most 292 cycles (one stripe with 32 losers
-folded into 32 roots and 64 closing roots in each other stripe), not 330. The
-bench's latency run builds the slowest frame above at 513 rows and reports
-``af_latency_cycles``: 322 cycles with the pipelined group search,
-against 574 before it, when a group of n closing parts took n + 2 cycles.
+With 12 slots the frame-end sequence takes 18 cycles more, 398 in all, which
+leaves 2 cycles against the bound. The latency run measures every frame of
+this section and fails on any frame above 400 cycles: the joined comb takes
+380 cycles, the frame of 64 two-part groups across seams 0 and 2 that end with
+joins 320, and a last row with 252 merges whose losers belong to groups
+across seams 0 and 2 takes 317.
 
 Resets
 ------
@@ -1059,21 +1073,20 @@ must fall in the cycle after the handshake.
 After release
 -------------
 
-Release 1.1 (commit 45f156e) is the signed-off base. Its RTL, bench, model,
-constraints and flow settings stay as released, so that ``make`` still
-rebuilds its database. A change of function after release is made as an ECO:
-the RTL, bench, model and constraint change is ``eco/droop_seen.patch``, which
-``make`` applies to a copy, and a scripted stage edits the base's final
-database. The ECO has its own sign-off configuration with the same limits.
+Release 1.1 (commit 45f156e) was the first block signed off. Release 1.2 adds
+the droop records below and the seam unit's second map read port (section Seam
+unit), which the AF latency needs (section Throughput and latency). It is
+synthesized and laid out again from its RTL, with release 1.1's floorplan,
+outline, constraints and flow settings.
 
-ECO droop_seen (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Droop records
+~~~~~~~~~~~~~
 
 The chip's clock throttle acts on ``droop_alarm_o``, but firmware had no record
 that the alarm fired. Release 1.2 adds two, STATUS[3] DROOP_SEEN and
-LIST_INFO[17] FRAME_DROOP (``interface.rst``, section Droop records). In the
-RTL the register unit takes the alarm through a two-stage ``afs_sync`` without
-reset, widens STATUS to four bits and adds two flops for the frame record:
+LIST_INFO[17] FRAME_DROOP (``interface.rst``, section Droop records). The
+register unit takes the alarm through a two-stage ``afs_sync`` without reset,
+widens STATUS to four bits and adds two flops for the frame record:
 
 - ``droop_open`` collects the synchronized alarm since the last ``af_taken``
   and restarts at it.
@@ -1085,86 +1098,13 @@ port register), and the synchronizer lags the alarm by two, so the frame
 record ends with the alarm of the cycle before the handshake without a further
 flop.
 
-Cells of the ECO
-^^^^^^^^^^^^^^^^
-
-The stage adds the cells that the patched unit needs beyond the base's netlist,
-each found from the base's own registers and nets by query, and checks the
-logic function of every net it reuses before it connects to it:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - Cells
-     - Where
-     - Inputs
-   * - Synchronizer: two scan flops, the inverter between them, and a
-       ``BUFx4f`` that drives the 110 um net to the records
-     - North of the sensor halo, near the alarm pin
-     - The alarm net from the sensor pin (one more input pin and a stub)
-   * - STATUS[3]: a scan flop, ``AO21`` and ``AOI21``, as the base's STATUS[0]
-     - Within 20 um of STATUS[0] to [2]
-     - The base's STATUS write strobe, write data bit 3, the register reset
-   * - Frame record: two scan flops, ``NOR2`` for ``af_taken``, an inverter,
-       ``AND2``, ``NOR3`` and ``AOI221``
-     - Within 20 um of STATUS
-     - The QN nets of ``af_ready_port`` and ``af_valid_last``
-   * - Read path: one ``OA21`` before each of the read multiplexers of
-       ``reg_rdata_o[3]`` and ``[17]``, and a ``NAND3`` for the STATUS select
-     - Within 20 um of the multiplexers
-     - The base's LIST_INFO select and address decode
-
-That is five flops and twelve gates. Each takes the free site nearest its
-planned place, within 20 um, whose surround of 0.2 um holds no wire up to M3
-of a net that the ECO does not connect to it (``eco/droop_seen_insert.tcl``
-on the shapes that ``eco/droop_seen_hold.py wires`` lists from the base), so
-that the route holds every other wire as it is. Placed among the base's
-wires, as the records' cells were up to r34, they met the wires of 78 other
-nets, which the route then had to reroute. The base's cells keep their places. A
-multiplexer gains an input by a new gate in front of its last stage, so no base
-cell is replaced and only the pins that the new gates drive or load change.
-
-- Halo: the synchronizer stands outside the 5 um halo, which keeps no cell and
-  no M1 to M4 wire. The alarm net already leaves the halo on M5.
-- Alarm path: the tap adds one flop input and a short stub to the net from the
-  sensor pin to the port buffer. The 150 ps bound is measured again on the
-  ECO's extracted parasitics (41.3 ps in r28).
-- Crossing: the alarm enters the first stage alone, the first stage feeds only
-  the inverter to the second (and its own scan path), and the ECO's sign-off
-  lists the crossing as a two-stage synchronizer. The path from the sensor pin
-  to the first stage is bounded to one core period, with no hold check.
-- Clock: every new flop joins a leaf of the ungated register branch
-  (``clk_regs``), the one whose position is nearest, and is accepted only when
-  each existing sink of that leaf keeps more setup and hold slack at every
-  corner than the change in its clock arrival. No flop joins a gated branch,
-  where an alarm while the unit idles would meet no edge.
-- Scan: the new flops join the scan chain whose flops are nearest. The
-  synchronizer's first stage is followed directly by its second, and no new
-  flop ends a chain, so the chain outputs keep their flops.
-- Routing: the detailed router routes the new and changed nets, and again
-  from their guides the nets whose wires run up to M3 within 0.2 um of a new
-  or resized cell, whose pins and obstructions a held wire there would meet
-  (none once the cells stand on such free sites: r36).
-  Every other routed signal net is held as special wires of the same shapes,
-  its patches included, which the router takes as fixed and can neither rip
-  up nor move; its own wire is detached for the route and attached again
-  after it, and the stage fails if any held wire differs from its signature
-  before the route (``eco/droop_seen_hold.py``, runs r32 and r33). The
-  router reports no corner-spacing violation between a held wire and one
-  that it routes (r33), so the route runs in rounds: after each, the
-  router's checker reads the released database on 30 um tiles around the
-  round's nets, and confirms each marker on a box centred on it
-  (``eco/droop_seen_check.tcl``); the next round starts from that database
-  and routes again the nets on both sides of each confirmed marker, with
-  every other wire held, until a round leaves none (at most twelve rounds;
-  six in r34, five in r36). A base net that a round routed again keeps its
-  new wire only where the touched nets' final wires need it: once no marker
-  is left, each such net gets its base wire back, checked by its signature,
-  the router's checker reads the result around the restored nets, the nets
-  that its markers name keep their new wires and the rest are restored
-  again, until no marker is left (``eco/droop_seen_hold.py restore``; in
-  r36 the rounds routed 23 base nets again; in r37 the restore step gave 8 of 22
-  their base wire back, and 14 keep a new wire). Route guides only on the touched nets, with the other nets
-  as regular wires, did not route this block (r30): the router ripped up
-  untouched nets and stopped.
+- Crossing: the alarm enters the first stage alone, and the first stage feeds
+  only the second (and its own scan path). Sign-off lists the crossing as a
+  two-stage synchronizer. Both modes bound the path from the sensor pin to the
+  first stage to one core period, with no hold check.
+- Alarm path: the first stage adds one flop input to the net from the sensor
+  pin to the port buffer. The 150 ps bound is measured on the final parasitics
+  (``make targets``).
+- Clock: the synchronizer and ``droop_open`` change in any cycle, so they have
+  no clock gate. An alarm while the datapath idles is still recorded.
+- Scan: no chain ends on the synchronizer's first stage.

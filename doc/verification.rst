@@ -65,11 +65,13 @@ buffer.
        case 2), ordered closing of several groups, and two unions in a row
        whose second drop side is renamed by the first, once by merges and
        once by seam joins. A copy of the RTL without that forwarding fails.
-       A last frame closes three parts of one group in one row, parts 0, 66
-       and 67, so that two parts of stripe 1 drain in the same phase.
+       A frame closes three parts of one group in one row, parts 0, 66
+       and 67, so that two parts of stripe 1 drain in the same phase. Two
+       frames fold the closing left parts of 3 and of 63 regions across seam
+       0 into their open right parts in one row (F = 3 and 63).
      - 93,504
      - 1,218
-     - 61
+     - 121
    * - ``closure``
      - 32 dashes a row in every stripe, 256 one-cell regions closing in one
        row (second-review case 1), 256 regions closing at frame end.
@@ -77,13 +79,18 @@ buffer.
      - 621
      - 313
    * - ``latency``
-     - The slowest end of a frame: all 256 labels closing in 128 two-part
-       groups across seams 0 and 2, joins in the last row, six valid slots
-       with two matches each. At 513 rows, so that the region a slot takes
-       as its second best reaches row 512.
+     - The slow ends of a frame (``plan.rst``, Throughput and latency): all
+       256 labels closing in 128 two-part groups across seams 0 and 2, with
+       joins in the last row and six valid slots with two matches each, at
+       513 rows so that the region a slot takes as its second best reaches
+       row 512; 252 last-row merges whose losers belong to groups across
+       seams 0 and 2; 32 folded pairs in stripe 0 beside 192 closing lines; a
+       comb of 63 losers in stripe 0, alone and across seam 0; the comb with
+       all three seams joined in the last row. Each frame fails above 400
+       cycles.
      - 279,008 (513 rows)
      - 544
-     - 322
+     - 380
    * - ``tracker``
      - Two subjects touching for one frame, ageing, depth gate, two slots
        competing for one region.
@@ -120,15 +127,29 @@ buffer.
      - 288
 
 The workload frame takes 587,456 cycles against the 590,000 of the
-specification. The worst AF latency is 322 cycles, in the latency run, against
-400 (``plan.rst``, Throughput and latency). The other runs stay within 313. The closure map is the slow case for throughput: its
+specification. The worst AF latency is 380 cycles, in the latency run's joined
+comb, against 400 (``plan.rst``, Throughput and latency). The other runs stay
+within 313. The bench built by hand with 12 slots (``AFS_TB_NUM_SLOTS=12``,
+with the cases of ``model/gen_cases.py --slots 12``) gives 398 cycles for the
+same frame, and its result checks follow the 12 slots. On the seam unit
+before commit cf7dbb7, which started a union every second cycle, the latency
+run fails: the frame with 252 last-row merges takes 569 cycles (587 with 12
+slots). The closure map is the slow case for throughput: its
 rows take up to 620 cycles, which would be about 670,000 cycles for a full frame
 of it. The specification holds only the workload to the frame budget.
 
-The bench checks the row-blanking bound on the first beat of the next row, which
-must be taken by the later of its offer and the bound. It does not watch
-``pd_ready_o`` alone, because the input port may stay open for one cycle after
-a row ends while its skid buffer holds a beat.
+The bench watches ``pd_ready_o`` after the last beat of every row that has a
+bound, from the second cycle on, since the port may stay open for one cycle
+after a row ends. A row fails when ``pd_ready_o`` is not high again within
+32 + 2 L + C + 6 F cycles of the last beat (``interface.rst``, Flow control),
+with L, C and F from the model, whatever the gap before the next row. A row
+cut by a reset is exempt unless it was already late, and a run that ends
+while a row is watched fails. ``tests/cases/blank_bound_bad.txt`` holds row 8
+of the F = 3 frame to 35 cycles, the bound without 6 F, and fails (``row 8 of
+job 0: pd_ready_o high again 39 cycles after its last beat, bound 35``). In
+the bench run on commit 7a3f4eb every judged row meets its bound (3,530 rows
+over the twelve runs); the least margin is 7 cycles, in row 420 of the
+workload (44 against 51).
 
 In the whole sign-off runs of r17 and r19 the bench check noted 45 s and
 50 s for the twelve runs, beside the other checks of those runs (eight
@@ -322,16 +343,16 @@ Checks of our own
      - ``tests/cases/split_bad_plan.txt`` (a load pin of a cell that does
        not exist), given as ``SPLIT_PLAN`` on r23's routed database
 
-ECO droop_seen
---------------
+Droop records
+-------------
 
 The cases of the two droop records (``interface.rst``, section Droop records)
-are in the patched bench's ``sensor`` run, written from the specification by
-an author other than the RTL change's, with the reference model and the case
-generator changed to match (``eco/droop_seen.patch``). They raise the alarm
-for a set number of rising edges at a cycle counted from a register request's
-start, its acknowledge, an AF handshake or the last cycle of the reset, and
-check STATUS and LIST_INFO at exact cycles:
+are in the bench's ``sensor`` run, written from the specification by an
+author other than the RTL change's, with the reference model and the case
+generator changed to match. They raise the alarm for a set number of rising
+edges at a cycle counted from a register request's start, its acknowledge, an
+AF handshake or the last cycle of the reset, and check STATUS and LIST_INFO at
+exact cycles:
 
 * the shortest alarm that is always recorded (two edges) sets both records;
 * an alarm between a STATUS read that returns 1 and the write that clears
@@ -346,95 +367,19 @@ check STATUS and LIST_INFO at exact cycles:
 * the alarm high across a reset of ``rst_n``, into its last cycle and ending
   one cycle before it.
 
-The sensor run grew from 3,647 to 10,840 cycles. With each boundary moved by
-one cycle in a copy of its case file (read, clear, handshake, reset), the run
-fails on the patched RTL, so each boundary is exact there.
-
-``eco/droop_seen_bench.sh`` runs the patched ``sensor`` run on any RTL. On
-release 1.1's RTL it fails (22 errors, the first ``register 0008 reads
-00000000, expected 00000008``), and on the patched RTL it passes. The ECO's
-sign-off runs the patched bench on the patched RTL, on its synthesized
-netlist and on the ECO's final netlist, and draws its mutants from the
-patched RTL.
-
-The ECO stage checks itself:
-
-* ``eco/droop_seen_plan.py`` evaluates, from the Liberty cells' functions,
-  every base net that the new cells reuse (the register reset, the STATUS
-  write strobe, write data bit 3, the QN nets of ``af_ready_port`` and
-  ``af_valid_last``, the address decode) over all assignments of the
-  registers it depends on, and stops when one differs. Seen to fail with the
-  Liberty of ``AND4x1`` changed to a three-input AND (in a copy made at run
-  time): ``plan: STATUS write strobe: no net does not have the expected
-  function``.
-* The insertion session stops on a master or pin it cannot find, a new pin
-  left unconnected, a leaf of ``clk_regs`` that a clock gate drives, and
-  when no ungated leaf keeps 10 ps of sink slack.
-* ``eco/droop_seen_hold.py`` writes a signature of each wire that the route
-  holds (its decoded opcodes, points, layers, vias and pins, and the shapes
-  that it draws) before the route, and its release step fails when the router
-  wrote a wire on a held net, when a held wire is gone, and when a signature
-  differs. Seen to fail twice: on the route of commit 61b9093, whose held nets
-  had lost their wires (``hold: FAIL 117491 held nets have a changed wire``,
-  r32's fourth try), and on the routed database of r32's fifth try with one
-  signature of its signature file replaced by zeros (``hold: FAIL 1 held nets have a changed
-  wire, such as _000000_``). The route session itself fails on a touched net
-  without route guide or with a wire left, on a signal net that is neither
-  touched nor held, and when the number of nets that it releases differs
-  from the number held.
-* ``eco/droop_seen_check.tcl`` runs the router's checker on the routed
-  database of each round of the ECO's route, on 30 um tiles around the
-  round's nets and the new cells, counts the markers that name a routed net
-  or a new cell, and confirms each on a 6 um box centred on it. On the first
-  round of r34, whose route repeated r33's (the same 2,597,509 held shapes
-  and the same violations per pass, 266 down to 0), it counted 25 markers
-  and confirmed 19: the 19 corner-spacing violations of r33's sign-off, each
-  at the same place. The 6 it did not confirm (four on ``net18096``, a
-  minimum-width and an end-of-line marker beside ``_081265_``) are not in
-  sign-off's list; it sets them apart. That filter can hide a real marker
-  that the checker reports in one box and not in another; sign-off's own
-  routing check stands behind it. It stops on a line of its inputs that it
-  cannot read: seen on ``tests/cases/droop_check_bad_routed.txt`` (``check:
-  unread line of ...: bogus line here``).
-* ``eco/droop_seen_hold.py restore`` gives a base net that the route's
-  rounds routed again its base wire, and fails when the copy's signature
-  differs from the base wire's, when an untouched net has lost its wire or
-  gained one that the base lacks. Tried on the flow's ``gcd`` design routed
-  for ASAP7: 431 wires copied between two databases with equal signatures;
-  three changed wires, of which one was listed to keep, gave two restored and
-  one kept, and a second pass found nothing left to restore; a database with
-  one untouched net's wire removed fails (``hold: FAIL _000_ has lost its
-  wire, and the ECO does not touch it``). On this block it ran in r37.
-* ``eco/droop_seen_insert.tcl`` stops on a line of the wire-shape list that
-  it cannot read, on a list without margin, radius or shapes, when a new
-  cell finds no free site within the radius, and when the detailed placer
-  moves a new cell from its site. Only the first was seen to fail, on
-  ``tests/cases/droop_wires_bad.txt``.
-* ``make eco-leaves`` (``eco/droop_seen_leaves.tcl`` and ``.py``) compares
-  the clock arrival and slack of every sink of the joined leaves on the
-  base and the ECO database, and fails when a sink's slack in the base is
-  not larger than the change in its arrival. Seen to fail on
-  ``tests/cases/droop_leaves_late.txt`` against r31's base file (one sink of
-  leaf 530 with its arrival at FF 12 ps later, against 10.95 ps of hold slack).
+With each boundary moved by one cycle in a copy of its case file (read,
+clear, handshake, reset), the run fails, so each boundary is exact. On
+release 1.1's RTL the run fails (22 errors, the first ``register 0008 reads
+00000000, expected 00000008``).
 
 Not yet run, or weak
 --------------------
 
-* ECO droop_seen: no case raises the alarm during a soft reset, and none
+* Droop records: no case raises the alarm during a soft reset, and none
   tests the synchronizer's band of one cycle, which an RTL run cannot show.
   The specification's case of an alarm that spans no rising edge (finding 24
   of doc/design_review.rst) has no bench case of its own: in the RTL such an
   alarm is never sampled, and the bench does not stretch the clock.
-* ECO droop_seen: ``make signoff`` from a clean checkout of fe0fc77 (r37)
-  signed off the base and left the ECO's sign-off open on the goal of at
-  most 35 rerouted nets (49). The restore step's check names the base nets
-  that a marker names; a base net whose restored wire breaks a rule that
-  the router's checker does not report would stay restored, and only
-  sign-off's own routing and DRC checks stand behind it (both passed in
-  r37).
-* ECO droop_seen: the ECO's sign-off times the patched bench's twelve runs at
-  67 s, over the 40 s that the tool asks for (a note; release 1.1's runs took
-  51 to 66 s under load).
 
 * Gate-level simulation and equivalence were judged in the whole sign-off
   runs of the first pass (r13), of r17, r19, r22, r25, r26 and r28. In r26 (and r28) all 12
@@ -465,7 +410,7 @@ Not yet run, or weak
 * ``tests/cases/seam_pairs.txt`` (128 two-part groups closing in row 66, the
   heaviest row for the blanking bound) is not a bench run. It runs by hand with
   the program that the bench check builds, given ``+test=seam_pairs``, and takes
-  274 cycles of blanking there against its bound of 288.
+  275 cycles of blanking there against its bound of 288 (commit 7a3f4eb).
 * No bench run fills the skid buffer of ``afs_input`` (a beat offered in the
   cycle after a row's last beat), so its selects are covered only by a scratch
   run with no row blanking, which was not kept.
