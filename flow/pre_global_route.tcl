@@ -28,9 +28,9 @@ proc repair_design_helper {args} {
 # left 45,388 violations, most of them end-of-line keep-out, spacing and
 # shorts on M2 and M3. Global routing leaves more room there and moves wires
 # up to M4 to M7, which it used at 31% and less.
-set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M4 0.20
 
 # CLOCK LAYERS
 # Above the tree's leaves, clock nets are kept to M5 to M7. On M4 to M6 the
