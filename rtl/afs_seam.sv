@@ -153,6 +153,9 @@ module afs_seam
   logic [PART_W-1:0]            op_keep;
   logic [PART_W-1:0]            op_drop;
   logic                         op_leave;      // op_drop is a loser and leaves
+  logic                         drop_solo;
+  logic                         keep_stays_solo;   // the drop side leaves alone, so the keep side stays alone
+  logic [PARTS-1:0]             write_keep_select;
   logic [PART_W-1:0]            write_keep;
   logic [PART_W-1:0]            write_drop;
   logic                         write_leave;
@@ -326,7 +329,10 @@ module afs_seam
 
   // The first port reads the drop side of a union and, in phase C, the head's group. The second
   // reads the keep side. Both are read while the union before is written, so a side in the group
-  // being renamed takes the new group.
+  // being renamed takes the new group. The keep side's solo flag is cleared only with the write,
+  // to keep it off the read ports' paths. No drop side is the keep side of the union before it:
+  // a union's keep side is its stripe's final root, which loses no union, a join's keep side lies
+  // two stripes from the next join's drop side, and joins start after the last union is written.
   logic [PART_W-1:0]            read_index;
   logic [PART_W-1:0]            read_group;
   logic                         read_solo;
@@ -360,6 +366,8 @@ module afs_seam
   // A loser whose own id names the group hands the group to the survivor's id.
   assign union_group = (write_leave && keep_group == write_drop) ? write_keep : keep_group;
   assign write_group = write_valid ? union_group : target;
+  assign keep_stays_solo = write_leave && drop_solo;
+  assign write_keep_select = part_bit(write_keep);
 
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
@@ -382,6 +390,7 @@ module afs_seam
 
     if (read_union) begin
       key <= read_renamed ? write_group : read_group;
+      drop_solo <= drop_solo_read;
     end else if (fold_start) begin
       key <= fold_key;
     end else if (phase == CLOSE && key_advance) begin
@@ -413,7 +422,7 @@ module afs_seam
     end
     for (int part = 0; part < PARTS; part++) begin
       write_enable[part] = alloc_hit[part / LABELS][part % LABELS] || (match[part] && (write_valid || (rename && open_parts[part])));
-      solo_clear[part] = (write_valid && match[part]) || (read_union && keep_select[part] && !(op_leave && drop_solo_read));
+      solo_clear[part] = write_valid && (match[part] || (write_keep_select[part] && !keep_stays_solo));
     end
   end
 
