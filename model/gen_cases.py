@@ -676,6 +676,96 @@ def check_paired_labels(spec, height):
     assert labels[1, 3][1] == 2 and result.row_closing[4] == 3
 
 
+# stripe, side of the loser's seam, survivor's label, neighbour part closes late
+SOLO_KEEP_CASES = [
+    (3, 'left', 60, False),
+    (3, 'left', 61, True),
+    (3, 'left', 62, False),
+    (0, 'right', 1, False),
+    (0, 'right', 6, True),
+    (1, 'left', 45, False),
+    (2, 'right', 30, True),
+]
+
+
+def solo_keep_map(stripe, side, keep, late):
+    # Survivor a, alone in its group, takes loser b in row 5, and b's group
+    # reaches part p across the seam on the given side. Bars in row 0 take the
+    # labels below a, so a gets label keep. a, b and the bars end in row 5, and
+    # p ends with them or, when late, in row 7 so that a folds into it.
+    spec = MapSpec()
+    p_end = 7 if late else 5
+    if side == 'left':
+        spec.paint(x_of(stripe, 0), 0, x_of(stripe, 100), 0, 20, 30)
+        spec.paint(x_of(stripe, 100), 0, x_of(stripe, 100), 5, 20, 30)
+        spec.paint(x_of(stripe, 50), 2, x_of(stripe, 50), 5, 20, 30)
+        spec.paint(x_of(stripe, 50), 5, x_of(stripe, 100), 5, 20, 30)
+        bars(spec, stripe, range(150, 150 + 2 * (keep - 1), 2), 0, 5, d0=-220)
+        spec.paint(x_of(stripe - 1, 470), 0, x_of(stripe - 1, 479), p_end, 20, 30)
+    else:
+        bars(spec, stripe, range(10, 10 + 2 * keep, 2), 0, 5, d0=-220)
+        spec.paint(x_of(stripe, 200), 1, x_of(stripe, 200), 5, 20, 30)
+        spec.paint(x_of(stripe, 300), 1, x_of(stripe, 479), 1, 20, 30)
+        spec.paint(x_of(stripe, 300), 1, x_of(stripe, 300), 5, 20, 30)
+        spec.paint(x_of(stripe, 200), 5, x_of(stripe, 300), 5, 20, 30)
+        spec.paint(x_of(stripe + 1, 0), 1, x_of(stripe + 1, 9), p_end, 20, 30)
+    return spec
+
+
+def row_end_merges(spec, height):
+    """Labels the map with the model; returns each stripe's merges of each row
+    as (loser, root) pairs, keyed by (stripe, row)."""
+    merges = {}
+
+    def probe(stripes, y, c, where):
+        if where == 'row_end':
+            for stripe in stripes:
+                merges[stripe.index, y] = [(loser, stripe.table[loser]) for loser in stripe.losers]
+
+    disp, conf = spec.render(height)
+    m.label_frame(disp, conf, m.Config(map_height=height), probe)
+    return merges
+
+
+def solo_keep_layout(stripe, side, keep, late):
+    """Returns the number of bars, the loser's label and the merged region's
+    span (x_min, x_max, y_min, y_max) of solo_keep_map."""
+    y_max = 7 if late else 5
+    if side == 'left':
+        return keep - 1, 0, (x_of(stripe - 1, 470), x_of(stripe, 100), 0, y_max)
+    return keep, keep + 1, (x_of(stripe, 200), x_of(stripe + 1, 9), 1, y_max)
+
+
+def check_solo_keep(spec, stripe, side, keep, late):
+    labels, result = row_end_labels(spec, 8)
+    merges = row_end_merges(spec, 8)
+    bar_count, loser, _ = solo_keep_layout(stripe, side, keep, late)
+
+    # the one merge
+    assert merges[stripe, 5] == [(loser, keep)] and result.row_merges[5] == 1
+    assert all(not merges[stripe, y] for y in range(5))
+
+    # loser joined across the seam, survivor never at a seam column
+    if side == 'left':
+        assert labels[stripe, 0][0] == loser and labels[stripe - 1, 0][479] >= 0
+    else:
+        assert labels[stripe, 1][479] == loser and labels[stripe + 1, 1][0] >= 0
+    assert all(keep not in (labels[stripe, y][0], labels[stripe, y][479]) for y in range(6))
+
+    # label keep ^ 2 is live only as a bar
+    assert ((keep ^ 2) in labels[stripe, 5]) == bool(keep & 2)
+
+    # closing
+    closing = bar_count + (1 if late else 2)
+    assert (result.row_closing[6], result.row_folds[6]) == (closing, int(late))
+
+
+def check_solo_keep_regions(result, stripe, side, keep, late):
+    bar_count, _, span = solo_keep_layout(stripe, side, keep, late)
+    spans = [(r.x_min, r.x_max, r.y_min, r.y_max) for r in result.regions]
+    assert len(result.regions) == bar_count + 1 and spans.count(span) == 1
+
+
 def gen_seam():
     s = Script()
     s.watchdog(900_000)
@@ -715,6 +805,14 @@ def gen_seam():
     check_paired_labels(spec, 8)
     result = run(spec)
     assert any(r.x_min == 479 and r.x_max == 485 and r.y_max == 3 for r in result.regions)
+
+    # A survivor alone in its group takes a loser whose group spans a seam, and
+    # its solo flag must clear with the union's write, or it drains on its own.
+    for stripe, side, keep, late in SOLO_KEEP_CASES:
+        spec = solo_keep_map(stripe, side, keep, late)
+        check_solo_keep(spec, stripe, side, keep, late)
+        result = run(spec)
+        check_solo_keep_regions(result, stripe, side, keep, late)
 
     # In row 2k + 2 the stripe-0 parts of k arches close and fold into their
     # open stripe-1 parts, with no merge: L = 0, C = k, F = k.
