@@ -7,39 +7,31 @@ contains twenty memory macros and the temperature and droop sensor
 places the block, routes its buses over it on the reserved M7 tracks, lands
 its M8 grid on the block's M7 straps and merges the sensor's layout.
 
-Release 1.2 (``README.md``, release table) is release 1.1's design with the
-ECO droop_seen, two records of the droop alarm for firmware (section Droop
-records below). Run r37, ``make signoff`` from a clean checkout of commit
-fe0fc77, built release 1.1's database (SIGNOFF PASS) and the ECO's
-database from it. Release 1.2 is not signed off: the ECO's goal of at most
-35 rerouted nets is open (49 in r37's sign-off). Release 1.1 is commit
+Release 1.2 (``README.md``, release table) adds two records of the droop
+alarm for firmware (section Droop records below) and keeps the AF result
+within 400 cycles of a frame's last beat. It is synthesized and laid out again
+from its RTL, on release 1.1's floorplan and outline, by run r42 (``make
+signoff`` from a clean checkout of commit 318d618). Release 1.1 is commit
 45f156e and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
 
-r37's ECO database places the new cells elsewhere than r34's and reroutes
-fewer nets; its views were built (on a copy equal by checksum) and ``make
-views-check`` passed on them, and in the table Models against the block six
-of 36 values differ from r34's by 0.1 ps. The other tables were not yet
-compared with r37's views.
-
-Unless a figure names another run, it comes from ``make views`` on r34's
-database (``reports/figures.txt``), the keep-out and M7 figures from ``make
-targets`` with its SPEF, the scan chains from ``make scanshift``, and the
-static drop, the workload power and the skew among the port registers from
-r34's sign-off run. The clock-tree figures (``make clockreport``) are r25's,
-whose tree the ECO keeps. Each is refreshed by running the same targets on a
-later run.
+The views of r42's database have not been built yet. Unless a figure names
+another run, the tables below come from ``make views`` on r34's database,
+release 1.2 as an ECO on release 1.1's layout, whose ports, pins, outline and
+clock tree were release 1.1's (``reports/figures.txt``), the keep-out and M7
+figures from ``make targets`` with its SPEF, the scan chains from ``make
+scanshift``, and the static drop, the workload power and the skew among the
+port registers from r34's sign-off run. The clock-tree figures (``make
+clockreport``) are r25's. Each is refreshed by running the same targets on
+r42's database.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of ``VIEWS_FROM`` (default
-``build/droop_seen/results``, the ECO's final database) into ``VIEWS_OUT``
-(default ``build/views``) with the constraints and view scripts of
-``VIEWS_ROOT`` (default the ECO's patched copy), and takes the static drop
-from the sign-off run in ``VIEWS_SIGNOFF`` (default
-``build/signoff/afs_droop_seen``). Release 1.1's views come from
-``VIEWS_FROM=build/afs/results VIEWS_ROOT=$PWD
-VIEWS_SIGNOFF=build/signoff/afs``. Its ``README.txt`` names the source
+``build/afs/results``, the final database) into ``VIEWS_OUT`` (default
+``build/views``) with the constraints and view scripts of ``VIEWS_ROOT``
+(default the checkout), and takes the static drop from the sign-off run in
+``VIEWS_SIGNOFF`` (default ``build/signoff/afs``). Its ``README.txt`` names the source
 database and commit and lists a checksum of every file. ``make
 views-check`` then compares the hand-off constraints and the shift models
 with the block's own timing (see Timing models).

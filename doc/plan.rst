@@ -920,6 +920,12 @@ run north-south, so M6 is the only layer that crosses a macro east-west. No
 wide bus has to: the lanes, seam and tracker all meet in the interior on M2
 to M7.
 
+The global router derates M2 to 0.45, M3 to 0.45 and M4 to 0.20, so that the
+detailed router finds room for pin access on M2 and M3 (r16). Release 1.1
+used 0.55 and 0.35 on M2 and M4. Release 1.2's netlist then left horizontal
+overflow at the south register-file channels that the router did not clear
+(r38), and with 0.45 and 0.20 it routed without overflow (r41).
+
 The clock nets above the tree's leaves are routed on M5 to M7, and the leaves
 on M2 to M7. With the trunks allowed down to M4, the global router's
 derating of M4 (0.35) sent the trunk nets of the west half round it at about

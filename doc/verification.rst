@@ -68,7 +68,9 @@ buffer.
        A frame closes three parts of one group in one row, parts 0, 66
        and 67, so that two parts of stripe 1 drain in the same phase. Two
        frames fold the closing left parts of 3 and of 63 regions across seam
-       0 into their open right parts in one row (F = 3 and 63).
+       0 into their open right parts in one row (F = 3 and 63). Seven
+       frames merge a label that is alone in its group into a loser whose
+       region crosses a seam, in each stripe and from both sides.
      - 93,504
      - 1,218
      - 121
@@ -131,7 +133,7 @@ specification. The worst AF latency is 380 cycles, in the latency run's joined
 comb, against 400 (``plan.rst``, Throughput and latency). The other runs stay
 within 313. The bench built by hand with 12 slots (``AFS_TB_NUM_SLOTS=12``,
 with the cases of ``model/gen_cases.py --slots 12``) gives 398 cycles for the
-same frame, and its result checks follow the 12 slots. On the seam unit
+same frame on commit 318d618, and its result checks follow the 12 slots. On the seam unit
 before commit cf7dbb7, which started a union every second cycle, the latency
 run fails: the frame with 252 last-row merges takes 569 cycles (587 with 12
 slots). The closure map is the slow case for throughput: its
@@ -147,8 +149,8 @@ cut by a reset is exempt unless it was already late, and a run that ends
 while a row is watched fails. ``tests/cases/blank_bound_bad.txt`` holds row 8
 of the F = 3 frame to 35 cycles, the bound without 6 F, and fails (``row 8 of
 job 0: pd_ready_o high again 39 cycles after its last beat, bound 35``). In
-the bench run on commit 7a3f4eb every judged row meets its bound (3,530 rows
-over the twelve runs); the least margin is 7 cycles, in row 420 of the
+the bench runs on commits 7a3f4eb and 318d618 every judged row meets its bound (3,530 rows
+over the twelve runs, 3,579 with the seam frames of 5c20b09); the least margin is 7 cycles, in row 420 of the
 workload (44 against 51).
 
 In the whole sign-off runs of r17 and r19 the bench check noted 45 s and
@@ -174,7 +176,16 @@ signoff/afs.toml --only bench,mutants -j 3`` on the RTL with the port
 registers and the pipelined group search of the seam unit, with the ``seam``
 run's last frame and the CLOSE assertion of proof ``seam`` added. Before that
 frame, the same check caught 30 of 30 and 15 of 20, and before the group search
-changed 29 of 30 and 17 of 20 (commit 75a5816). For each of the four survivors
+changed 29 of 30 and 17 of 20 (commit 75a5816). On the RTL of commit
+318d618, with the seam unit's two read ports, ``signoff run signoff/afs.toml
+--only lock,design,bench,coverage,mutants -j 4`` (the CI's first step)
+covered 99.84% of lines and 98.48% of branches and caught 29 of 30 and 16 of
+20. The mutant it missed outside the four below inverted part of the decode
+that clears the keep side's solo flag, which no run reached, so the seam run
+gained frames whose surviving label is alone while the loser's region
+crosses a seam. A copy of the RTL with that mutant fails them. With those
+frames (commit 5c20b09) ``--only bench,mutants -j 4`` caught 30 of 30 and 16
+of 20. For each of the four survivors
 we found no case at the ports, and ``make proofs`` shows why. Sign-off
 still counts all four as survivors, because its own proofs on the whole design
 give up after about a minute.
@@ -185,11 +196,11 @@ give up after about a minute.
 
    * - Survivor
      - Answer
-   * - ``afs_seam.sv:551``, ``!rename`` stuck at 1 in ``fold_valid`` of
+   * - ``afs_seam.sv:547``, ``!rename`` stuck at 1 in ``fold_valid`` of
        stripe 2
      - Unreachable (proof ``seam``): the seam-fold property holds the fold
        back in the rename cycle without this term.
-   * - ``afs_seam.sv:462``, ``phase == CLOSE`` stuck at 1 in ``take``
+   * - ``afs_seam.sv:458``, ``phase == CLOSE`` stuck at 1 in ``take``
      - Redundant (proof ``seam``). A found group is held only in CLOSE, and
        ``take`` also needs ``group_valid``, so the term never decides it.
    * - ``afs_seam.sv:100``, bit 67 of ``draining`` stuck at 0 in the test for

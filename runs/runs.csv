@@ -37,3 +37,7 @@ r34-eco-route-rounds,2026-12-24,efa1af3 (make eco-signoff on r33's base and plac
 r35-clean-signoff-rounds,2026-12-24,b18c5aa (make signoff in a fresh clone with an empty build folder),make signoff: base SIGNOFF PASS afs 29 passed (figures as r28); stopped with the machine in the ECO's fourth route round (no ECO sign-off),,,,0,0,
 r36-eco-free-sites,2026-12-25,b18c5aa with the change of fa90dd5 uncommitted (make eco-route on r33's base database),ECO droop_seen: new cells on sites that no other net's wire reaches; route in five rounds to 0 markers routing 58 distinct nets (35 touched and 23 base nets); sign-off stopped with the machine,,,,,,
 r37-clean-signoff-restore,2026-12-25,fe0fc77 (make signoff in a fresh clone with an empty build folder),make signoff: base SIGNOFF PASS afs 29 passed (figures as r28); ECO on free sites with the route in five rounds and four restore passes: SIGNOFF OPEN afs_droop_seen 29 passed (goals: 49 nets rerouted against 35; routing 0 violations; DRC and LVS clean),2.1,0.0,1.3,0,0,16630
+r38-layout-union-ports,2026-12-25,cf7dbb7 (make place and make groute in the main checkout with an empty build folder),release 1.2 from its RTL: global route stopped after 1 h 34 min with horizontal overflow at the south register-file channels (about 450 edges at each report),,,,450,,
+r39-place-density,2026-12-25,cf7dbb7 with PLACE_DENSITY 0.56 (make groute on r38's floorplan),global route trial: more overflow than r38 (1848 edges at the 10th iteration); stopped,,,,1848,,
+r40-channel-ends,2026-12-25,cf7dbb7 with the channel blockages 8 um past the macros (make groute on r38's synthesis),global route trial: 448 overflowing edges at the 15th iteration and no convergence; stopped,,,,448,,
+r41-layer-adjustments,2026-12-25,cf7dbb7 with the adjustments of 76aa9c6 (make groute on r38's tree database),global route 0 overflow; setup -303.7 ps before repair on u_seam.draining (the cause mended in 318d618); stopped during repair,-303.7,-144799.5,-20.1,0,,
