@@ -675,12 +675,13 @@ What is open
   sign-off's clock checks pass (port-register skew and clock pin slew
   above). The top balances against the mean insertion, so the skew stays
   inside the block.
-* Release 1.2 is not signed off. The ECO's goal of at most 35 rerouted nets
-  is open (49 in r37's sign-off, a clean-checkout ``make signoff``; 139 in
-  r34's).
-* Hold at FF is +1.3 ps and setup at SS +2.1 ps in r37 (+1.8 and +2.1 ps
-  in r34 and in release 1.1, r28), so the top must not count on hold margin at the block's inputs
-  beyond what its own timing of the models shows.
+* The hand-off views of r42's database are not built yet (see the opening
+  of this note), so the tables here describe r34's database, not the
+  laid-out release 1.2.
+* r42's sign-off slack is not given here yet. On r34's and r37's ECO
+  databases hold at FF was +1.8 and +1.3 ps and setup at SS +2.1 ps, so the
+  top must not count on hold margin at the block's inputs beyond what its
+  own timing of the models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.
