@@ -33,14 +33,22 @@ scanshift` and `make fourstate` passing ([runs/r28](runs/r28-clean-signoff.rst))
 its release run is r29 ([runs/r29](runs/r29-release-1.1.rst)). Its database is
 built by commit 45f156e, not by this tree.
 
-**Release 1.2 is not signed off yet.** Its RTL, bench and documents have
+**Release 1.2 is not signed off.** Its RTL, bench and documents have
 landed: the droop records, the seam unit's second map read port (one union or
 seam join a cycle), the latency run's slowest frames and the bench's check of
-the row-blanking bound on `pd_ready_o` itself. Run r42, `make signoff` from a
-fresh clone of commit 318d618, was in its detailed route when this README was
-written, so no layout figure or sign-off verdict of release 1.2 is given
-here. Its global route had no overflow and met timing on its own estimate
-after repair (+0.1 ps setup, +6.0 ps hold).
+the row-blanking bound on `pd_ready_o` itself. Run r42, `make final` from a
+fresh clone of commit 318d618 and then its sign-off run and our own checks
+side by side ([runs/r42](runs/r42-clean-signoff.rst)), routed the block with
+0 violations and is not signed off: sign-off's slack and clock checks fail,
+and its IR check had not yet reported when this README was written, so no
+verdict line is quoted. The slack check fails: setup
+**-10.9 ps** at SS on 23 endpoints of the seam unit's group search
+(`u_seam.draining` to `u_seam.unclaimed`), and hold **-6.6 ps** at TT and
+**-14.3 ps** at FF from `scan_in[3]` to the first flop of chain 3 (in both
+modes). The clock check fails too: two clock pins of lane 1 (the first
+`u_lane1.s3_join_up`) see 93.8 ps of slew at TT against 60 ps. The flow's
+own ECO stage of threshold-voltage swaps left the same setup miss. `make check`, `make targets`, `make scanshift` and `make
+fourstate` pass on r42's database.
 
 Release 1.2 was first built as the ECO droop_seen on release 1.1's final
 database (runs r30 to r37), which never met its goal of at most 35 rerouted
@@ -51,7 +59,13 @@ a99eef0.
 
 What is open:
 
-* Release 1.2's layout and sign-off (run r42, see above).
+* Release 1.2's timing in r42: setup -10.9 ps at SS in the seam unit's
+  group search and hold -14.3 ps at FF at the start of scan chain 3 (see
+  above). The flow's ECO stage swaps threshold voltages only; the next step
+  is a scripted ECO on the routed database that sizes the seam unit's
+  gates and adds a hold buffer after `scan_in[3]`.
+* Release 1.2's clock slew in r42: 93.8 ps at TT on two clock pins of lane
+  1, against 60 ps.
 * The AF latency at 12 slots: 398 cycles in the slowest frame against 400,
   so a slot count of 12 leaves 2 cycles (doc/plan.rst, section Throughput
   and latency).
@@ -65,26 +79,48 @@ What is open:
 * The ID register is unchanged, so firmware cannot tell release 1.2 from
   1.1 by it.
 
-The rows below are release 1.2's figures on its RTL, from the runs and
-commits that they name. The layout rows follow from r42's sign-off run, which
-had not ended when this README was written; release 1.1's layout figures are
-in [runs/r28](runs/r28-clean-signoff.rst).
+Every row of the table below comes from run r42 (`make final` in a fresh
+clone of commit 318d618, its sign-off run and our own checks), unless it
+names another run or commit. The commits after 318d618 change test cases
+(5c20b09), documents, records and the runs tables.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench on the RTL | every run passes | 12 of 12 pass | CI's first step on 318d618; 5c20b09 |
-| frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | 318d618 |
-| AF latency after the last beat | at most 400 cycles, 6 to 12 slots | 380 in the slowest frame (`test=latency`, the joined comb of doc/plan.rst, section Throughput and latency), 398 with 12 slots (by hand), 68 on the workload; 569 on the seam unit before cf7dbb7 | 318d618 |
+| bench on the RTL | every run passes | 12 of 12 pass | r42; 5c20b09 |
+| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | r42 |
+| frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | r42 |
+| AF latency after the last beat | at most 400 cycles, 6 to 12 slots | 380 in the slowest frame (`test=latency`, the joined comb of doc/plan.rst, section Throughput and latency), 398 with 12 slots (by hand), 68 on the workload; 569 on the seam unit before cf7dbb7 | r42; 318d618 by hand |
 | row blanking | 32 + 2 L + C + 6 F cycles after a row's last beat | every judged row of the twelve runs (3,579), least margin 7 cycles (workload row 420) | 5c20b09 |
-| coverage | 90% of lines and branches | 99.84% and 98.48% | CI's first step on 318d618 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 5c20b09 (`--only bench,mutants`) |
+| coverage | 90% of lines and branches | 99.84% and 98.48% | r42 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 on 318d618's cases; 30 of 30 and 16 of 20 with the seam frames of 5c20b09 | r42; 5c20b09 (`--only bench,mutants`) |
 | proofs | proved | 5 of 5 (`make proofs`) | 318d618 |
-| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 114,039 cells with buffers and ties | r42 synthesis |
-| global route | no overflow | 0 overflow with M2 and M4 at 0.45 and 0.20; +0.1 ps setup and +6.0 ps hold on the router's estimate after repair | r42 |
+| final netlist against the synthesized one and the RTL | proved | equiv 6 of 6 and rtl 6 of 6, both only with scan_en = 0 | r42 |
+| crossings | every crossing listed and of its scheme | 6 of 6, the droop synchronizer among them | r42 |
+| size | about 100,000 synthesized logic cells (the requirements' 50,000 was an estimate; doc/plan.rst, section Sizes) | 114,039 cells with buffers and ties | r42 |
+| outline | die at most 54,330 um2 | 54,328 um2 (292.464 x 185.760 um) | r42 |
+| utilization | 52% at RTL freeze (doc/plan.rst, section RTL freeze) | 51.3% in the final database, every placed cell, tap and macro but fillers (`make targets`) | r42 |
+| setup, all corners with OCV | not negative | **-10.9 ps at SS** (23 endpoints in the seam unit's group search); TT and FF pass | r42 |
+| hold, all corners | not negative | **-6.6 ps at TT, -14.3 ps at FF** from `scan_in[3]` to the first flop of chain 3, in both modes; SS passes | r42 |
+| slew, capacitance | within Liberty's and the SDC's limits | electrical 13 of 13 | r42 |
+| clock slew | 60 ps | **93.8 ps at TT** on 2 of 17,603 clock pins (`u_lane1.s3_join_up`) | r42 |
+| global route | no overflow | 0 overflow with M2 and M4 at 0.45 and 0.20 | r42 |
+| routing, DRC, LVS | clean | routing 6 of 6 (0 violations after detailed route); DRC 3 of 3 on the windows that sign-off's deck drew (114 of 570); LVS 7 of 7 | r42 |
+| static IR drop, VDD and VSS | within 2% | not reported at this commit (sign-off's check was still running); the flow's own report read 1.78% | r42 |
+| power | (reported) | sign-off's power check passed; its figure was not read at this commit | r42 |
+| SLVT share | at most 28% of cells | 11.9% (14,271 of 120,032) | r42, `make targets` |
+| alarm path, sensor pin to port | at most 150 ps at SS | 41.5 ps with the synchronizer's input, final SPEF | r42, `make targets` |
+| sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest cell 5.00 um and nearest wire 5.04 um from the sensor | r42, `make targets` |
+| M7 reservation | every third M7 track free | 0 of 877 signal nets and no supply shape on a reserved track | r42, `make targets` |
+| VDDS | its own net, LVS-clean | own net, pin and 16 shapes, none touched by VDD; LVS clean | r42 |
+| floorplan and scan targets | every check passes | 34 passed, 0 failed (`make check`), no chain ends on a synchronizer's first stage | r42 |
+| scan chains | eight balanced chains shift through | 8 chains of 2,200 to 2,201 flops shift through the final netlist (4,466 shift cycles) | r42, `make scanshift` |
+| control outputs after reset | none unknown | none unknown (`make fourstate`) | r42 |
+| clock tree (plan) | register skew 50 ps, insertion near 300 ps | **78.2 ps** register skew in release 1.1 (r25, `make clockreport`); not measured on r42 | r25, 3987873 |
 
-The runs of release 1.2's layout are in [runs/r38](runs/r38-layout-union-ports.rst)
-to [runs/r41](runs/r41-layer-adjustments.rst). `runs/signoff.csv` still holds
-release 1.1's recorded figures. Release 1.1's figures are in
+The runs of release 1.2's layout are [runs/r38](runs/r38-layout-union-ports.rst)
+to [runs/r42](runs/r42-clean-signoff.rst). r42's sign-off run was given
+`--record` but had not ended at this commit, so `runs/signoff.csv` still holds
+release 1.1's figures. Release 1.1's figures are in
 [runs/r28](runs/r28-clean-signoff.rst); the worst setup and hold paths
 (`runs/worst_paths.txt`, `make worstpaths`) and the congestion map
 (`runs/congestion.png`) are release 1.1's. The kit has no metal-fill rules,
