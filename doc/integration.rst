@@ -678,10 +678,11 @@ What is open
 * The hand-off views of r42's database are not built yet (see the opening
   of this note), so the tables here describe r34's database, not the
   laid-out release 1.2.
-* r42's sign-off slack is not given here yet. On r34's and r37's ECO
-  databases hold at FF was +1.8 and +1.3 ps and setup at SS +2.1 ps, so the
-  top must not count on hold margin at the block's inputs beyond what its
-  own timing of the models shows.
+* Release 1.2 is not signed off. In r42 setup at SS is -10.9 ps inside the
+  seam unit, hold at FF is -14.3 ps from ``scan_in[3]``, and two clock pins
+  of lane 1 see 93.8 ps of slew at TT against 60 ps. The top must not count
+  on hold margin at the block's inputs beyond what its own timing of the
+  models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.
