@@ -80,9 +80,16 @@ Sign-off
                     shift cycles
    make fourstate   FOURSTATE PASS
 
-The checks ir, goals, levels, faults and record, and the verdict line, had
-not reported at 23:07, when this record was written, and the session ended
-before they did. The flow's own final report read a static drop of 1.78%.
+.. code-block:: text
+
+   SIGNOFF FAIL afs (not signed off): 25 passed; failed: slack, clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir         VDD 1.01%, VSS 1.03%, VDDS 0.45% at TT
+   PASS  power      151.7 mW on the workload at TT
+   PASS  goals      3 of 3
+   record           16 figures written to runs/signoff.csv (--record)
+
+The sign-off run took 1,725 s at -j 12.
 
 The mutant that survived here (a select of the decode that clears the keep
 side's solo flag) is caught by the seam frames of commit 5c20b09.

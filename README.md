@@ -39,9 +39,9 @@ seam join a cycle), the latency run's slowest frames and the bench's check of
 the row-blanking bound on `pd_ready_o` itself. Run r42, `make final` from a
 fresh clone of commit 318d618 and then its sign-off run and our own checks
 side by side ([runs/r42](runs/r42-clean-signoff.rst)), routed the block with
-0 violations and is not signed off: sign-off's slack and clock checks fail,
-and its IR check had not yet reported when this README was written, so no
-verdict line is quoted. The slack check fails: setup
+0 violations and read **SIGNOFF FAIL afs (not signed off): 25 passed;
+failed: slack, clocks**. Both misses are rows of `signoff/pending`. The slack
+check fails: setup
 **-10.9 ps** at SS on 23 endpoints of the seam unit's group search
 (`u_seam.draining` to `u_seam.unclaimed`), and hold **-6.6 ps** at TT and
 **-14.3 ps** at FF from `scan_in[3]` to the first flop of chain 3 (in both
@@ -105,8 +105,8 @@ names another run or commit. The commits after 318d618 change test cases
 | clock slew | 60 ps | **93.8 ps at TT** on 2 of 17,603 clock pins (`u_lane1.s3_join_up`) | r42 |
 | global route | no overflow | 0 overflow with M2 and M4 at 0.45 and 0.20 | r42 |
 | routing, DRC, LVS | clean | routing 6 of 6 (0 violations after detailed route); DRC 3 of 3 on the windows that sign-off's deck drew (114 of 570); LVS 7 of 7 | r42 |
-| static IR drop, VDD and VSS | within 2% | not reported at this commit (sign-off's check was still running); the flow's own report read 1.78% | r42 |
-| power | (reported) | sign-off's power check passed; its figure was not read at this commit | r42 |
+| static IR drop, VDD and VSS | within 2% | 1.01% and 1.03% at TT; VDDS 0.45% | r42 |
+| power | (reported) | 151.7 mW on the workload at TT | r42 |
 | SLVT share | at most 28% of cells | 11.9% (14,271 of 120,032) | r42, `make targets` |
 | alarm path, sensor pin to port | at most 150 ps at SS | 41.5 ps with the synchronizer's input, final SPEF | r42, `make targets` |
 | sensor keep-out | no cell, no M1 to M4 signal wire | 0 cells, 0 wires; nearest cell 5.00 um and nearest wire 5.04 um from the sensor | r42, `make targets` |
@@ -119,8 +119,7 @@ names another run or commit. The commits after 318d618 change test cases
 
 The runs of release 1.2's layout are [runs/r38](runs/r38-layout-union-ports.rst)
 to [runs/r42](runs/r42-clean-signoff.rst). r42's sign-off run was given
-`--record` but had not ended at this commit, so `runs/signoff.csv` still holds
-release 1.1's figures. Release 1.1's figures are in
+`--record`, and `runs/signoff.csv` holds its figures. Release 1.1's figures are in
 [runs/r28](runs/r28-clean-signoff.rst); the worst setup and hold paths
 (`runs/worst_paths.txt`, `make worstpaths`) and the congestion map
 (`runs/congestion.png`) are release 1.1's. The kit has no metal-fill rules,
