@@ -8,10 +8,10 @@ per frame. It is one flat ASAP7 block, `afs_top`, at 900 MHz (1111 ps at SS),
 with twenty SRAM macros and the temperature and droop sensor `td_sensor` as a
 black box.
 
-![Final layout of release 1.1 (run r25)](runs/layout.png)
+![Final layout of release 1.2 (run r42)](runs/layout.png)
 
-The picture is release 1.1's final database of run r25 (`make picture`). The
-picture does not draw the wires.
+The picture is the final database of run r42 (`make picture`), which is not
+signed off. The picture does not draw the wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan, of the
