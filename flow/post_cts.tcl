@@ -134,6 +134,70 @@ foreach net [array names ::tree_nets] {
 }
 puts "flops moved to another leaf: $moved, left: $left; nets above the leaves that cross a macro: $upper"
 
+# FAR FLOPS
+# A flop whose clock pin lies more than 35 um from its leaf buffer is moved
+# to the nearest leaf of its branch within 35 um that reaches it without
+# crossing a macro. Where there is none, it gets a leaf buffer of its own
+# beside it, fed from the net above its leaf buffer, so that it keeps the
+# depth of its neighbours; flops of one leaf within 15 um of such a buffer
+# share it. In r42 a leaf of lane 1 reached one flop 45 um east of its buffer
+# and its seven other flops, and that clock pin saw 93.8 ps of slew at TT
+# against 60 ps.
+set near [expr {35 * $dbu}]
+set share [expr {15 * $dbu}]
+set far_master [$db findMaster BUFx4_ASAP7_75t_L]
+set far_moved 0
+set far_buffers {}
+set far_left 0
+foreach branch [dict keys $leaf_nets] {
+    foreach net [dict get $leaf_nets $branch] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_xy $driver] x0 y0
+        set own {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![flop_clock $iterm]} continue
+            lassign [pin_xy $iterm] x y
+            if {abs($x - $x0) + abs($y - $y0) <= $near} continue
+            set others [lsearch -all -inline -not -exact [dict get $leaf_nets $branch] $net]
+            set target [nearest_net $others [list $x $y] $near]
+            if {$target ne "NULL"} {
+                $iterm connect $target
+                incr far_moved
+                continue
+            }
+            set input [[$driver getInst] findITerm A]
+            if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+                puts "far flop left on its leaf: [[$iterm getInst] getName]"
+                incr far_left
+                continue
+            }
+            set buffer "NULL"
+            foreach candidate $own {
+                lassign [$candidate getLocation] bx by
+                if {abs($x - $bx) + abs($y - $by) <= $share} {
+                    set buffer $candidate
+                    break
+                }
+            }
+            if {$buffer eq "NULL"} {
+                set index [llength $far_buffers]
+                set buffer [odb::dbInst_create $block $far_master clkbuf_far_$index]
+                set far_net [odb::dbNet_create $block clknet_far_$index]
+                $far_net setSigType CLOCK
+                [$buffer findITerm A] connect [$input getNet]
+                [$buffer findITerm Y] connect $far_net
+                $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+                $buffer setPlacementStatus PLACED
+                lappend far_buffers $buffer
+                lappend own $buffer
+            }
+            $iterm connect [[$buffer findITerm Y] getNet]
+        }
+    }
+}
+puts "far flops moved to another leaf: $far_moved, given a leaf buffer of their own: [llength $far_buffers] buffers, left: $far_left"
+
 # MEMORY CLOCK PINS
 # Each memory gets a buffer of its own beside its clock pins, fed from the net
 # above the leaf buffers' own driver, so that the memories are clocked about

@@ -4,6 +4,13 @@
 # long nets that still broke the 320 ps limit at sign-off (r17).
 set ::env(SLEW_MARGIN) 20
 
+# SETUP MARGIN
+# Timing repair after global route aims at 20 ps of setup slack. In r42 it
+# reached +0.1 ps on the global-route estimate, the routed block read
+# -68.7 ps on the seam unit's group search, and the ECO stage's threshold-
+# voltage swaps won back 57.8 ps of that, leaving -10.9 ps.
+set ::env(SETUP_SLACK_MARGIN) 20
+
 # TIMING BEFORE REPAIR, AND WIDE NETS
 # Floorplans are compared on timing with global-route parasitics before any
 # repair, and the flow has no hook between routing and repair, so the report
