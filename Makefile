@@ -48,7 +48,7 @@ cts_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_paths.tcl flow/scan_
 cts_SECTIONS := CLOCK TREE
 route_INPUTS := flow/pre_global_route.tcl flow/groute_split.tcl flow/split_groups.tcl
 route_SECTIONS := ROUTING
-eco_INPUTS := flow/eco.tcl flow/extract_spef.tcl flow/eco_apply.py
+eco_INPUTS := flow/eco.tcl flow/eco_hold.tcl flow/extract_spef.tcl flow/eco_apply.py
 eco_SECTIONS := ROUTING
 split_INPUTS := flow/split_choose.tcl flow/split_route.tcl flow/split_groups.tcl flow/extract_spef.tcl
 split_SECTIONS := ROUTING|NET SPLIT
@@ -112,13 +112,15 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SUMS)/route.sum
 
 # ECO AND FINAL
 # The ECO stage extracts the routed database and mends what still fails by
-# threshold-voltage swaps, which keep every wire: flow/eco.tcl chooses them,
-# flow/eco_apply.py makes them. It stands in for the flow's fill step, which
+# threshold-voltage swaps, which keep every wire: flow/eco.tcl chooses them
+# with both corners loaded, flow/eco_hold.tcl adds the hold swaps at the fast
+# corner alone, and flow/eco_apply.py makes them. It stands in for the flow's fill step, which
 # has nothing to do on this kit, and writes 6_1_fill.odb.
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SUMS)/eco.sum
-	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco_swaps.txt
+	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_4_eco_setup.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast
 	$(OPENROAD) -no_init -exit -python flow/eco_apply.py $(RESULTS)/5_route.odb \
 	  $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/6_1_fill.odb > $(LOGS)/5_5_eco_apply.log 2>&1 \
 	  || { tail -5 $(LOGS)/5_5_eco_apply.log; exit 1; }

@@ -346,6 +346,11 @@ Checks of our own
        of one cell with the same outline and pins, and fails if a swap
        removes a wire or a signal net is left without wires.
      - ``tests/cases/eco_bad_swap.txt`` (``INVx1`` to ``INVx2``)
+   * - ECO hold session (``flow/eco_hold.tcl``)
+     - Stops unless it is timed at the fast corner alone, and when the first
+       session's setup slack by cell is missing or empty.
+     - the session run with both corners loaded (r43's tree database, a
+       trial copy that read placement parasitics): "run with CORNERS=fast"
    * - Net split, ``make split`` (``flow/split_choose.tcl``,
        ``flow/split_route.tcl``)
      - Stops on a slew report line that it cannot read, on more than 20 nets

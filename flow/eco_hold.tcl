@@ -1,0 +1,134 @@
+# ECO stage, hold session: the routed database with the first session's swaps
+# (flow/eco.tcl), timed at the fast corner alone, as sign-off times it. With
+# both corners loaded, the port budgets take their reference register from
+# both corners' clock arrivals, and the fast corner's reading differs from
+# sign-off's own (run r42: -23.8 ps in the flow against -14.3 ps at FF in
+# sign-off on the same path). A hold miss takes a slower twin for one cell of
+# its path whose setup slack after the first session (5_4_eco_setup.txt) is
+# at least 100 ps; no cell moves and no wire changes. The swaps are added to
+# 5_4_eco_swaps.txt, which flow/eco_apply.py makes in order.
+# Run with CORNERS=fast.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+if {$::env(CORNERS) ne "fast"} {
+    error "eco_hold: run with CORNERS=fast, not '$::env(CORNERS)'"
+}
+
+# The swaps mark their nets dirty for the global router, which must be open
+# for that; it routes nothing and this session writes no database.
+global_route -start_incremental
+
+set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set first 0
+set stream [open $swaps_file r]
+foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    lassign $line name master
+    replace_cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]] $master
+    incr first
+}
+close $stream
+puts "eco hold: $first swaps of the first session made"
+
+set setup_slack [dict create]
+set stream [open $::env(RESULTS_DIR)/5_4_eco_setup.txt r]
+foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    dict set setup_slack {*}$line
+}
+close $stream
+if {[dict size $setup_slack] == 0} {
+    error "eco_hold: no setup slack read from 5_4_eco_setup.txt"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(AFS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# A swap drops the parasitics of the nets at the cell's pins (the global
+# router, open for the swaps, estimates them from routes it does not have;
+# on r43's tree database a net of 13.8 fF read 1.5 fF after a swap of its
+# load), so the routed block's extraction is read again after every round.
+proc read_parasitics {} {
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
+read_parasitics
+
+proc slower_twin {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour] || $flavour eq "R"} {
+        return ""
+    }
+    set twin ${stem}[dict get {SL L L R} $flavour]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+set hold_target 2.0
+puts [format "eco hold before: hold %.1f ps at the fast corner" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay min -group_path_count 10 -format end
+
+# Flops are left out: a slower flop needs more hold at its own inputs, and
+# on r43's tree database a trial that swapped them made the worst hold slack
+# worse (+5.7 ps to -16.8 ps). A round that leaves the worst hold slack below
+# where it started is taken back, and the loop stops.
+set added {}
+for {set round 0} {$round < 4 && [set start [sta::time_sta_ui [sta::worst_slack_cmd min]]] < $hold_target} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
+        # The points of a path begin with its launching clock's tree, whose
+        # cells are left alone: only outputs from the start point on count.
+        set cells {}
+        set start_pin [get_full_name [get_property $path startpoint]]
+        set data 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_full_name $pin] eq $start_pin} { set data 1 }
+            if {$data && [get_property $pin direction] eq "output"} {
+                lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+            }
+        }
+        lappend candidates $cells
+    }
+    set round_swaps {}
+    foreach cells $candidates {
+        foreach name $cells {
+            if {[dict exists $round_swaps $name]} break
+            if {[dict exists $added $name]} continue
+            set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+            if {[llength $inst] != 1 || [[[sta::sta_to_db_inst $inst] getMaster] isSequential]} continue
+            set master [get_property $inst ref_name]
+            set twin [slower_twin $master]
+            if {$twin eq "" || ![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 100.0} continue
+            replace_cell $inst $twin
+            dict set round_swaps $name [list $master $twin]
+            break
+        }
+    }
+    read_parasitics
+    set end [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$end < $start} {
+        dict for {name pair} $round_swaps {
+            replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex $pair 0]
+        }
+        read_parasitics
+        puts [format "eco hold, round %d: %d swaps left the worst hold at %.1f ps, below %.1f ps; taken back" \
+            $round [dict size $round_swaps] $end $start]
+        break
+    }
+    dict for {name pair} $round_swaps {
+        dict set added $name [lindex $pair 1]
+    }
+    puts [format "eco hold, round %d: %d cells swapped to a slower twin, worst hold %.1f ps" $round [dict size $round_swaps] $end]
+    if {[dict size $round_swaps] == 0} break
+}
+
+puts [format "eco hold after: hold %.1f ps at the fast corner, %d swaps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $added]]
+report_checks -path_delay min -group_path_count 10 -format end
+
+set stream [open $swaps_file a]
+puts $stream "# added by flow/eco_hold.tcl: hold swaps at the fast corner alone"
+dict for {name twin} $added {
+    puts $stream "$name $twin"
+}
+close $stream
