@@ -53,11 +53,26 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # the global-route database after repair (345 ps, extracted 355 ps at SS), so
 # slew is repaired once more on the routed estimate after the timing repair.
 rename repair_timing_helper flow_repair_timing_helper
+#
+# REPAIR AFTER REROUTING
+# The repair estimates the nets that it adds or changes from their pins, and
+# the global router then routes them round the congestion. In r43 the repair
+# ended at -3.7 ps of its own reading, and once the new nets were routed the
+# seam unit's key broadcast (u_seam.key to u_seam.keep_group) read -46.0 ps.
+# So the timing is read again on the routed estimate and repaired again, up
+# to three more times, while the worst setup slack is under 10 ps.
 proc repair_timing_helper {args} {
     flow_repair_timing_helper {*}$args
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    for {set pass 1} {1} {incr pass} {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts [format "repair after rerouting, pass %d: setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+        if {$setup >= 10.0 || $pass > 3} break
+        flow_repair_timing_helper {*}$args
+    }
     flow_repair_design_helper
 }
