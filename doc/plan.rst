@@ -587,6 +587,11 @@ twin in the ECO stage where all their registers lay 10 ps outside the mean.
 It moved 86 cells and left the skew at 78.2 ps, because the groups that hold
 the earliest and the latest register (the free branch and lane 2's gated
 branch) span the mean, and it was taken back.
+A flop whose clock pin lies more than 35 um from its leaf buffer is moved to
+the nearest leaf of its branch within 35 um, or gets a leaf buffer of its
+own fed from the net above its leaf: in r42 a flop of lane 1 lay 45 um from
+its leaf buffer, and its clock pin saw 93.8 ps of slew at TT against 60 ps.
+In r43 three flops moved to another leaf and none needed a buffer.
 The scan chains are stitched again leaf by leaf after the tree, and 1,207
 hold buffers remain in the final database of r25, 94 of them at macro inputs
 and 42 at scan inputs.
@@ -938,6 +943,27 @@ global-route estimate on long nets (r17). It runs again after the timing
 repair, once the nets that both repairs changed are routed: in r19 a net of
 99 loads was over the limit on the estimate after the stage, and read
 355 ps at sign-off.
+
+Timing repair after global routing aims at 20 ps of setup slack. The repair
+estimates the nets that it adds or changes from their pins, and the global
+router then routes them round the congestion, so the timing is read again on
+the rerouted estimate and repaired again while the worst setup slack is under
+10 ps, up to three more times. In r43 the first repair ended at -3.7 ps of its
+own reading, the rerouted estimate read -46.0 ps on the seam unit's key
+broadcast (``u_seam.key`` to ``u_seam.keep_group``), and the second repair
+left +20.8 ps on the rerouted estimate. In r42, with one repair and no
+margin, the routed block read -68.7 ps. Hold is repaired to 6 ps, and the
+paths from the data input ports (``pd_*_i``, ``af_*_i``, ``reg_*_i``,
+``scan_in``) to 25 ps more, by an earlier minimum input delay in the flow's
+own SDC only: in r42 the path from ``scan_in[3]`` kept 6 ps at global route
+and read -14.3 ps at FF in sign-off.
+
+The ECO stage on the routed block swaps threshold-voltage twins only, so
+that no cell moves and no wire changes: faster twins for setup and slew with
+both corners loaded (``flow/eco.tcl``), then slower twins of combinational
+cells for hold at the fast corner alone (``flow/eco_hold.tcl``), since with
+both corners loaded the port budgets take another reference register than
+sign-off does.
 
 Between the first slew repair and the timing repair, every net of 64 loads
 or more is split in two (``flow/groute_split.tcl``): its loads are parted in

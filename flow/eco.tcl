@@ -117,8 +117,10 @@ if {$failing} {
 
     # SETUP
     # Threshold-voltage swaps only: no buffer, no resize, no pin swap, no
-    # clone, so that no cell moves and no pin changes its net.
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
+    # clone, so that no cell moves and no pin changes its net. They aim at
+    # 5 ps: with no margin, r43's first ECO run left +0.03 ps at SS, and
+    # sign-off's reading of r42 matched the flow's (-10.9 ps) only to 0.1 ps.
+    repair_timing -setup -setup_margin 5 -sequence vt_swap \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
         -skip_size_down -skip_last_gasp -verbose
 
