@@ -23,8 +23,15 @@ set first 0
 set stream [open $swaps_file r]
 foreach line [split [read $stream] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue
-    lassign $line name master
-    replace_cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]] $master
+    # Split on blanks, not as a Tcl list, which would drop the escapes.
+    lassign [regexp -all -inline {\S+} $line] name master
+    # The names are odb's, whose brackets are escaped as the timer's
+    # patterns want them.
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1} {
+        error "eco_hold: no instance $name of the first session's swaps"
+    }
+    replace_cell $inst $master
     incr first
 }
 close $stream
@@ -34,7 +41,7 @@ set setup_slack [dict create]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_setup.txt r]
 foreach line [split [read $stream] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue
-    dict set setup_slack {*}$line
+    dict set setup_slack {*}[regexp -all -inline {\S+} $line]
 }
 close $stream
 if {[dict size $setup_slack] == 0} {
@@ -67,10 +74,25 @@ set hold_target 2.0
 puts [format "eco hold before: hold %.1f ps at the fast corner" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay min -group_path_count 10 -format end
 
-# Flops are left out: a slower flop needs more hold at its own inputs, and
-# on r43's tree database a trial that swapped them made the worst hold slack
-# worse (+5.7 ps to -16.8 ps). A round that leaves the worst hold slack below
-# where it started is taken back, and the loop stops.
+# A flop is taken only where the hold slack at its own inputs is at least
+# 10 ps, since a slower flop needs more hold there: on r43's tree database a
+# trial that swapped flops freely made the worst hold slack worse (+5.7 ps to
+# -16.8 ps). In r43's routed block the one miss at the fast corner (-0.4 ps,
+# u_input.beat_cells[29] to u_lane1.s1_conf[3]) ran through three RVT cells
+# after an LVT flop. A round that leaves the worst hold slack below where it
+# started is taken back, and the loop stops.
+proc input_hold_slack {inst} {
+    set worst inf
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 set added {}
 for {set round 0} {$round < 4 && [set start [sta::time_sta_ui [sta::worst_slack_cmd min]]] < $hold_target} {incr round} {
     set candidates {}
@@ -78,27 +100,35 @@ for {set round 0} {$round < 4 && [set start [sta::time_sta_ui [sta::worst_slack_
         # The points of a path begin with its launching clock's tree, whose
         # cells are left alone: only outputs from the start point on count.
         set cells {}
+        set flops {}
         set start_pin [get_full_name [get_property $path startpoint]]
         set data 0
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_full_name $pin] eq $start_pin} { set data 1 }
             if {$data && [get_property $pin direction] eq "output"} {
-                lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[[$db_inst getMaster] isSequential]} {
+                    lappend flops [$db_inst getName]
+                } else {
+                    lappend cells [$db_inst getName]
+                }
             }
         }
-        lappend candidates $cells
+        # The launching flop comes last.
+        lappend candidates [concat $cells $flops]
     }
     set round_swaps {}
     foreach cells $candidates {
         foreach name $cells {
             if {[dict exists $round_swaps $name]} break
             if {[dict exists $added $name]} continue
-            set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-            if {[llength $inst] != 1 || [[[sta::sta_to_db_inst $inst] getMaster] isSequential]} continue
+            set inst [get_cells -quiet $name]
+            if {[llength $inst] != 1} continue
             set master [get_property $inst ref_name]
             set twin [slower_twin $master]
             if {$twin eq "" || ![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 100.0} continue
+            if {[[[sta::sta_to_db_inst $inst] getMaster] isSequential] && [input_hold_slack $inst] < 10.0} continue
             replace_cell $inst $twin
             dict set round_swaps $name [list $master $twin]
             break
@@ -108,7 +138,7 @@ for {set round 0} {$round < 4 && [set start [sta::time_sta_ui [sta::worst_slack_
     set end [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$end < $start} {
         dict for {name pair} $round_swaps {
-            replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex $pair 0]
+            replace_cell [get_cells $name] [lindex $pair 0]
         }
         read_parasitics
         puts [format "eco hold, round %d: %d swaps left the worst hold at %.1f ps, below %.1f ps; taken back" \
