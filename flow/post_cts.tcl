@@ -100,10 +100,13 @@ foreach net [array names ::tree_nets] {
 # 38 um away, and the flop's clock saw 214 ps of slew at TT. Each such flop is
 # moved to the nearest leaf of its branch, within 40 um, that reaches it
 # without crossing a macro. A flop that the tree builder hung on a net above
-# the leaves is moved to the nearest leaf as well. Nets above the leaves that
+# the leaves is moved to the nearest leaf as well, or, with none within
+# reach, gets a leaf buffer of its own beside it. Nets above the leaves that
 # cross a macro are only counted, since their strong drivers keep the clock
 # pins' slew.
 set reach [expr {40 * $dbu}]
+set lone_master [$db findMaster BUFx4_ASAP7_75t_L]
+set lone_buffers {}
 set moved 0
 set left 0
 set upper 0
@@ -123,6 +126,24 @@ foreach net [array names ::tree_nets] {
         }
         if {$leaf && !$across} continue
         set target [nearest_net [dict get $leaf_nets $branch] [pin_xy $iterm] $reach]
+        if {$target eq "NULL" && !$leaf} {
+            # No leaf within reach: the flop gets a leaf buffer of its own
+            # beside it, on the net it hangs on. In r43 the port register
+            # u_tracker.af_valid_o hung 114 um from the driver of a net above
+            # the leaves, and its clock pin saw 74.6 ps of slew at TT.
+            set index [llength $lone_buffers]
+            set buffer [odb::dbInst_create $block $lone_master clkbuf_lone_$index]
+            set lone_net [odb::dbNet_create $block clknet_lone_$index]
+            $lone_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $lone_net
+            $iterm connect $lone_net
+            lassign [pin_xy $iterm] x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            lappend lone_buffers $buffer
+            continue
+        }
         if {$target eq "NULL"} {
             puts "flop left on its clock net: [[$iterm getInst] getName]"
             incr left
@@ -132,7 +153,7 @@ foreach net [array names ::tree_nets] {
         incr moved
     }
 }
-puts "flops moved to another leaf: $moved, left: $left; nets above the leaves that cross a macro: $upper"
+puts "flops moved to another leaf: $moved, given a leaf buffer of their own: [llength $lone_buffers], left: $left; nets above the leaves that cross a macro: $upper"
 
 # FAR FLOPS
 # A flop whose clock pin lies more than 35 um from its leaf buffer is moved
