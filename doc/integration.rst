@@ -10,11 +10,12 @@ its M8 grid on the block's M7 straps and merges the sensor's layout.
 Release 1.2 (``README.md``, release table) adds two records of the droop
 alarm for firmware (section Droop records below) and keeps the AF result
 within 400 cycles of a frame's last beat. It is synthesized and laid out again
-from its RTL, on release 1.1's floorplan and outline, by run r42 (``make
-signoff`` from a clean checkout of commit 318d618). Release 1.1 is commit
-45f156e and release 1.0 commit 81839a3, both signed off (runs r29 and r27).
+from its RTL, on release 1.1's floorplan and outline, last by run r43 (``make
+final`` from a clean checkout, commit 4015a0a, and its sign-off run), which
+is not signed off. Release 1.1 is commit 45f156e and release 1.0 commit
+81839a3, both signed off (runs r29 and r27).
 
-The views of r42's database have not been built yet. Unless a figure names
+The views of r43's database have not been built. Unless a figure names
 another run, the tables below come from ``make views`` on r34's database,
 release 1.2 as an ECO on release 1.1's layout, whose ports, pins, outline and
 clock tree were release 1.1's (``reports/figures.txt``), the keep-out and M7
@@ -22,7 +23,7 @@ figures from ``make targets`` with its SPEF, the scan chains from ``make
 scanshift``, and the static drop, the workload power and the skew among the
 port registers from r34's sign-off run. The clock-tree figures (``make
 clockreport``) are r25's. Each is refreshed by running the same targets on
-r42's database.
+the signed-off database.
 
 Hand-off views
 --------------
@@ -675,14 +676,14 @@ What is open
   sign-off's clock checks pass (port-register skew and clock pin slew
   above). The top balances against the mean insertion, so the skew stays
   inside the block.
-* The hand-off views of r42's database are not built yet (see the opening
-  of this note), so the tables here describe r34's database, not the
-  laid-out release 1.2.
-* Release 1.2 is not signed off. In r42 setup at SS is -10.9 ps inside the
-  seam unit, hold at FF is -14.3 ps from ``scan_in[3]``, and two clock pins
-  of lane 1 see 93.8 ps of slew at TT against 60 ps. The top must not count
-  on hold margin at the block's inputs beyond what its own timing of the
-  models shows.
+* The hand-off views of r43's database are not built (see the opening of
+  this note), so the tables here describe r34's database, not the laid-out
+  release 1.2.
+* Release 1.2 is not signed off. In r43 one clock pin, of the port register
+  ``u_tracker.af_valid_o``, sees 74.6 ps of slew at TT against 60 ps.
+  Its slack passes at every corner, with +5.0 ps of setup at SS and +2.1 ps
+  of hold at FF. The top must not count on hold margin at the block's
+  inputs beyond what its own timing of the models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.
