@@ -673,8 +673,8 @@ What is open
 
 * The clock tree's register skew is 78.2 ps at SS in r25 against the plan's
   50 ps. It is a target of the plan, not a limit of the specification, and
-  sign-off's clock checks pass (port-register skew and clock pin slew
-  above). The top balances against the mean insertion, so the skew stays
+  sign-off's port-register skew check passes (above); its clock pin slew
+  check fails in r43 on one pin (below). The top balances against the mean insertion, so the skew stays
   inside the block.
 * The hand-off views of r43's database are not built (see the opening of
   this note), so the tables here describe r34's database, not the laid-out
