@@ -592,6 +592,10 @@ the nearest leaf of its branch within 35 um, or gets a leaf buffer of its
 own fed from the net above its leaf: in r42 a flop of lane 1 lay 45 um from
 its leaf buffer, and its clock pin saw 93.8 ps of slew at TT against 60 ps.
 In r43 three flops moved to another leaf and none needed a buffer.
+A flop that the tree builder hung on a net above the leaves, with no leaf
+of its branch within 40 um, gets a leaf buffer of its own on that net (commit
+f5998e0, not yet laid out): in r43 the port register ``u_tracker.af_valid_o``
+hung 114 um from its driver, and its clock pin saw 74.6 ps of slew at TT.
 The scan chains are stitched again leaf by leaf after the tree, and 1,207
 hold buffers remain in the final database of r25, 94 of them at macro inputs
 and 42 at scan inputs.
@@ -960,8 +964,10 @@ and read -14.3 ps at FF in sign-off.
 
 The ECO stage on the routed block swaps threshold-voltage twins only, so
 that no cell moves and no wire changes: faster twins for setup and slew with
-both corners loaded (``flow/eco.tcl``), then slower twins of combinational
-cells for hold at the fast corner alone (``flow/eco_hold.tcl``), since with
+both corners loaded (``flow/eco.tcl``), then slower twins for hold at the
+fast corner alone (``flow/eco_hold.tcl``): cells of the data path with at
+least 100 ps of setup slack, and a launching flop only where its own inputs
+keep 10 ps of hold, since with
 both corners loaded the port budgets take another reference register than
 sign-off does.
 

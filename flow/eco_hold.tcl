@@ -18,13 +18,24 @@ if {$::env(CORNERS) ne "fast"} {
 # for that; it routes nothing and this session writes no database.
 global_route -start_incremental
 
+# The rows of a file written by the first session, without blank lines and
+# comments, each split on blanks, not as a Tcl list, which would drop the
+# escapes in the names.
+proc read_rows {path} {
+    set stream [open $path r]
+    set rows {}
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        lappend rows [regexp -all -inline {\S+} $line]
+    }
+    close $stream
+    return $rows
+}
+
 set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 set first 0
-set stream [open $swaps_file r]
-foreach line [split [read $stream] "\n"] {
-    if {[string trim $line] eq "" || [string match "#*" $line]} continue
-    # Split on blanks, not as a Tcl list, which would drop the escapes.
-    lassign [regexp -all -inline {\S+} $line] name master
+foreach row [read_rows $swaps_file] {
+    lassign $row name master
     # The names are odb's, whose brackets are escaped as the timer's
     # patterns want them.
     set inst [get_cells -quiet $name]
@@ -34,16 +45,12 @@ foreach line [split [read $stream] "\n"] {
     replace_cell $inst $master
     incr first
 }
-close $stream
 puts "eco hold: $first swaps of the first session made"
 
 set setup_slack [dict create]
-set stream [open $::env(RESULTS_DIR)/5_4_eco_setup.txt r]
-foreach line [split [read $stream] "\n"] {
-    if {[string trim $line] eq "" || [string match "#*" $line]} continue
-    dict set setup_slack {*}[regexp -all -inline {\S+} $line]
+foreach row [read_rows $::env(RESULTS_DIR)/5_4_eco_setup.txt] {
+    dict set setup_slack {*}$row
 }
-close $stream
 if {[dict size $setup_slack] == 0} {
     error "eco_hold: no setup slack read from 5_4_eco_setup.txt"
 }

@@ -104,8 +104,23 @@ foreach net [array names ::tree_nets] {
 # reach, gets a leaf buffer of its own beside it. Nets above the leaves that
 # cross a macro are only counted, since their strong drivers keep the clock
 # pins' slew.
+# A leaf buffer of its own for a flop: a BUFx4 at the flop's clock pin, fed
+# from the tree net SOURCE, driving a new clock net; named PREFIX_INDEX. The
+# far-flop rule below uses it too.
+set ::own_leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+proc own_leaf_buffer {block source iterm prefix index} {
+    set buffer [odb::dbInst_create $block $::own_leaf_master clkbuf_${prefix}_$index]
+    set net [odb::dbNet_create $block clknet_${prefix}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lassign [pin_xy $iterm] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set reach [expr {40 * $dbu}]
-set lone_master [$db findMaster BUFx4_ASAP7_75t_L]
 set lone_buffers {}
 set moved 0
 set left 0
@@ -131,16 +146,8 @@ foreach net [array names ::tree_nets] {
             # beside it, on the net it hangs on. In r43 the port register
             # u_tracker.af_valid_o hung 114 um from the driver of a net above
             # the leaves, and its clock pin saw 74.6 ps of slew at TT.
-            set index [llength $lone_buffers]
-            set buffer [odb::dbInst_create $block $lone_master clkbuf_lone_$index]
-            set lone_net [odb::dbNet_create $block clknet_lone_$index]
-            $lone_net setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $lone_net
-            $iterm connect $lone_net
-            lassign [pin_xy $iterm] x y
-            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-            $buffer setPlacementStatus PLACED
+            set buffer [own_leaf_buffer $block $net $iterm lone [llength $lone_buffers]]
+            $iterm connect [[$buffer findITerm Y] getNet]
             lappend lone_buffers $buffer
             continue
         }
@@ -166,7 +173,6 @@ puts "flops moved to another leaf: $moved, given a leaf buffer of their own: [ll
 # against 60 ps.
 set near [expr {35 * $dbu}]
 set share [expr {15 * $dbu}]
-set far_master [$db findMaster BUFx4_ASAP7_75t_L]
 set far_moved 0
 set far_buffers {}
 set far_left 0
@@ -202,14 +208,7 @@ foreach branch [dict keys $leaf_nets] {
                 }
             }
             if {$buffer eq "NULL"} {
-                set index [llength $far_buffers]
-                set buffer [odb::dbInst_create $block $far_master clkbuf_far_$index]
-                set far_net [odb::dbNet_create $block clknet_far_$index]
-                $far_net setSigType CLOCK
-                [$buffer findITerm A] connect [$input getNet]
-                [$buffer findITerm Y] connect $far_net
-                $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-                $buffer setPlacementStatus PLACED
+                set buffer [own_leaf_buffer $block [$input getNet] $iterm far [llength $far_buffers]]
                 lappend far_buffers $buffer
                 lappend own $buffer
             }
