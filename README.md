@@ -87,8 +87,11 @@ What is open:
 Every row of the table below comes from run r43 (`make final` in a fresh
 clone, its sign-off run and our own checks; the final database is built by
 commit 4015a0a), unless it names another run or commit. The commits after
-4015a0a change the tree stage (f5998e0, not yet laid out), documents,
-records and the runs tables.
+4015a0a change the tree stage (f5998e0, not yet laid out), fold repeated
+code of the tree stage and the ECO hold session into procs (2391840; the
+tree stage's database on r43's placement and the hold session's swaps on
+r43's routed block came out the same), documents, records and the runs
+tables.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
