@@ -10,20 +10,19 @@ its M8 grid on the block's M7 straps and merges the sensor's layout.
 Release 1.2 (``README.md``, release table) adds two records of the droop
 alarm for firmware (section Droop records below) and keeps the AF result
 within 400 cycles of a frame's last beat. It is synthesized and laid out again
-from its RTL, on release 1.1's floorplan and outline, last by run r43 (``make
-final`` from a clean checkout, commit 4015a0a, and its sign-off run), which
-is not signed off. Release 1.1 is commit 45f156e and release 1.0 commit
-81839a3, both signed off (runs r29 and r27).
+from its RTL, on release 1.1's floorplan and outline, last by run r44 (``make
+final`` from the tree stage on, on r43's placement, database built by commit
+4f5e784), whose sign-off run read SIGNOFF PASS. Release 1.2 has no release
+run yet. Release 1.1 is commit 45f156e and release 1.0 commit 81839a3, both
+signed off (runs r29 and r27).
 
-The views of r43's database have not been built. Unless a figure names
-another run, the tables below come from ``make views`` on r34's database,
-release 1.2 as an ECO on release 1.1's layout, whose ports, pins, outline and
-clock tree were release 1.1's (``reports/figures.txt``), the keep-out and M7
-figures from ``make targets`` with its SPEF, the scan chains from ``make
-scanshift``, and the static drop, the workload power and the skew among the
-port registers from r34's sign-off run. The clock-tree figures (``make
-clockreport``) are r25's. Each is refreshed by running the same targets on
-the signed-off database.
+Unless a figure names another run, the tables below come from r44's
+database: ``make views`` and ``make views-check`` (``reports/figures.txt``
+and the reports beside it), the keep-out and M7 figures from ``make targets``
+with its SPEF, the scan chains from ``make scanshift``, the clock tree from
+``make clockreport``, and the static drop, the workload power and the skew
+among the port registers from r44's sign-off run. Each is refreshed by
+running the same targets on the signed-off database.
 
 Hand-off views
 --------------
@@ -95,7 +94,7 @@ figures alone. The sensor's layout is merged at the top.
 Outline and placement
 ---------------------
 
-The die of r25 is 292.464 x 185.76 um (54,328 um2) with its origin at the
+The die of r44 (as r25) is 292.464 x 185.76 um (54,328 um2) with its origin at the
 south-west corner, and the core is 289.008 x 181.44 um from (1.728, 2.16).
 This is the specification's goal of 292.464 x 185.76 um (54,330 um2 at
 most). The flow holds the outline at the goal instead of sizing the core
@@ -113,7 +112,7 @@ Pins
 
 Signal pins are 0.024 x 0.192 um, on M4 on the west and east edges and on M5
 on the north and south edges. Positions are pin centres along the edge from
-the block's south-west corner (r25, ``reports/figures.txt``).
+the block's south-west corner (r44, the same as r25; ``reports/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +171,7 @@ M7 reservation
 The top owns M7 track n whenever n % 3 == 0, with track n at
 x = 0.016 + n x 0.064 um from the block's west edge: 1,524 tracks on the
 outline, one every 0.192 um. The block keeps its M7 wires and straps on the
-other tracks, and in r25 ``make targets`` found no signal net (of 879 on M7)
+other tracks, and in r44 ``make targets`` found no signal net (of 839 on M7)
 and no supply shape on a reserved track.
 
 OpenROAD's ``write_abstract_lef`` obstructs each used layer over the whole
@@ -186,7 +185,7 @@ shape of the layout lies off a free track.
 
 ``flow/views/check_lef.py`` reads the written LEF and fails on any M7 shape,
 pin or obstruction, within spacing of a reserved wire and on any shape on V7,
-M8, V8 or M9. ``make views`` runs it. On r25 it passed: none of the 1,524
+M8, V8 or M9. ``make views`` runs it. On r44 it passed, as on r25: none of the 1,524
 reserved tracks is blocked by the 3,940 M7 shapes, the nearest shape is 0.032
 um from a reserved wire's edge, and nothing lies above M7. With ``--plant m7``
 or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
@@ -194,7 +193,7 @@ or ``--plant m8`` it adds a shape on a reserved track or on M8 and fails.
 Power
 -----
 
-.. list-table:: Supply pins, r25
+.. list-table:: Supply pins, r44 (as r25)
    :header-rows: 1
    :widths: 12 88
 
@@ -214,7 +213,7 @@ Power
   and VSS over every third pair of the block's M6 straps, 16.2 um apart, the
   VDD lines at y = 2.673 + k x 16.2 um and the VSS lines 0.384 um above
   them, each with a via to every M7 strap of its net that it crosses (2,559
-  points a net on the r25 straps). The top's grid should give at least that:
+  points a net on the r44 straps, as on r25's). The top's grid should give at least that:
   a line every 16.2 um or closer, landing on every strap it crosses.
 * ``VDDS`` is fed at one point, (175.824, 16.26) on its M7 strap in r25, and
   goes down M6 to the sensor's ``VDDS`` pin on M5. The top must feed it from
@@ -223,10 +222,10 @@ Power
 The static drop limit is 2% of the supply on each net. The block's drop and
 the top's grid drop add at the cells, so the block's own drop leaves the rest
 to the top. Sign-off computes the block's drop at TT (0.7 V) from the
-workload's power (152.1 mW in r26) and the specification's macro powers, fed
+workload's power (151.7 mW in r44) and the specification's macro powers, fed
 at the points above.
 
-.. list-table:: Static drop, sign-off IR check of r26
+.. list-table:: Static drop, sign-off IR check of r44
    :header-rows: 1
    :widths: 20 40 40
 
@@ -240,8 +239,8 @@ at the points above.
      - 1.03% (7.2 mV), at the sensor
      - 0.97%
    * - VDDS
-     - 0.46% (3.2 mV)
-     - 1.54%
+     - 0.45% (3.2 mV)
+     - 1.55%
 
 Alarm path and sensor keep-out
 ------------------------------
@@ -250,7 +249,7 @@ The alarm runs from the sensor's ``droop_alarm`` pin through one buffer to
 ``droop_alarm_o``, with no register. The keep-out is the sensor with its 5 um
 halo.
 
-.. list-table:: Sensor figures, r34 final database and SPEF
+.. list-table:: Sensor figures, r44 final database and SPEF
    :header-rows: 1
    :widths: 50 25 25
 
@@ -258,13 +257,13 @@ halo.
      - Result
      - Limit
    * - Alarm path at SS, one ``BUFx2_ASAP7_75t_L``
-     - 41.3 ps
+     - 41.5 ps
      - 150 ps
    * - Alarm path at TT
-     - 29.1 ps
+     - 29.2 ps
      -
    * - Alarm path at FF
-     - 21.9 ps
+     - 22.0 ps
      -
    * - Cells in the keep-out
      - 0
@@ -276,7 +275,7 @@ halo.
      - 0
      - 0
    * - Nearest M1 to M4 signal wire to the sensor
-     - 5.07 um
+     - 5.04 um
      - 5 um
 
 The alarm figures are the latest arrival under the functional constraints,
@@ -314,7 +313,7 @@ Clocks and port budgets
 top balances its tree against the block's insertion delay from the ``clk``
 pin to the registers, measured without a driver on ``clk``.
 
-.. list-table:: Insertion delay from ``clk``, r25 (ps)
+.. list-table:: Insertion delay from ``clk``, r44 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -324,31 +323,31 @@ pin to the registers, measured without a driver on ``clk``.
      - Model maximum
      - Spread
    * - SS
-     - 288.8
-     - 252.1
-     - 333.8
-     - 111.0
+     - 300.5
+     - 269.0
+     - 346.3
+     - 108.1
    * - TT
-     - 228.5
-     - 200.7
-     - 272.5
-     - 95.4
+     - 237.2
+     - 212.9
+     - 275.8
+     - 87.4
    * - FF
-     - 196.1
-     - 171.5
-     - 239.8
-     - 88.8
+     - 203.1
+     - 181.5
+     - 238.0
+     - 77.5
 
 The minimum and maximum are the models' clock tree paths, which include the
 memories' clock pins. The port budgets count from the mean. Measured with the
 functional constraints' driver on ``clk`` and their derates, ``make
-clockreport`` reads on r25 at SS (extracted) a mean of 324.3 ps over the
-17,599 register clock pins (287.8 to 366.0 ps, 78.2 ps of skew, against the
-plan's 50 ps; see What is open). The 36 memory clock pins arrive at 294.4 to
-325.5 ps (mean 313.9 ps, 31.1 ps of skew), from 29.9 ps before to 1.2 ps
-after the register mean. Sign-off r26 read 32.9, 23.6 and 18.1 ps of skew at
+clockreport`` reads on r44 at SS (extracted) a mean of 336.6 ps over the
+17,603 register clock pins (308.8 to 379.2 ps, 70.4 ps of skew, against the
+plan's 50 ps; see What is open). The 36 memory clock pins arrive at 306.1 to
+346.3 ps (mean 332.4 ps, 40.2 ps of skew), from 30.4 ps before to 9.8 ps
+after the register mean. Sign-off r44 read 34.3, 29.0 and 25.6 ps of skew at
 SS, TT and FF among the 251 port registers, against the specification's
-55.6 ps, and a worst clock pin slew of 46.0 ps at TT against 60 ps.
+55.6 ps, and a worst clock pin slew of 20.9 ps at TT against 60 ps.
 
 .. list-table:: Port budgets (ps), from the mean clock arrival at the registers
    :header-rows: 1
@@ -401,7 +400,7 @@ the model sees it (bare) and once under the functional constraints as they
 stand. Setup and hold are counted at the port from the ``clk`` edge at the
 pin, and clock to output is read at 10 fF.
 
-.. list-table:: Models against the block, r34 (ps)
+.. list-table:: Models against the block, r44 (ps)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -411,71 +410,71 @@ pin, and clock to output is read at 10 fF.
      - Bare block
      - Block as constrained
    * - SS
-     - setup at ``pd_cell_i[43]``
-     - -126.8
-     - -126.8
-     - -79.8
+     - setup at ``pd_cell_i[50]``
+     - -73.0
+     - -73.1
+     - -21.3
    * - SS
      - ``clk`` to ``af_valid_o``, latest
-     - 596.7
-     - 596.7
-     - 642.1
+     - 626.7
+     - 626.7
+     - 673.5
    * - SS
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 566.3
-     - 566.2
-     - 549.2
+     - 598.9
+     - 598.9
+     - 580.3
    * - SS
-     - hold at ``reg_addr_i[10]``
-     - 185.1
-     - 185.1
-     - 210.5
+     - hold at ``reg_wdata_i[16]``
+     - 134.6
+     - 134.6
+     - 174.0
    * - TT
-     - setup at ``pd_cell_i[43]``
-     - -124.6
-     - -124.6
-     - -81.6
+     - setup at ``pd_frame_start_i``
+     - -92.4
+     - -92.4
+     - -47.1
    * - TT
      - ``clk`` to ``af_valid_o``, latest
-     - 455.4
-     - 455.4
-     - 488.5
+     - 483.5
+     - 483.5
+     - 518.0
    * - TT
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 437.7
-     - 437.7
-     - 423.4
+     - 464.2
+     - 464.1
+     - 448.5
    * - TT
-     - hold at ``reg_wdata_i[2]``
-     - 157.2
-     - 157.2
-     - 186.4
+     - hold at ``reg_wdata_i[16]``
+     - 122.3
+     - 122.2
+     - 154.0
    * - FF
-     - setup at ``pd_cell_i[43]``
-     - -121.1
-     - -121.1
-     - -80.3
+     - setup at ``pd_frame_start_i``
+     - -100.6
+     - -100.6
+     - -58.0
    * - FF
      - ``clk`` to ``af_valid_o``, latest
-     - 376.5
-     - 376.5
-     - 402.6
+     - 404.2
+     - 404.2
+     - 431.7
    * - FF
      - ``clk`` to ``af_valid_o``, earliest (early view)
-     - 364.4
-     - 364.4
-     - 351.7
+     - 389.0
+     - 389.0
+     - 375.1
    * - FF
-     - hold at ``reg_wdata_i[2]``
-     - 145.9
-     - 145.9
-     - 170.5
+     - hold at ``reg_wdata_i[16]``
+     - 122.9
+     - 122.9
+     - 149.5
 
 The ports are the ``pd_*`` input with the worst setup and the ``reg_*`` input
 with the worst hold at each corner (``reports/figures.txt``). The models equal
 the bare block within 0.1 ps for setup, hold and clock to output. The block as
-constrained reads 41 to 47 ps more setup, 26 to 45 ps more clock to output
-and 25 to 29 ps more hold, from the 5% derates, the uncertainty (30 ps for
+constrained reads 43 to 52 ps more setup, 28 to 47 ps more latest clock to
+output and 27 to 39 ps more hold, from the 5% derates, the uncertainty (30 ps for
 setup, 8 ps for hold) and the constraints' ``BUFx2`` drivers on ``clk`` and
 the inputs.
 
@@ -508,7 +507,7 @@ top reads the model with ``read_liberty -max`` and the early view with
 ``read_liberty -min`` at each corner. ``make earlyview`` shows the method on
 a small block (doc/verification.rst, section Checks of our own).
 
-.. list-table:: Latest minus earliest clock to output, r34 (ps, as the models are written)
+.. list-table:: Latest minus earliest clock to output, r44 (ps, as the models are written)
    :header-rows: 1
    :widths: 16 16 20 28 20
 
@@ -519,19 +518,19 @@ a small block (doc/verification.rst, section Checks of our own).
      - ``af_valid_o``
    * - SS
      - 138
-     - 22.1
-     - ``af_result_o[89]``, rise
-     - 19.7
+     - 22.6
+     - ``scan_out[1]``, fall
+     - 17.1
    * - TT
      - 138
-     - 16.1
-     - ``af_result_o[89]``, rise
-     - 14.7
+     - 15.8
+     - ``scan_out[1]``, fall
+     - 12.8
    * - FF
      - 138
      - 12.5
-     - ``af_result_o[89]``, fall
-     - 11.5
+     - ``scan_out[1]``, fall
+     - 10.3
 
 With the models alone, hold at the top would read up to these figures better
 than it is. ``af_result_o[85]`` (constant) and ``droop_alarm_o`` (from the
@@ -552,7 +551,7 @@ MHz, in the same way, except that ``scan_en`` is left free where the shift
 constraints hold it high: the top times ``scan_en`` as it switches between
 shift and capture, and held it would have no arc. They give:
 
-.. list-table:: Shift models, r34 (ps; worse of rise and fall, clock to output at 5 fF)
+.. list-table:: Shift models, r44 (ps; worse of rise and fall, clock to output at 5 fF)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -564,26 +563,26 @@ shift and capture, and held it would have no arc. They give:
      - ``scan_out[0]``, latest
      - ``scan_out[0]``, earliest
    * - SS
-     - 821.3
-     - 174.1
-     - -132.8
-     - 175.5
-     - 538.8
-     - 514.3
+     - 823.1
+     - 188.8
+     - -140.3
+     - 187.2
+     - 581.8
+     - 558.3
    * - TT
-     - 580.3
+     - 578.6
      - 154.8
-     - -116.3
-     - 146.3
-     - 410.7
-     - 392.1
+     - -126.5
+     - 157.3
+     - 440.1
+     - 422.4
    * - FF
-     - 459.2
-     - 147.0
-     - -106.7
-     - 132.1
-     - 339.0
-     - 323.9
+     - 482.2
+     - 136.3
+     - -118.8
+     - 144.8
+     - 361.1
+     - 346.4
 
 ``make views-check`` times the block's own shift mode as signed off
 (``scan_en`` held high, derates, uncertainty, ``BUFx2`` drivers) and compares
@@ -626,29 +625,22 @@ Flops are ``SDFHx1`` with only a QN output, stitched by location and clock
 leaf into eight chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs on ``scan_clk`` at
 100 MHz with ``scan_en`` high.
 
-.. list-table:: Scan chains, r34 (chain trace of ``make scanshift``)
+.. list-table:: Scan chains, r44 (chain trace of ``make scanshift``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Chain
      - Flops
      - ``scan_out`` against the bit shifted in
-   * - 0
-     - 2,199
-     - inverted
-   * - 1 to 4, 7
+   * - 0, 1, 3, 4, 6
      - 2,200
      - equal
-   * - 5
-     - 2,203
+   * - 2, 5, 7
+     - 2,201
      - inverted
-   * - 6
-     - 2,202
-     - equal
 
-In r34 the chains hold all 17,604 flops, the ECO's five new flops among them
-(chains 5 and 6), and every ``scan_in`` and ``scan_out`` has a buffer at its
-pin. A shift through all of them takes 4,470 cycles.
+In r44 the chains hold all 17,603 flops. A shift through all of them takes
+4,466 cycles.
 
 Resets at the ports
 -------------------
@@ -671,19 +663,16 @@ specified in FUXIAN-AFS ports and registers, section Resets. In short:
 What is open
 ------------
 
-* The clock tree's register skew is 78.2 ps at SS in r25 against the plan's
+* The clock tree's register skew is 70.4 ps at SS in r44 against the plan's
   50 ps. It is a target of the plan, not a limit of the specification, and
-  sign-off's port-register skew check passes (above); its clock pin slew
-  check fails in r43 on one pin (below). The top balances against the mean insertion, so the skew stays
-  inside the block.
-* The hand-off views of r43's database are not built (see the opening of
-  this note), so the tables here describe r34's database, not the laid-out
-  release 1.2.
-* Release 1.2 is not signed off. In r43 one clock pin, of the port register
-  ``u_tracker.af_valid_o``, sees 74.6 ps of slew at TT against 60 ps.
-  Its slack passes at every corner, with +5.0 ps of setup at SS and +2.1 ps
-  of hold at FF. The top must not count on hold margin at the block's
-  inputs beyond what its own timing of the models shows.
+  sign-off's port-register skew and clock pin slew checks pass (above). The
+  top balances against the mean insertion, so the skew stays inside the
+  block.
+* Release 1.2 has no release run, and so no release commit; its layout's
+  sign-off run (r44) read SIGNOFF PASS.
+* Setup keeps +5.6 ps at SS and hold +2.5 ps at FF inside the block. The top
+  must not count on hold margin at the block's inputs beyond what its own
+  timing of the models shows.
 * The alarm and keep-out figures are our own measurements (``make targets``
   and ``make views``), which sign-off does not repeat.
 * The kit has no metal-fill rules, so the block holds filler cells only.

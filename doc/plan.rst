@@ -593,9 +593,10 @@ own fed from the net above its leaf: in r42 a flop of lane 1 lay 45 um from
 its leaf buffer, and its clock pin saw 93.8 ps of slew at TT against 60 ps.
 In r43 three flops moved to another leaf and none needed a buffer.
 A flop that the tree builder hung on a net above the leaves, with no leaf
-of its branch within 40 um, gets a leaf buffer of its own on that net (commit
-f5998e0, not yet laid out): in r43 the port register ``u_tracker.af_valid_o``
-hung 114 um from its driver, and its clock pin saw 74.6 ps of slew at TT.
+of its branch within 40 um, gets a leaf buffer of its own on that net: in
+r43 the port register ``u_tracker.af_valid_o`` hung 114 um from its driver,
+and its clock pin saw 74.6 ps of slew at TT. In r44 that flop got its own
+leaf buffer, and no clock pin saw more than 20.9 ps at TT.
 The scan chains are stitched again leaf by leaf after the tree, and 1,207
 hold buffers remain in the final database of r25, 94 of them at macro inputs
 and 42 at scan inputs.

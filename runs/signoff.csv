@@ -2,19 +2,19 @@ name,figure,value
 afs,bench_af_latency_cycles,68
 afs,bench_frame_cycles,587456
 afs,bench_row_cycles,544
-afs,cell_area_um2,16995.6
+afs,cell_area_um2,16976.5
 afs,core_area_um2,52437.6
 afs,die_area_um2,54328.1
 afs,excepted_endpoints,86
 afs,exceptions,20
-afs,hold_slack_ns,0.002087
+afs,hold_slack_ns,0.002477
 afs,max_delays_ns,1.261
 afs,period_ns,1.111
-afs,power_mw,151.63
-afs,setup_slack_ns,0.00496
+afs,power_mw,151.663
+afs,setup_slack_ns,0.005583
 afs,synth_cells,114018
 afs,timed_endpoints,74588
-afs,wire_length_um,1.18119e+06
+afs,wire_length_um,1.1769e+06
 afs_droop_seen,bench_af_latency_cycles,71
 afs_droop_seen,bench_frame_cycles,587456
 afs_droop_seen,bench_row_cycles,544
