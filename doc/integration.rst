@@ -588,7 +588,7 @@ shift and capture, and held it would have no arc. They give:
 (``scan_en`` held high, derates, uncertainty, ``BUFx2`` drivers) and compares
 it with the shift models, bit by bit (``reports/shift_models.txt``):
 
-.. list-table:: Shift models against the block's shift timing, r34 (ps; model minus block over the eight bits)
+.. list-table:: Shift models against the block's shift timing, r44 (ps; model minus block over the eight bits)
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -597,24 +597,24 @@ it with the shift models, bit by bit (``reports/shift_models.txt``):
      - ``scan_in`` hold
      - clock to ``scan_out`` at 5 fF
    * - SS
-     - -48.6 to -43.1
-     - -41.5 to -36.1
-     - -42.5 to -37.9
+     - -52.5 to -45.2
+     - -45.7 to -38.7
+     - -44.6 to -37.9
    * - TT
-     - -44.1 to -40.4
-     - -32.4 to -28.5
-     - -30.8 to -27.0
+     - -47.0 to -41.7
+     - -35.2 to -30.4
+     - -32.3 to -27.1
    * - FF
-     - -42.0 to -38.6
-     - -27.6 to -24.4
-     - -24.3 to -20.9
+     - -44.0 to -40.1
+     - -29.3 to -25.7
+     - -25.4 to -21.0
 
 The differences are the margins that the model leaves to the top, as for the
 functional models: the derates, the uncertainty and the drivers on ``clk`` and
 the inputs. Sign-off holds ``scan_en`` in both modes, so no block figure
 stands beside the models' ``scan_en`` arcs. The same target compares the
 hand-off SDC with the block's own constraints port by port in plain OpenSTA:
-on r34's views every input and output (255 timed for setup, 253 for hold)
+on r44's views every input and output (255 timed for setup, 253 for hold)
 reads the block's slack within 0.01 ps in both modes at SS, TT and FF, with
 ``afs_corner`` set.
 

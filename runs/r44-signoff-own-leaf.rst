@@ -102,6 +102,46 @@ The sign-off run took 2,085 s at -j 12 (its last check, ir, ended at
 2,085 s), beside the own checks and the picture. The four control mutants
 that survive are those of r43.
 
+Views, clock tree and worst paths
+--------------------------------
+
+Then, in the clone, after the sign-off run:
+
+.. code-block:: text
+
+   make views            (2 threads, beside make clockreport; 11:14 to 12:00)
+   make views-check      (12:00 to 12:23)
+   make clockreport NUM_CORES=4
+   make worstpaths WORST_SOURCE="Final database of run r44 (commit 4f5e784), its sign-off run"
+
+.. code-block:: text
+
+   make views            passed; the abstract's check: 0 of 1,524 reserved M7
+                         tracks blocked by 3,940 M7 shapes, nothing above M7;
+                         insertion from clk (mean at the registers) 300.5 ps
+                         at SS, 237.2 at TT, 203.1 at FF; models equal the
+                         bare block within 0.1 ps; latest minus earliest
+                         clock to output at most 22.6 ps (SS, scan_out[1]
+                         fall). Its README.txt names commit 4f5e784 "with
+                         uncommitted changes": the clone held this run's
+                         picture and --record figures, not yet committed.
+   make views-check      PORTS PASS: every port within 0.01 ps in 2 modes at
+                         3 corners; shift models compared at SS, TT and FF,
+                         model minus block -52.5 to -21.0 ps
+   make clockreport      at SS, extracted: 17,603 register clock pins, 308.8
+                         to 379.2 ps, mean 336.6 ps, register skew 70.4 ps
+                         (r25: 78.2 ps); 36 memory clock pins 306.1 to
+                         346.3 ps; free branch spread 68.2 ps, lane 1's gated
+                         branch mean +26.8 ps against the free branch;
+                         1,769 hold buffers (106 at macro inputs, 48 at scan
+                         inputs only)
+   make worstpaths       runs/worst_paths.txt: setup at SS u_seam.key[0] to
+                         u_seam.group_fold (+5.6 ps), hold at FF
+                         u_seam.fold_data[18] to u_seam.group_map[387]/SI
+                         (+2.5 ps)
+
+The integration note's tables were taken from these reports.
+
 What is left
 ------------
 
