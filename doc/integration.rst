@@ -12,9 +12,9 @@ alarm for firmware (section Droop records below) and keeps the AF result
 within 400 cycles of a frame's last beat. It is synthesized and laid out again
 from its RTL, on release 1.1's floorplan and outline, last by run r44 (``make
 final`` from the tree stage on, on r43's placement, database built by commit
-4f5e784), whose sign-off run read SIGNOFF PASS. Release 1.2 has no release
-run yet. Release 1.1 is commit 45f156e and release 1.0 commit 81839a3, both
-signed off (runs r29 and r27).
+4f5e784), whose sign-off run read SIGNOFF PASS. Release 1.2 is commit 9edcf1d
+(release run r45). Release 1.1 is commit 45f156e and release 1.0 commit
+81839a3, both signed off (runs r29 and r27).
 
 Unless a figure names another run, the tables below come from r44's
 database: ``make views`` and ``make views-check`` (``reports/figures.txt``
@@ -668,8 +668,6 @@ What is open
   sign-off's port-register skew and clock pin slew checks pass (above). The
   top balances against the mean insertion, so the skew stays inside the
   block.
-* Release 1.2 has no release run, and so no release commit; its layout's
-  sign-off run (r44) read SIGNOFF PASS.
 * Setup keeps +5.6 ps at SS and hold +2.5 ps at FF inside the block. The top
   must not count on hold margin at the block's inputs beyond what its own
   timing of the models shows.

@@ -44,3 +44,4 @@ r41-layer-adjustments,2026-12-25,cf7dbb7 with the adjustments of 76aa9c6 (make g
 r42-clean-signoff,2026-12-25,318d618 (make final in a fresh clone with an empty build folder; then signoff run -j 12 --record and the own checks side by side),release 1.2 laid out from its RTL: routing 0 violations; DRC and LVS clean; slack FAIL (setup -10.9 ps at SS in the seam unit's group search; hold -14.3 ps at FF from scan_in[3]); clocks FAIL (clock slew 93.8 ps at TT on 2 pins); SIGNOFF FAIL afs 25 passed (failed: slack and clocks),-10.9,-96.4,-14.3,0,0,
 r43-layout-repair-passes,2026-12-26,4015a0a (make final in a fresh clone from 78ff5fe; global route again at 8307927 and the ECO stage at 4015a0a; then signoff run -j 12 --record and the own checks side by side),release 1.2 laid out with the flow's timing mended: routing 0 violations; DRC and LVS clean; slack PASS (setup +5.0 ps at SS; hold +2.1 ps at FF); clocks FAIL (clock slew 74.6 ps at TT on u_tracker.af_valid_o/CLK); SIGNOFF FAIL afs (failed: clocks),5.0,0.0,2.1,0,0,
 r44-signoff-own-leaf,2026-12-26,4f5e784 (make final from the tree stage on in a fresh clone with r43's synthesis and placement copied into its empty build folder; then signoff run -j 12 --record and the own checks side by side),release 1.2 laid out again with a leaf buffer of its own for a flop above the leaves: routing 0 violations; DRC and LVS clean; slack PASS (setup +5.6 ps at SS; hold +2.5 ps at FF); clocks PASS (clock slew at most 20.9 ps at TT); SIGNOFF PASS afs 27 passed,5.6,0.0,2.5,0,0,
+r45-release-1.2,2026-12-26,9edcf1d (signoff run --release -j 8 in a fresh clone with r44's build; make views beside it),release 1.2: SIGNOFF PASS afs 29 passed (lock and record 18 of 18 among them); views written at 9edcf1d; figures equal r44's,5.6,0.0,2.5,0,0,

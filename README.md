@@ -25,9 +25,9 @@ and what the top needs to place the block is
 |---|---|---|---|
 | 1.0 | 81839a3 | the block as first signed off | r25 (`make final` from an empty build folder), r26 (`make signoff`: SIGNOFF PASS afs: 28 passed), r27 (release run) |
 | 1.1 | 45f156e | 1.0, with shift timing models and early views in the hand-off | r28 (`make signoff` in a fresh clone with an empty build folder: SIGNOFF PASS afs: 29 passed), r29 (release run) |
-| 1.2 | not released; r44's database is built by commit 4f5e784 | 1.1 with the droop records STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP, and the seam unit's second map read port, which keeps the AF result within 400 cycles of the last beat (doc/plan.rst, sections After release and Throughput and latency); synthesized and laid out again | r38 to r41 (global-route trials), r42 and r43 (layouts that failed sign-off), r44 (`make final` from the tree stage on, in a fresh clone of 4f5e784 with r43's placement: SIGNOFF PASS afs: 27 passed) |
+| 1.2 | 9edcf1d (database built by 4f5e784) | 1.1 with the droop records STATUS[3] DROOP_SEEN and LIST_INFO[17] FRAME_DROOP, and the seam unit's second map read port, which keeps the AF result within 400 cycles of the last beat (doc/plan.rst, sections After release and Throughput and latency); synthesized and laid out again | r38 to r41 (global-route trials), r42 and r43 (layouts that failed sign-off), r44 (`make final` from the tree stage on, in a fresh clone of 4f5e784 with r43's placement: SIGNOFF PASS afs: 27 passed), r45 (release run: SIGNOFF PASS afs: 29 passed) |
 
-**Release 1.2's layout is signed off.** Run r44
+**Release 1.2 is signed off.** Run r44
 ([runs/r44](runs/r44-signoff-own-leaf.rst)) laid the block out again from
 the tree stage on, in a fresh clone of commit 4f5e784 whose build folder
 held only r43's synthesis, floorplan and placement (their stages' inputs are
@@ -38,7 +38,11 @@ applicable in the clone, which has no lock folder beside it), with `make
 check`, `make targets`, `make scanshift` and `make fourstate` passing on its
 database. Setup keeps +5.6 ps at SS and hold +2.5 ps at FF; no clock pin sees
 more than 20.9 ps of slew at TT (r43: 74.6 ps on `u_tracker.af_valid_o`).
-No release run has been made for 1.2, so it has no release commit yet.
+Its release run r45 ([runs/r45](runs/r45-release-1.2.rst)), `signoff run
+--release` on commit 9edcf1d with r44's build, read **SIGNOFF PASS afs: 29
+passed** (lock and record among them), beside `make views`. Release 1.2 is
+commit 9edcf1d; its database is built by commit 4f5e784, whose flow inputs
+are the same.
 
 Release 1.1 is signed off too: run r28 rebuilt it from a clean checkout and
 read **SIGNOFF PASS afs: 29 passed** ([runs/r28](runs/r28-clean-signoff.rst));
@@ -54,8 +58,6 @@ a99eef0.
 
 What is open:
 
-* Release 1.2 has no release run (`signoff run --release`) and no release
-  commit.
 * Setup at SS (+5.6 ps) and hold at FF (+2.5 ps) are met with little
   margin. Routing takes about 64 ps of setup off the seam unit's worst paths
   against the global-route estimate (r44: +20.3 ps there, -43.8 ps on the
