@@ -62,6 +62,12 @@ What is open:
   margin. Routing takes about 64 ps of setup off the seam unit's worst paths
   against the global-route estimate (r44: +20.3 ps there, -43.8 ps on the
   routed block); the ECO stage's threshold-voltage swaps win it back.
+* The ECO stage's hold session fell short of its own aim in r44: with the
+  flow's 25 ps of extra hold margin on the input ports' paths, it left
+  -17.3 ps (the margin less 17.3 ps) on the path from a scan input port to
+  `u_input.pd_cell_port[48]`, where its last round found no cell that its
+  rules let it swap. Sign-off, which times the ports without that margin,
+  passes hold at every corner.
 * The AF latency at 12 slots: 398 cycles in the slowest frame against 400,
   so a slot count of 12 leaves 2 cycles (doc/plan.rst, section Throughput
   and latency).
