@@ -103,7 +103,7 @@ The sign-off run took 2,085 s at -j 12 (its last check, ir, ended at
 that survive are those of r43.
 
 Views, clock tree and worst paths
---------------------------------
+---------------------------------
 
 Then, in the clone, after the sign-off run:
 
@@ -145,6 +145,12 @@ The integration note's tables were taken from these reports.
 What is left
 ------------
 
+* The ECO hold session's fast-corner reading and sign-off's differ on an
+  internal shift path: after its swaps the session listed
+  ``u_seam.group_map[1574]/SI`` at -10.95 ps among its ten worst (no port
+  margin on that path), while sign-off's worst hold at FF, in either mode,
+  was +2.5 ps on another endpoint. The cause of the difference, at least
+  13 ps, was not traced.
 * Setup at SS keeps 5.6 ps and hold at FF 2.5 ps: the ECO stage's swaps aim
   at 5 ps of setup, and routing still takes about 64 ps off the seam unit's
   worst paths against the global-route estimate.
