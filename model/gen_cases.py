@@ -1137,8 +1137,12 @@ def aging_frames():
 
 
 def depth_frames():
+    # With DEPTH_TOL 32: the first five frames try the bound from both sides.
+    # The last three move the subject by 301, -530 and +530, which is more than
+    # half the disparity range, so the distance is the whole difference: 530
+    # taken modulo 512 would be 18 and match.
     frames = []
-    for k, depth in enumerate([0, 31, 63, 32, -1]):
+    for k, depth in enumerate([0, 31, 63, 32, -1, 300, -230, 300]):
         spec = MapSpec()
         subject(spec, 900, 2, 40, 8, depth, 80 + k, spread=1)
         frames.append(spec)
@@ -1313,6 +1317,11 @@ def gen_reset():
     s.frame(small)
     s.settle()
     s.status_reads()
+
+    s.comment('SENSOR reads its reset value in the first access after rst_n, though codes were captured before it')
+    s.reset(2, first=m.ADDR_SENSOR)
+    s.wait_cycles(40)
+    s.read(m.ADDR_SENSOR, mask=0x80000000, value=0x80000000)
     return s
 
 
