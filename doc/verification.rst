@@ -94,8 +94,9 @@ buffer.
      - 544
      - 380
    * - ``tracker``
-     - Two subjects touching for one frame, ageing, depth gate, two slots
-       competing for one region.
+     - Two subjects touching for one frame, ageing, depth gate (DEPTH_TOL 32
+       tried from both sides, and moves of 301, -530 and +530, more than half
+       the disparity range), two slots competing for one region.
      - 9,728
      - 635
      - 62
@@ -106,7 +107,9 @@ buffer.
      - 749
      - 310
    * - ``reset``
-     - ``rst_n`` in mid-traffic, accesses in the first cycle after it.
+     - ``rst_n`` in mid-traffic, accesses in the first cycle after it; after
+       codes have been captured, a reset whose first access reads SENSOR at
+       its reset value 0, and SENSOR[31] set again 40 cycles later.
      - 18,023
      - 940
      - 58
@@ -156,12 +159,14 @@ workload (44 against 51).
 In the whole sign-off runs of r17 and r19 the bench check noted 45 s and
 50 s for the twelve runs, beside the other checks of those runs (eight
 cores), and 117 s in r26, where ``make views`` (two threads) ran beside the
-sign-off run as well; the bench check passed there. The twelve runs take 28.7 s of processor time in the bench-only run, of which the
-latency run takes 4.1 s. Built with the same options and run one after another,
-they took 31.2 s beside the machine's usual load (a load average of 9 on 15
-cores) and 30.5 s with four more bench simulations running at the same time.
-``design.json`` gives the bench 60 s, about twice these figures, because the
-processor time of a run grows when other jobs share its cores. No check fails on
+sign-off run as well; the bench check passed there. On commit f915a95
+(run r46) the twelve runs, run one after another on an otherwise idle
+machine from the bench check's build, take 70.8 s of processor time: the
+workload 19.2 s, the latency run 12.9 s, the seam run 8.7 s and each other
+run 0.3 s to 4.7 s. That is above the 40 s for all runs together that
+sign-off advises, since gate-level simulation and the mutant check repeat
+them; the bench check notes it and passes (73 s in r46's bench check, eight
+cores). ``design.json`` gives the bench 60 s. No check fails on
 the time. The bench check reports ``rtl_simulation_s`` and adds a note above
 40 s. The mutant check stops a mutated run after 10 s plus five times the time
 of the same run without a mutant, measured in the same job, and counts a run
@@ -220,6 +225,29 @@ give up after about a minute.
      - No port shows it (proof ``rowbuf``). The copy captures one more
        half-block of valid bits in the second reset cycle, and the labeler
        reads those bits only in the top row, where it ignores them.
+
+Two one-line faults made by hand, outside sign-off's draw, are caught at
+the ports of ``afs_top``. A copy of the RTL of commit f915a95 with each
+fails the run named, and the RTL passes all twelve runs (r46):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Caught by
+   * - ``afs_sensor_sync.sv:60``, the reset of ``sensor_valid`` removed
+       (``sensor_valid <= 1'b0;`` replaced by an empty statement)
+     - The ``reset`` run's last reset, which comes after codes have been
+       captured and whose first access reads SENSOR: ``register 000c reads
+       80000000 in the first access after rst_n, expected 00000000 under
+       mask ffffffff``.
+   * - ``afs_slot.sv:85``, the negative arm of ``depth_distance`` cast to
+       ``DISP_W - 1`` bits instead of ``DISP_W + 1``
+     - The ``tracker`` run's frame at depth -230 after a track at +300
+       (DEPTH_TOL 32): a distance of 530 taken on 9 bits is 18, so the slot
+       keeps its track; ``AF result 1342700ae5f1a012009d5b84, expected
+       13c2700ae5f1a012009d5b84 (result 19)``.
 
 The survivor ``afs_slot.sv:157`` of earlier runs (bit 9 of slot 1's
 second-best ``y_max``) is caught by the ``latency`` run, whose map is 513 rows

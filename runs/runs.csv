@@ -45,3 +45,4 @@ r42-clean-signoff,2026-12-25,318d618 (make final in a fresh clone with an empty 
 r43-layout-repair-passes,2026-12-26,4015a0a (make final in a fresh clone from 78ff5fe; global route again at 8307927 and the ECO stage at 4015a0a; then signoff run -j 12 --record and the own checks side by side),release 1.2 laid out with the flow's timing mended: routing 0 violations; DRC and LVS clean; slack PASS (setup +5.0 ps at SS; hold +2.1 ps at FF); clocks FAIL (clock slew 74.6 ps at TT on u_tracker.af_valid_o/CLK); SIGNOFF FAIL afs (failed: clocks),5.0,0.0,2.1,0,0,
 r44-signoff-own-leaf,2026-12-26,4f5e784 (make final from the tree stage on in a fresh clone with r43's synthesis and placement copied into its empty build folder; then signoff run -j 12 --record and the own checks side by side),release 1.2 laid out again with a leaf buffer of its own for a flop above the leaves: routing 0 violations; DRC and LVS clean; slack PASS (setup +5.6 ps at SS; hold +2.5 ps at FF); clocks PASS (clock slew at most 20.9 ps at TT); SIGNOFF PASS afs 27 passed,5.6,0.0,2.5,0,0,
 r45-release-1.2,2026-12-26,9edcf1d (signoff run --release -j 8 in a fresh clone with r44's build; make views beside it),release 1.2: SIGNOFF PASS afs 29 passed (lock and record 18 of 18 among them); views written at 9edcf1d; figures equal r44's,5.6,0.0,2.5,0,0,
+r46-bench-sensor-depth,2026-12-27,f915a95 (signoff run --only lock;design;bench;coverage;mutants -j 8 and two copies of the RTL with a fault each),bench cases for two faults made by hand: bench 12 of 12 runs pass; coverage 99.84% lines and 98.48% branches; mutants 30 of 30 and 16 of 20; each fault copy fails its run (reset and tracker); SIGNOFF PARTIAL afs 5 passed,,,,,,

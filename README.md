@@ -44,6 +44,14 @@ passed** (lock and record among them), beside `make views`. Release 1.2 is
 commit 9edcf1d; its database is built by commit 4f5e784, whose flow inputs
 are the same.
 
+Commit f915a95, after the release, adds lines to the bench's `reset` and
+`tracker` cases (a SENSOR read in the first access after a reset that
+follows captures, and depth-gate moves of more than half the disparity
+range), which catch two one-line faults of the RTL made by hand
+(doc/verification.rst, section Mutants). The RTL and the flow inputs are
+unchanged. Run r46 ([runs/r46](runs/r46-bench-sensor-depth.rst)), the CI's
+first step on that commit, passes the bench, coverage and mutants.
+
 Release 1.1 is signed off too: run r28 rebuilt it from a clean checkout and
 read **SIGNOFF PASS afs: 29 passed** ([runs/r28](runs/r28-clean-signoff.rst));
 its release run is r29 ([runs/r29](runs/r29-release-1.1.rst)). Its database
@@ -79,22 +87,29 @@ What is open:
   r23 ([runs/r23](runs/r23-eco-skew-slew.rst)).
 * The ID register is unchanged, so firmware cannot tell release 1.2 from
   1.1 by it.
+* The bench's case lines of commit f915a95 have run on the RTL only (r46).
+  The bench on the synthesized and final netlists (gate-level simulation,
+  24 of 24 in r44) ran with the cases before them; the block was not built
+  again for it.
+* The twelve bench runs take 70.8 s of processor time together (r46), above
+  the 40 s that sign-off advises for them; its bench check notes this and
+  passes.
 
 Every row of the table below comes from run r44 (`make final` from the tree
 stage on in a fresh clone, its sign-off run and our own checks; the final
 database is built by commit 4f5e784), unless it names another run or
-commit. The commits after 4f5e784 change documents, records and the runs
-tables only.
+commit. The commits after 4f5e784 change documents, records, the runs
+tables and, in f915a95, the bench's case files; no RTL or flow input.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench on the RTL | every run passes | 12 of 12 pass | r44 |
-| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass | r44 |
+| bench on the RTL | every run passes | 12 of 12 pass | r46, f915a95 |
+| bench on the synthesized and final netlists | every run passes from four starts | 24 of 24 pass, with the cases before f915a95 | r44 |
 | frame cycles, full map | at most 590,000 | 587,456 (`test=workload`) | r44 |
 | AF latency after the last beat | at most 400 cycles, 6 to 12 slots | 380 in the slowest frame (`test=latency`, the joined comb of doc/plan.rst, section Throughput and latency), 398 with 12 slots (by hand), 68 on the workload; 569 on the seam unit before cf7dbb7 | r42; 318d618 by hand |
 | row blanking | 32 + 2 L + C + 6 F cycles after a row's last beat | every judged row of the twelve runs (3,579), least margin 7 cycles (workload row 420) | 5c20b09 |
-| coverage | 90% of lines and branches | 99.84% and 98.48% | r44 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30 and 16 of 20 | r44 |
+| coverage | 90% of lines and branches | 99.84% and 98.48% | r46, f915a95 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30 and 16 of 20; two faults made by hand in `afs_sensor_sync` and `afs_slot` caught (doc/verification.rst, section Mutants) | r46, f915a95 |
 | proofs | proved | 5 of 5 (`make proofs`) | 318d618 |
 | final netlist against the synthesized one and the RTL | proved | equiv 6 of 6 and rtl 6 of 6, both only with scan_en = 0 | r44 |
 | crossings | every crossing listed and of its scheme | 6 of 6, the droop synchronizer among them | r44 |
